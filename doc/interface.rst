@@ -1,0 +1,506 @@
+Oboe-HHD interface
+==================
+
+The block ``hhd`` counts bytes and packets per source prefix for one 200GbE
+port and gives the neighbouring policer one verdict for every descriptor it
+accepts. This note specifies what is seen at the ports and registers, fully
+enough to verify from. The pipeline, floorplan and clocking are derived in
+the Oboe-HHD plan.
+
+Ports
+-----
+
+All functional ports are on the west edge. Every output is driven from a
+register, ANDed with its domain's synchronized reset where it is a ready or
+valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.1 GHz (909 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Core reset, active low
+   * - ``desc_valid``
+     - in
+     - 1
+     - clk
+     - Descriptor valid
+   * - ``desc_data``
+     - in
+     - 64
+     - clk
+     - Descriptor, fields below
+   * - ``desc_ready``
+     - out
+     - 1
+     - clk
+     - Descriptor ready
+   * - ``verdict_valid``
+     - out
+     - 1
+     - clk
+     - Verdict valid, one cycle per verdict
+   * - ``verdict_data``
+     - out
+     - 48
+     - clk
+     - Verdict, fields below
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - Register clock, 550 MHz, ``clk`` divided by two outside the block
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Register reset, active low
+   * - ``s_axi_awaddr``, ``s_axi_awvalid``, ``s_axi_awready``
+     - in, in, out
+     - 16, 1, 1
+     - axi_clk
+     - AXI4-Lite write address
+   * - ``s_axi_wdata``, ``s_axi_wstrb``, ``s_axi_wvalid``, ``s_axi_wready``
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - axi_clk
+     - AXI4-Lite write data
+   * - ``s_axi_bresp``, ``s_axi_bvalid``, ``s_axi_bready``
+     - out, out, in
+     - 2, 1, 1
+     - axi_clk
+     - AXI4-Lite write response
+   * - ``s_axi_araddr``, ``s_axi_arvalid``, ``s_axi_arready``
+     - in, in, out
+     - 16, 1, 1
+     - axi_clk
+     - AXI4-Lite read address
+   * - ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_rvalid``, ``s_axi_rready``
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - axi_clk
+     - AXI4-Lite read data
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Scan enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - both
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - both
+     - Scan chain outputs, driven low in the RTL
+
+The verdict has no ready, because the policer takes one verdict in every
+cycle. ``axi_clk`` must be ``clk`` divided by two, with its rising edges
+aligned with rising edges of ``clk`` at the ports. The skew between the two
+clock ports is a chip-level check (see the integration notes).
+
+Parameter
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Range
+     - Default
+     - Meaning
+   * - ``LEVELS``
+     - 5 to 7
+     - 7
+     - Prefix levels, /8 to /(4 x LEVELS + 4)
+
+Level ``k`` (0 to ``LEVELS`` - 1) covers the top 8 + 4k bits of the source
+address. The block has 2 x ``LEVELS`` - 1 counter lanes, each one
+``fakeram_256x64`` macro. Lane 0 is level 0. Lanes 2k - 1 and 2k are rows 0
+and 1 of level k.
+
+Descriptor
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - [31:0]
+     - Source address (IPv4)
+     - Hashed and counted
+   * - [47:32]
+     - Frame length in bytes
+     - Added to the byte counts
+   * - [55:48]
+     - Traffic class
+     - Bits [55:50] go to the verdict as DSCP
+   * - [63:56]
+     - Reserved
+     - Ignored
+
+Bits [49:48] (the ECN bits of the traffic class) and [63:56] are never read,
+because the policer acts on DSCP alone and the reserved byte carries nothing.
+A descriptor is accepted at a rising edge of ``clk`` at which
+``desc_valid`` and ``desc_ready`` are both high. ``desc_valid`` may be raised
+or dropped in any cycle, and a descriptor may change while it waits.
+
+Verdict
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - [31:0]
+     - Masked prefix
+     - Source address with all bits below the tightest flagged level
+       cleared; 0 when no level is flagged
+   * - [34:32]
+     - Level
+     - Tightest flagged level; 0 when no level is flagged
+   * - [41:35]
+     - Flag vector
+     - Bit 35 + k is set when level k is flagged
+   * - [47:42]
+     - DSCP
+     - Descriptor bits [55:50]
+
+Verdicts leave in the order of their descriptors. ``verdict_valid`` is high
+for exactly one cycle per accepted descriptor, and ``verdict_data`` is held
+between verdicts.
+
+Latency is counted from the edge that accepts the descriptor to the edge at
+which the policer captures the verdict. It is exactly 8 cycles for every
+descriptor. The specification's bound is 9.
+
+Below seven levels, the flag bits of the missing levels are constant 0, and
+so are the address bits finer than the finest level: at ``LEVELS`` = 6 bits
+[3:0] and [41], at ``LEVELS`` = 5 bits [7:0] and [41:40].
+
+Counting
+--------
+
+Each lane holds 256 counter words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [25:0]
+     - Packet count
+   * - [57:26]
+     - Byte count
+   * - [59:58]
+     - Epoch tag
+   * - [63:60]
+     - Unused, written 0
+
+For each accepted descriptor, every lane reads its word, adds the frame length
+to the byte count and one to the packet count, and writes the word back with
+the current epoch tag. Lane 0 uses source bits [31:24] as its index. Every
+other lane uses an 8-bit H3 hash of its level's prefix (the top 8 + 4k bits of
+the source address): index bit ``j`` is the XOR of the prefix bits selected by
+row ``j`` of the lane's own matrix. The matrices are constants in the package
+``hhd_h3_pkg``, generated from a fixed seed by ``scripts/gen_h3.py``.
+
+A word whose tag differs from the current tag reads as zero. Counts saturate
+at all ones (0xFFFF_FFFF bytes, 0x3FF_FFFF packets) and never wrap.
+
+Two descriptors that hit the same word in one lane, in any two slots, are both
+counted: the second sees the first one's result, also when they are in
+adjacent slots. The same holds for a packet against a sweep, a counter read or
+a clear on the same word.
+
+Flags
+-----
+
+Level k is raised when the minimum over its rows of the updated byte count
+exceeds the level's byte limit, or the minimum of the updated packet count
+exceeds its packet limit. "Exceeds" is strictly greater. Level 0 has one row.
+Level k is flagged when it is raised and every coarser level is flagged. The
+counts compared are those just written by the same descriptor, so a
+descriptor is counted before it is judged.
+
+The limits reset to all ones, which no count exceeds, so a block at its reset
+values flags nothing.
+
+Slots
+-----
+
+The block issues one slot operation every two cycles. ``desc_ready`` is high
+only in the first cycle of a slot (the issue cycle), and then only when the
+slot is free for a descriptor. A slot carries one of:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Taken when
+     - Effect on each lane's word at the index
+   * - Packet
+     - A descriptor is accepted in the issue cycle
+     - Adds the frame length and one
+   * - Sweep
+     - No descriptor is accepted, or the slot is forced, and a sweep pass
+       is unfinished
+     - Rewrites the word with the current tag (a stale word becomes zero)
+   * - Counter read
+     - No descriptor is accepted, or the slot is forced, no sweep pass is
+       unfinished, and a counter read waits
+     - As sweep; the addressed lane's updated word goes to the register side
+   * - Clear
+     - Every slot of the clear pass after a core reset
+     - Writes zero with tag 0
+
+A slot is forced when the 63 slots before it all carried packets and a sweep
+pass is unfinished or a counter read waits. ``desc_ready`` is low in a forced
+slot. Sweep and clear use the same index in every lane, stepping from 0 to 255.
+
+Slot timing
+~~~~~~~~~~~
+
+Issue cycles alternate with other cycles from the end of the core reset on,
+and ``desc_ready`` is never high outside one. The operation of a slot is
+chosen in its issue cycle from the state in that cycle:
+
+#. a descriptor if ``desc_valid`` and ``desc_ready`` are both high;
+#. else a clear while the clear pass runs;
+#. else a sweep while a pass is unfinished;
+#. else a counter read while one waits;
+#. else nothing (an idle slot, which changes no word).
+
+The run count holds the number of slots in a row that carried packets. It
+is cleared by any other slot, and a slot is forced (``desc_ready`` low) when
+the count is 63 and a sweep or counter read is due. A pass is unfinished from
+the epoch change that starts it until the slot that sweeps index 255 has been
+chosen.
+
+Epochs
+------
+
+The epoch timer is 0 in the first issue cycle after the clear pass and
+counts up by one in every core cycle. At a rising edge of ``clk`` that ends a
+cycle in which the timer is at or above the epoch length and no sweep pass is
+unfinished, the tag advances by one (modulo 4), the timer restarts at 0 and a
+sweep pass over all 256 indices starts. An operation carries the tag of its
+issue cycle, so a slot whose issue cycle ends at that edge still carries the
+old tag. The
+tag never advances while a pass is unfinished, so a word cannot alias even
+when a pass overruns. A shortened length takes effect at once: with the timer
+already past a new, shorter length, the epoch ends in the next cycle in which
+no pass is unfinished.
+
+The epoch length has a floor of 65,536 cycles, because a pass under saturated
+input needs at most 256 x 64 slots (32,768 cycles) and must finish within its
+epoch.
+
+Throughput
+----------
+
+The block accepts a descriptor in every issue cycle (550 Mpps at 909 ps) while
+no sweep pass is unfinished and no counter read waits. While a pass is
+unfinished it still accepts one in every issue cycle whenever the input leaves
+one idle slot in every 64, which a 200GbE port at 298 Mpps always does. With
+the input saturated across epoch changes the rate is 550 x (1 - 512 / E) Mpps
+for an epoch of E cycles (545.7 Mpps at the floor), and lower while counters
+are polled.
+
+Registers
+---------
+
+The register file is on ``axi_clk``. Addresses are byte addresses; every
+register is 32 bits wide at an address that is a multiple of 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4844_0100 + LEVELS
+     - Block identifier, version 1, ``LEVELS`` in bits [7:0]
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - 0x0000_0008
+     - [1:0] epoch tag, [2] sweep pass unfinished, [3] core in reset or
+       clear pass
+   * - 0x0008
+     - ``EPOCH_LENGTH``
+     - RW
+     - 0x0010_0000
+     - Epoch length in core cycles; a write below 0x0001_0000 stores
+       0x0001_0000
+   * - 0x0100 + 8k
+     - ``BYTE_LIMIT_k``
+     - RW
+     - 0xFFFF_FFFF
+     - Byte limit of level k (k below ``LEVELS``)
+   * - 0x0104 + 8k
+     - ``PACKET_LIMIT_k``
+     - RW
+     - 0x03FF_FFFF
+     - Packet limit of level k; a write above 0x03FF_FFFF stores
+       0x03FF_FFFF
+   * - 0x8000 to 0xFFFC
+     - ``COUNTER``
+     - RO
+     -
+     - Counter read window, below
+
+Write strobes select bytes. The clamps above apply to the value that the
+strobes give. A write to an RW register is answered OKAY after the register
+holds the new value. Reads of ``STATUS`` see the core with a delay of a few
+cycles.
+
+Every other address in 0x0000 to 0x7FFF, an address whose bits [1:0] are
+not 0, a write to an RO register, and a write to the counter window is
+answered SLVERR and changes nothing. A read answered SLVERR returns 0. A read
+taken in the same cycle as a write to the same register returns the old
+value.
+
+Handshakes
+~~~~~~~~~~
+
+The slave handles one write and one read at a time, independently.
+``s_axi_awready`` and ``s_axi_wready`` are high together, for one cycle, in
+the cycle after ``s_axi_awvalid`` and ``s_axi_wvalid`` are first both high
+while no write response waits, so a master must offer address and data
+together or hold the one it offers first. ``s_axi_arready`` is high for one
+cycle in the cycle after ``s_axi_arvalid`` is first high while no read
+response waits. A request offered while the synchronized reset acts is
+accepted in the first cycle after it ends. ``s_axi_bvalid`` and ``s_axi_rvalid``
+stay high, with their data, until taken. Responses are OKAY (0) or SLVERR (2).
+The number of cycles from a request to its response is free.
+
+Counter read window
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address bits
+     - Field
+   * - [15]
+     - 1
+   * - [14:11]
+     - Lane, 0 to 2 x LEVELS - 2
+   * - [10:3]
+     - Index
+   * - [2]
+     - Half: 0 low word [31:0], 1 high word [63:32]
+   * - [1:0]
+     - 0
+
+A read of a low half puts a counter read into the next free slot (see Slots),
+returns bits [31:0] of the lane's updated word, and holds bits [63:32] with
+the lane and index. A read of the high half of the same lane and index then
+returns the held bits at once, so that both halves come from one snapshot, and
+the held half stays valid for further reads of it. The updated word is the
+word after the stale check, so a stale word reads as zero with the current
+tag in [59:58].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Response
+   * - Low half, lane below 2 x LEVELS - 1
+     - OKAY with [31:0], once the slot has run; SLVERR during a core reset or
+       clear pass
+   * - Low half, lane out of range
+     - SLVERR, 0
+   * - High half matching the held lane and index
+     - OKAY with the held [63:32]
+   * - High half with nothing held, or another lane or index
+     - SLVERR, 0
+
+The held half is dropped by either reset (the register side drops it
+whenever it sees the core in reset or clear), by a failed low read and by a
+successful low read of another word. A failed high-half read leaves it as it
+was. A low-half read during a core reset or clear pass is answered SLVERR at
+once. A counter read waits, in the sense of the slot rules, from the second
+core cycle after its low-half read is accepted. While a sweep pass is unfinished the
+sweep has priority, so a counter read waits for at most 33,000 core cycles
+from its request to its slot.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Back-to-back packets to one word
+     - Both are counted; the second adds to the first one's result
+   * - Packet and sweep, counter read or clear on one word
+     - Applied in slot order; each sees the other's result
+   * - Limit write against packets in flight
+     - A descriptor accepted after the write response sees the new limit;
+       one accepted up to 8 cycles before it may see either value
+   * - Epoch-length write against the timer
+     - The new length holds from the write response on; an epoch already
+       past the new length ends as soon as no pass is unfinished
+   * - Epoch change with operations in flight
+     - Each operation carries the tag that is current when its slot is
+       chosen. A word, read or forwarded, whose tag differs from the
+       operation's reads as zero for it, so the first operation under a new
+       tag starts from zero even on a word written one slot earlier
+   * - AXI read and write in the same cycle
+     - Both are taken, and their responses are independent
+   * - Two writes, or a write and a read, to one register
+     - In the order of their responses
+
+Resets
+------
+
+Each reset is asynchronous at its pin and acts 2 to 3 cycles of its own clock
+later, through a two-flop synchronizer. Both clocks must run during either
+reset, and each reset must be held for at least 16 cycles of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - While it acts
+     - After it ends
+   * - ``rst_n`` alone
+     - ``desc_ready`` and ``verdict_valid`` are low; descriptors in flight
+       are dropped with no verdict; epoch tag and timer are 0; a waiting
+       counter read is answered SLVERR; the register file keeps its values
+     - The clear pass writes every word (256 slots) with ``desc_ready`` low
+       and counter reads answered SLVERR. It ends, with ``STATUS[3]``, one
+       cycle after the slot of index 255, so ``desc_ready`` first rises 512
+       cycles after the synchronized reset ends
+   * - ``axi_rst_n`` alone
+     - All AXI ready and valid outputs are low; the limits and the epoch
+       length return to their reset values; the held high half and any
+       waiting counter read are dropped; counting and verdicts go on
+     - The first request is accepted in the cycle after the synchronized
+       reset ends

@@ -1,0 +1,199 @@
+Oboe-HHD plan
+=============
+
+Oboe-HHD counts traffic per source prefix for one 200GbE port and flags heavy
+hitters to the neighbouring policer. It is one flat block, ``hhd``, built on
+ASAP7 for 1.1 GHz at the slow corner (SS, 0.63 V, 100 C) with thirteen
+``fakeram_256x64`` macros. The ports, registers and the behaviour seen at them
+are specified in the Oboe-HHD interface note. This note derives the pipeline,
+the clocking, the floorplan and the main sizes and margins.
+
+We harden the block flat. A partition boundary would only add budgets to the
+paths that cross the whole outline within the 8-cycle verdict latency.
+
+Function
+--------
+
+Seven prefix levels cover /8 to /32 in four-bit steps. Level 0 is indexed
+directly by the top byte of the source address in one macro. Each finer level
+is a count-min sketch of two rows, each row one macro indexed by its own 8-bit
+H3 hash of the level's prefix. A counter word holds a 2-bit epoch tag, a 32-bit
+byte count and a 26-bit packet count. Each lane compares its own updated
+counts with its level's limits and returns two bits (bytes over, packets
+over). The minimum of two rows exceeds a limit exactly when both rows do, so
+the threshold unit ANDs the rows of a level, applies the coarser-level rule
+and picks the tightest flagged prefix.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Top
+     - ``hhd``
+     - Unit instances, ``LEVELS``
+   * - Ingress
+     - ``hhd_ingress``
+     - Descriptor register, issue phase, slot choice, run count, ``desc_ready``
+   * - Hash
+     - ``hhd_hash``
+     - H3 indices of every row
+   * - Lane
+     - ``hhd_lane``
+     - Read-modify-write pipeline, bypass, stale check, saturating add, limit compare
+   * - SRAM wrapper
+     - ``hhd_sram``
+     - One ``fakeram_256x64``
+   * - Epoch
+     - ``hhd_epoch``
+     - Epoch timer and tag
+   * - Sweeper
+     - ``hhd_sweeper``
+     - Sweep and clear pointer
+   * - Threshold
+     - ``hhd_threshold``
+     - Row AND, coarser-level rule, tightest prefix, verdict
+   * - AXI
+     - ``hhd_axi``
+     - AXI4-Lite slave, register file, counter read handshake
+   * - Clock gate
+     - ``hhd_clock_gate``
+     - ICG wrapper
+   * - Synchronizer
+     - ``hhd_sync``
+     - Two-flop synchronizer wrapper
+
+Pipeline
+--------
+
+A slot is two core cycles long. Each SRAM is read in the first cycle of a slot
+and written in the second, so one macro port serves one read-modify-write per
+slot. Edge 0 is the edge that accepts the descriptor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Registered
+   * - 0
+     - Ingress
+     - Descriptor, at the west edge
+   * - 1
+     - Hash
+     - 12 hash indices, the /8 index, operation, tag and length
+   * - 2
+     - Lane
+     - Read address captured by the SRAM, after the wire from the west edge
+   * - 3
+     - Lane
+     - Read word
+   * - 4
+     - Lane
+     - Stale check, bypass select and saturating add
+   * - 5
+     - Lane
+     - Result written to the SRAM, limit compares
+   * - 6
+     - Threshold
+     - Lane bits, at the west edge
+   * - 7
+     - Threshold
+     - Level flags, coarser-level rule, tightest prefix, verdict
+
+The policer captures the verdict at edge 8, so the latency is 8 cycles
+against the bound of 9. One spare cycle is kept for a wire stage that the
+layout may need.
+
+The next operation reads its word at edge 4, one cycle before the previous
+operation's write lands at edge 5. It therefore takes the previous result from
+the lane's result register when the indices match. Only one result is in
+flight per lane, so there is one bypass source. The forwarded word passes the
+same stale check as a word from the SRAM, because an epoch change can fall
+between the two operations.
+
+The kit's behavioural model of ``fakeram_256x64`` ORs each write into the old
+word. The project keeps its own model with the same pins, which replaces the
+word on a write, shows the old word on ``rd_out`` during a write and gives X
+after a cycle without ``ce_in``. It is the macro's model in the sign-off
+configuration and in every simulation.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - 909 ps
+     - 10 ns
+   * - ``axi_clk``
+     - 1818 ps, ``clk`` divided by two outside the block, edges aligned
+     - 10 ns
+
+The two clocks are related and timed together, with no synchronizer between
+them. A request or response that passes between them is held as a level until
+it is acknowledged, because a one-cycle pulse on ``clk`` can fall between two
+``axi_clk`` edges. The limits and the epoch length reach the core as static
+wires from the register file, timed as single-cycle paths.
+
+The divider and the chip-level branches of the two clocks lie outside the
+block, so their skew is not covered by the block's own timing. We allow 20 ps
+of skew between the clock ports and add it to the setup and hold uncertainty
+of every path between the two clocks, in both directions. The chip must keep
+the skew between the two ports within 20 ps (see the integration notes).
+
+Each reset passes through a two-flop synchronizer in its own domain and then
+acts as a synchronous reset, since no ASAP7 scan flop has a reset pin. Every
+ready and valid output is ANDed with its domain's synchronized reset.
+
+Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds it at 1 and runs
+both clocks at 100 MHz. Clock gates are ICG cells behind a wrapper, with the
+test enable on ``scan_en``. Every gated register with a reset value has the
+synchronized reset in its gate enable.
+
+Timing budget
+-------------
+
+All figures are at SS with 5% OCV (10% on the SRAM, which has a typical view
+only) and the specification's uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Descriptor input to ingress register
+     - 909 - 364 - 27 = 518 ps
+   * - Verdict and ``desc_ready`` output
+     - 909 - 410 - 27 = 472 ps from the clock
+   * - AXI ports
+     - 1818 - 910 - 55 = 853 ps
+   * - Between ``clk`` and ``axi_clk``
+     - 909 - 27 - 20 = 862 ps
+   * - Hash register to SRAM address
+     - up to about 150 um of buffered wire, 55 ps of derated setup
+   * - Read word, bypass and 32-bit saturating add
+     - one cycle inside one lane channel
+   * - Lane bits back to the west edge
+     - up to about 150 um of buffered wire
+
+Every SRAM input needs 50 ps of hold at every corner, so hold binds at the
+fast corner. The SRAM clock pins hang on the register tree ahead of the lane
+registers, because their outputs have 218 ps of clock-to-output to spare.
+
+Power
+-----
+
+VDD and VSS only. Rails on M1 and M2, a mesh through the middle layers, and
+an M8 and M9 mesh that carries the block's supply pins. Signals stop at M7.
+The SRAMs' M4 supply stripes are reached by M5 straps over each macro. Static
+IR drop is within 3% of the supply on each rail, the whole budget at this
+single level. Each SRAM is taken at 3 mW at least.
