@@ -1,0 +1,67 @@
+THREADS ?= 6
+SIGNOFF_SDC_DIR := /opt/signoff
+
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+ROUTER_VERSION := $(shell laypnr --version 2>/dev/null)
+
+# SYNTHESIS
+# $1 netlist folder, $2 1 to keep the units apart for a count
+define run_synth
+	@mkdir -p $1 && rm -f $1/$(TOP).v
+	TOP=$(TOP) RTL_FILES="$(RTL)" SYNTH_PARAMS="$(PARAMS)" SYNTH_DIR=$1 SYNTH_UNITS=$(or $2,0) PLATFORM_DIR=$(PLATFORM_DIR) \
+	THREADS=$(THREADS) SDC=$(SDC_FUNC) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	gatesyn tools/synth.tcl > $1/synth.log 2>&1 || (tail -40 $1/synth.log; exit 1)
+	@grep -h "FLOW-040" $1/synth.log
+endef
+
+# LAYOUT STAGES
+# $1 stage script, $2 input database or netlist, $3 stage folder
+define run_stage
+	@mkdir -p $3 && rm -f $3/$(TOP).odb $3/$(TOP).def $3/$(TOP).v
+	FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) STAGE_INPUT=$2 STAGE_DIR=$3 SDC=$(SDC_FUNC) \
+	laypnr -threads $(THREADS) -exit -log $3/$(notdir $(basename $1)).log $1 > /dev/null 2>&1 \
+	|| (tail -40 $3/$(notdir $(basename $1)).log; exit 1)
+endef
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real
+# build folder with its inputs one level down. Scan outputs are taken off both sides and scan_en
+# is held at 0, since the chains are not in the RTL.
+EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach family,INVBUF SIMPLE AO OA SEQ, \
+	$(lastword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# $1 equivalence folder, $2 netlist, $3 synthesis stages folder
+define run_equiv
+	rm -rf $1 && mkdir -p $1/in
+	gatesyn ref --threads $(THREADS) --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(foreach param,$(PARAMS),-G $(param)) \
+		--remove-port scan_out --findings $1/in/findings.txt -o $1/in/ref.v $(RTL) > $1/ref.log 2>&1 \
+		|| (tail -20 $1/ref.log; exit 1)
+	perl -0pe 's/,\s*scan_out\);/);/; s/\bscan_out,\s*//; s/output \[7:0\] scan_out;/wire [7:0] scan_out;/' $2 > $1/in/net.v
+	cp -r $3 $1/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: '$(TOP)'" \
+		"verilog_design2_top: '$(TOP)'" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]" \
+		"mode: replace" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: [clk, axi_clk]" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"reset: {rst_n: 0, axi_rst_n: 0}" \
+		"reset_cycles: 8" \
+		"hints: ['in/stages']" \
+		"threads: $(THREADS)" \
+		"budget_wall_s: 1800" \
+		"report_json: equiv.json" > $1/job.yaml
+	cd $1 && eqcheck --config job.yaml > equiv.log 2>&1 || (tail -30 equiv.log; exit 1)
+	@tail -3 $1/equiv.log
+endef
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
