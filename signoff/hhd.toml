@@ -20,6 +20,26 @@ sdc = ["constraints/hhd_func.sdc"]
 name = "shift"
 sdc = ["constraints/hhd_shift.sdc"]
 
+# PORTS
+# The scan pins carry the descriptor and verdict budgets in functional mode,
+# and every port keeps them against the 10 ns clocks in shift mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.364]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.364]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

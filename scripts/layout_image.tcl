@@ -1,0 +1,11 @@
+set kit $::env(PLATFORM_DIR)
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} { read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+read_lef $kit/lef/fakeram_256x64.lef
+read_def $::env(DEF)
+
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9} {
+    lappend options -display_option [list Layers/$layer [expr {$layer in $::env(LAYERS) ? "true" : "false"}]]
+}
+save_image -width 1200 {*}$options $::env(IMAGE)
