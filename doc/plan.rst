@@ -189,6 +189,83 @@ Every SRAM input needs 50 ps of hold at every corner, so hold binds at the
 fast corner. The SRAM clock pins hang on the register tree ahead of the lane
 registers, because their outputs have 218 ps of clock-to-output to spare.
 
+Size
+----
+
+The first synthesis at ``LEVELS`` = 7 gives 12,101 cells, the 13 macros
+among them, with 3,158 registers and 10,738 um2 of cell and macro area (8,944
+um2 of it macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - Lanes (13, about 620 each with SRAM wrapper and 4 clock gates)
+     - 8,070
+   * - AXI slave and register file
+     - 2,109
+   * - Top-level glue
+     - 668
+   * - Hash
+     - 614
+   * - Threshold
+     - 370
+   * - Epoch
+     - 134
+   * - Ingress
+     - 118
+   * - Sweeper
+     - 32
+   * - Synchronizers
+     - 6
+
+``LEVELS`` stays at 7, the top of its range and the nearest to the
+requirements' figure. The requirements estimated about 48,000 placed cells
+and the first plan 25,000. Both counted far more logic per lane than a
+read-modify-write pipeline with one 32-bit and one 26-bit adder needs. We
+correct the planned size to about 12,000 synthesized cells and about 19,000
+placed instances, taps, ties and repair buffers included. Nothing was added to
+reach the earlier figures. Note that the sign-off configuration still carries
+a planned size of 96,000 cells, which is only an upper bound for its size
+check.
+
+Floorplan
+---------
+
+The outline follows from the synthesized area at 52% starting utilization
+with a height to width of 3:2. The core is 118.37 um wide and 177.66 um tall
+(21,029 um2), with 1.08 um between core and die, so the die is 120.53 um by
+179.82 um. The outline is fixed at RTL freeze.
+
+- A front strip of 14 um along the west edge holds the pins, the ingress,
+  hash, threshold and AXI units and the port registers.
+- The macros stand in four columns east of the strip, in R0 so that their
+  pins face west. Each column holds whole levels in lane order: lanes 0 to 2
+  (levels 0 and 1), 3 to 6, 7 to 10 and 11 to 12. A column is split into an
+  upper and a lower stack flush with the core edges, which leaves the widest
+  gap in the middle for tapped rows and M4 routes across the column.
+- Each column's lane logic sits in the 9.37 um channel on its west side.
+- Every macro has a 2 um halo. Gaps narrower than 14 um between macros, or
+  between a macro and the core edge, get a soft blockage, because rows that
+  short get no taps.
+- All functional and scan pins are on the west edge, alternating between M4
+  and M6, spread evenly over the core's height.
+
+West-edge pin order
+~~~~~~~~~~~~~~~~~~~
+
+From north to south, with bit 0 of each bus northmost:
+
+#. ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+   (in that order, each channel's address or data first, then valid and
+   ready)
+#. ``axi_clk``, ``axi_rst_n``
+#. ``desc_valid``, ``desc_data``, ``desc_ready``
+#. ``clk``, ``rst_n``
+#. ``verdict_valid``, ``verdict_data``
+#. ``scan_en``, ``scan_in``, ``scan_out``
+
 Power
 -----
 
