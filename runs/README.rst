@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is one run of the flow at the commit named. WNS and TNS are setup at
+SS with 5% OCV (10% on the SRAMs) and the specification's uncertainty; hold is
+the worst hold slack at FF. A dash means the stage had not been reached. The
+records beside this file give the cause and fix for each run that decided
+something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Utilization
+   * - place-1 (`placement trial`_)
+     - b3b16f9
+     - Placement, ideal clocks
+     - 0 (worst +9.2)
+     - 0
+     - -30 (ideal clocks, before hold repair)
+     - 0
+     - -
+     - 54.2%
+
+.. _placement trial: placement-trial.rst

@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# Runs every check that gates a landing and closes with a count of passes and failures.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+missed=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name"
+    else
+        failed=$((failed + 1))
+        missed+=("$name")
+        echo "FAIL $name"
+        tail -40 "build/ci/$name.log"
+    fi
+}
+
+
+step function signoff run signoff/hhd.toml --only lock,design,bench,mutants --out build/signoff/ci
+step flow make ci-flow
+step equivalence make equiv
+step early make early
+step floorplan make check-floorplan
+step floorplan-bad-input make check-floorplan-case
+
+[ ${#missed[@]} -eq 0 ] || echo "failed: ${missed[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
