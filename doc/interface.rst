@@ -186,7 +186,8 @@ Verdict
 
 Verdicts leave in the order of their descriptors. ``verdict_valid`` is high
 for exactly one cycle per accepted descriptor, and ``verdict_data`` is held
-between verdicts.
+between verdicts. A core reset may change ``verdict_data`` while
+``verdict_valid`` is low.
 
 Latency is counted from the edge that accepts the descriptor to the edge at
 which the policer captures the verdict. It is exactly 8 cycles for every
@@ -304,7 +305,8 @@ cycle in which the timer is at or above the epoch length and no sweep pass is
 unfinished, the tag advances by one (modulo 4), the timer restarts at 0 and a
 sweep pass over all 256 indices starts. An operation carries the tag of its
 issue cycle, so a slot whose issue cycle ends at that edge still carries the
-old tag. The
+old tag. An epoch therefore lasts ``EPOCH_LENGTH`` + 1 cycles when no pass
+holds it back. The
 tag never advances while a pass is unfinished, so a word cannot alias even
 when a pass overruns. A shortened length takes effect at once: with the timer
 already past a new, shorter length, the epoch ends in the next cycle in which
@@ -375,12 +377,13 @@ register is 32 bits wide at an address that is a multiple of 4.
 
 Write strobes select bytes. The clamps above apply to the value that the
 strobes give. A write to an RW register is answered OKAY after the register
-holds the new value. Reads of ``STATUS`` see the core with a delay of a few
-cycles.
+holds the new value. Reads of ``STATUS`` see the core with a delay of at
+most 16 core cycles.
 
-Every other address in 0x0000 to 0x7FFF, an address whose bits [1:0] are
-not 0, a write to an RO register, and a write to the counter window is
-answered SLVERR and changes nothing. A read answered SLVERR returns 0. A read
+Every other address in 0x0000 to 0x7FFF, an address in either space whose
+bits [1:0] are not 0, a write to an RO register, and a write to the counter
+window is answered SLVERR and changes nothing. A read answered SLVERR returns
+0, and so does a counter read refused during a core reset or clear pass. A read
 taken in the same cycle as a write to the same register returns the old
 value.
 
@@ -396,7 +399,9 @@ cycle in the cycle after ``s_axi_arvalid`` is first high while no read
 response waits. A request offered while the synchronized reset acts is
 accepted in the first cycle after it ends. ``s_axi_bvalid`` and ``s_axi_rvalid``
 stay high, with their data, until taken. Responses are OKAY (0) or SLVERR (2).
-The number of cycles from a request to its response is free.
+The number of cycles from a request to its response is free, within the
+bounds below. Where this note counts cycles from a response, it counts from
+the edge at which ``s_axi_bvalid`` or ``s_axi_rvalid`` is first high.
 
 Counter read window
 ~~~~~~~~~~~~~~~~~~~
@@ -447,7 +452,9 @@ was. A low-half read during a core reset or clear pass is answered SLVERR at
 once. A counter read waits, in the sense of the slot rules, from the second
 core cycle after its low-half read is accepted. While a sweep pass is unfinished the
 sweep has priority, so a counter read waits for at most 33,000 core cycles
-from its request to its slot.
+from its request to its slot, and ``s_axi_rvalid`` rises within 33,100 core
+cycles of the read address handshake. A high-half read taken 32 or more core
+cycles after ``rst_n`` falls is answered SLVERR.
 
 Requests that meet
 ------------------
@@ -481,7 +488,9 @@ Resets
 ------
 
 Each reset is asynchronous at its pin and acts 2 to 3 cycles of its own clock
-later, through a two-flop synchronizer. Both clocks must run during either
+later, through a two-flop synchronizer. Seen at the ports, ``desc_ready`` is
+first high 515 or 516 core cycles after ``rst_n`` rises, and the first AXI
+request is taken 3 or 4 ``axi_clk`` edges after ``axi_rst_n`` rises. Both clocks must run during either
 reset, and each reset must be held for at least 16 cycles of its clock.
 
 .. list-table::
