@@ -3,6 +3,7 @@ SIGNOFF_SDC_DIR := /opt/signoff
 
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 ROUTER_VERSION := $(shell laypnr --version 2>/dev/null)
+ROUTER_SETUP := tools/router_setup.tcl
 
 # SYNTHESIS
 # $1 netlist folder, $2 1 to keep the units apart for a count
@@ -18,9 +19,17 @@ endef
 # $1 stage script, $2 input database or netlist, $3 stage folder
 define run_stage
 	@mkdir -p $3 && rm -f $3/$(TOP).odb $3/$(TOP).def $3/$(TOP).v
-	FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) STAGE_INPUT=$2 STAGE_DIR=$3 SDC=$(SDC_FUNC) \
+	FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) STAGE_INPUT=$2 STAGE_DIR=$3 SDC=$(SDC_FUNC) ROUTER_SETUP=$(ROUTER_SETUP) \
 	laypnr -threads $(THREADS) -exit -log $3/$(notdir $(basename $1)).log $1 > /dev/null 2>&1 \
 	|| (tail -40 $3/$(notdir $(basename $1)).log; exit 1)
+endef
+
+# WIRING CHECK
+# Opens, dead ends and loops in the routed metal, by the router's own check. $1 database, $2 folder
+define run_wiring_check
+	STAGE_INPUT=$1 STAGE_DIR=$2 laypnr -threads $(THREADS) -exit -log $2/wiring.log tools/wiring.tcl > /dev/null 2>&1 \
+	|| (tail -20 $2/wiring.log; exit 1)
+	@cat $2/wiring.rpt
 endef
 
 # EQUIVALENCE

@@ -1,0 +1,119 @@
+VIEWS := $(BUILD)/views
+ANALYSIS := $(BUILD)/analysis
+ROUTED ?= $(BUILD)/route
+FINAL ?= $(BUILD)/final
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+ANALYSIS_THREADS := 4
+RC_TABLE ?= flow/rc_table.tcl
+SETUP_MARGINS ?= flow/setup_margins.tcl
+VIEW_COMMON := $(FLOW_COMMON) flow/views.tcl
+
+.PHONY: views rc-correlation rc-fit rc-correlation-case margins margins-case
+
+# EXTRACTION
+# The open extractor reads the DEF with the kit's rules and via resistances, as sign-off does.
+# $1 DEF, $2 SPEF, $3 log
+define extract
+	@mkdir -p $(dir $2) $(dir $3) && rm -f $2
+	FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) DEF=$1 SPEF=$2 openroad -no_init -exit -threads $(ANALYSIS_THREADS) flow/extract.tcl > $3 2>&1 || (tail -20 $3; exit 1)
+	@grep -q '^\*D_NET' $2 || (echo "$2 holds no extracted net"; exit 1)
+endef
+
+# $1 script, $2 database, $3 log, $4 settings
+analysis = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) ROUTER_SETUP=$(ROUTER_SETUP) STAGE_INPUT=$2 STAGE_DIR=$(dir $3) $4 laypnr -threads $(ANALYSIS_THREADS) -exit -log $3 $1 > /dev/null 2>&1
+
+# HAND-OFF VIEWS
+views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+	@ls -l $^
+
+$(VIEWS)/$(TOP).gds: $(FINAL)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ASAP7 has one set of extraction rules, so every corner's SPEF comes out the same.
+$(VIEWS)/$(TOP)_%.spef: $(FINAL)/$(TOP).def flow/extract.tcl flow/config.tcl
+	$(call extract,$<,$@,$(VIEWS)/logs/$(TOP)_$*.spef.log)
+
+# $1 view, $2 corner, $3 constraints, $4 file
+define write_view
+	@mkdir -p $(VIEWS)/logs && rm -f $4
+	$(call analysis,flow/views.tcl,$(FINAL)/$(TOP).odb,$(VIEWS)/logs/$(notdir $4).log,VIEW=$1 VIEW_CORNER=$2 VIEW_FILE=$4 SDC=$3 SPEF=$(VIEWS)/$(TOP)_$2.spef) || (tail -30 $(VIEWS)/logs/$(notdir $4).log; exit 1)
+	@test -s $4 || (echo "no $4 written"; exit 1)
+endef
+
+# The timing model counts a port's driving cell into every arc, so it is written from a copy of the
+# functional constraints without set_driving_cell.
+$(VIEWS)/logs/$(TOP)_func_undriven.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+	@! grep -q set_driving_cell $@
+
+$(VIEWS)/$(TOP)_%.lib: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP)_%.spef $(VIEWS)/logs/$(TOP)_func_undriven.sdc $(VIEW_COMMON)
+	$(call write_view,liberty,$*,$(VIEWS)/logs/$(TOP)_func_undriven.sdc,$@)
+
+$(VIEWS)/$(TOP)_%.sdc: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP)_ss.spef constraints/$(TOP)_%.sdc $(VIEW_COMMON)
+	$(call write_view,sdc,ss,constraints/$(TOP)_$*.sdc,$@)
+
+$(VIEWS)/$(TOP).lef: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP)_ss.spef $(VIEW_COMMON) $(SDC_FUNC)
+	$(call write_view,lef,ss,$(SDC_FUNC),$@)
+
+$(VIEWS)/$(TOP).v: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP)_ss.spef $(VIEW_COMMON) $(SDC_FUNC)
+	$(call write_view,netlist,ss,$(SDC_FUNC),$@)
+
+# RC CORRELATION
+# rc-correlation checks the table in use on the routed database. rc-fit writes the table anew from
+# that database before the same check.
+$(ANALYSIS)/extract/route.spef: $(ROUTED)/$(TOP).def flow/extract.tcl flow/config.tcl
+	$(call extract,$<,$@,$(ANALYSIS)/extract/route.log)
+
+RC_INPUTS := $(ROUTED)/$(TOP).odb $(ANALYSIS)/extract/route.spef flow/rc_correlation.tcl $(FLOW_COMMON) $(SDC_FUNC)
+
+# $1 1 to fit and write the table, $2 table, $3 output folder
+rc_check = $(call analysis,flow/rc_correlation.tcl,$(ROUTED)/$(TOP).odb,$3/rc_correlation.log,SDC=$(SDC_FUNC) SPEF=$(ANALYSIS)/extract/route.spef RC_FIT=$1 RC_TABLE=$2)
+
+rc-correlation: $(RC_INPUTS)
+	@mkdir -p $(ANALYSIS)/rc
+	$(call rc_check,0,$(RC_TABLE),$(ANALYSIS)/rc) || (tail -30 $(ANALYSIS)/rc/rc_correlation.log; exit 1)
+	@cat $(ANALYSIS)/rc/rc_correlation.rpt
+
+rc-fit: $(RC_INPUTS)
+	@mkdir -p $(ANALYSIS)/rc-fit
+	$(call rc_check,1,$(RC_TABLE),$(ANALYSIS)/rc-fit) || (tail -30 $(ANALYSIS)/rc-fit/rc_correlation.log; exit 1)
+	@cat $(ANALYSIS)/rc-fit/rc_correlation.rpt
+
+# The check must fail on a table with the M3 resistance in ohms rather than kilo-ohms per micron.
+rc-correlation-case: $(RC_INPUTS)
+	@mkdir -p $(ANALYSIS)/rc-case
+	! $(call rc_check,0,tests/cases/rc_table_m3_ohms.tcl,$(ANALYSIS)/rc-case)
+	grep -q "paths are estimated more than 10% off" $(ANALYSIS)/rc-case/rc_correlation.log
+	@grep rc_table_m3_ohms $(ANALYSIS)/rc-case/rc_correlation.rpt
+
+# STAGE MARGINS
+# Each stage's endpoint slacks at SS, from its own database and estimate, against sign-off's on the
+# extracted final database.
+# $1 stage, $2 database, $3 further inputs
+define margin_stage
+$(ANALYSIS)/margins/$1.slack: $2 flow/stage_slack.tcl $(FLOW_COMMON) $(SDC_FUNC) $3
+	@mkdir -p $$(@D) && rm -f $$@
+	$$(call analysis,flow/stage_slack.tcl,$2,$$(@D)/$1.log,MARGIN_STAGE=$1 SDC=$(SDC_FUNC) SPEF=$(VIEWS)/$(TOP)_ss.spef) || (tail -30 $$(@D)/$1.log; exit 1)
+	@test -s $$@ || (echo "no $$@ written"; exit 1)
+endef
+
+$(eval $(call margin_stage,place,$(BUILD)/place/$(TOP).odb))
+$(eval $(call margin_stage,cts,$(BUILD)/cts/$(TOP).odb))
+$(eval $(call margin_stage,route,$(ROUTED)/$(TOP).odb))
+$(eval $(call margin_stage,signoff,$(FINAL)/$(TOP).odb,$(VIEWS)/$(TOP)_ss.spef))
+
+MARGIN_SLACKS := $(foreach stage,place cts route signoff,$(ANALYSIS)/margins/$(stage).slack)
+
+margins: $(MARGIN_SLACKS) flow/margins.tcl $(SETUP_MARGINS)
+	MARGIN_DIR=$(ANALYSIS)/margins MARGINS=$(SETUP_MARGINS) tclsh flow/margins.tcl
+
+# The check must fail with margins tighter than the losses measured.
+margins-case: $(MARGIN_SLACKS) flow/margins.tcl
+	! MARGIN_DIR=$(ANALYSIS)/margins MARGINS=tests/cases/setup_margins_tight.tcl tclsh flow/margins.tcl > $(ANALYSIS)/margins/case.log 2>&1
+	grep -q "lose more slack than their stage's margin" $(ANALYSIS)/margins/case.log
+	@grep -m3 FAIL $(ANALYSIS)/margins/case.log
