@@ -7,13 +7,16 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_FUNC := constraints/hhd_func.sdc
 SDC_SHIFT := constraints/hhd_shift.sdc
-FLOW_COMMON := flow/config.tcl flow/open.tcl flow/setup.tcl
+FLOW_COMMON := flow/config.tcl flow/open.tcl flow/setup.tcl flow/rc_table.tcl
 
 include tools/flow.mk
 -include tools/sim.mk
+-include tools/views.mk
+-include tools/checks.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth synth-units floorplan scan pdn place ci-flow equiv early check-floorplan check-floorplan-case image FORCE
+.PHONY: synth synth-units floorplan scan pdn place cts route eco final layout ci-flow equiv early check-floorplan \
+	check-floorplan-case image FORCE
 
 # STAMPS
 # A stage runs again only when the digest of its inputs changes, so that a rebuilt database with
@@ -44,7 +47,7 @@ define layout_stage
 $1: $(BUILD)/$1/$(TOP).odb
 
 $(BUILD)/$1/inputs.sha256: $2 FORCE
-	$$(call stamp,$$@,$2 $(FLOW_COMMON) $(SDC_FUNC) flow/$1.tcl $3,$(ROUTER_VERSION) $(PLATFORM_DIR))
+	$$(call stamp,$$@,$2 $(FLOW_COMMON) $(ROUTER_SETUP) $(SDC_FUNC) flow/$1.tcl $3,$(ROUTER_VERSION) $(PLATFORM_DIR))
 
 $(BUILD)/$1/$(TOP).odb: $(BUILD)/$1/inputs.sha256
 	$$(call run_stage,flow/$1.tcl,$2,$(BUILD)/$1)
@@ -57,6 +60,35 @@ $(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(TOP).v))
 $(eval $(call layout_stage,scan,$(BUILD)/floorplan/$(TOP).odb))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan/$(TOP).odb))
 $(eval $(call layout_stage,place,$(BUILD)/pdn/$(TOP).odb,flow/chains.tcl))
+$(eval $(call layout_stage,cts,$(BUILD)/place/$(TOP).odb,flow/clocks.tcl))
+$(eval $(call layout_stage,route,$(BUILD)/cts/$(TOP).odb,flow/clocks.tcl))
+$(eval $(call layout_stage,eco,$(BUILD)/route/$(TOP).odb,flow/clocks.tcl))
+$(eval $(call layout_stage,final,$(BUILD)/eco/$(TOP).odb,flow/clocks.tcl))
+
+# ROUTED CHECKS
+route: $(BUILD)/route/wiring.rpt
+final: $(BUILD)/final/wiring.rpt $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
+layout: route final
+
+$(BUILD)/%/wiring.rpt: $(BUILD)/%/$(TOP).odb
+	$(call run_wiring_check,$<,$(@D))
+
+# GDS
+# The routed DEF is streamed with the platform's layer map and the kit's cell layouts, each cell
+# kept as an instance. The macro has no layout and stays an empty cell.
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+STREAM_CELLS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def scripts/stream_gds.py
+	python3 scripts/stream_gds.py --def $< --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(foreach lef,$(STREAM_LEFS),--lef $(lef)) $(foreach gds,$(STREAM_CELLS),--gds $(gds)) \
+		--allow-empty 'fakeram_.*' --out $@ > $(BUILD)/final/stream.log 2>&1 || (cat $(BUILD)/final/stream.log; rm -f $@; exit 1)
+	@tail -1 $(BUILD)/final/stream.log
+
+$(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< LAYERS="M4 M5 M6 M7" IMAGE=$(abspath $@) \
+	openroad -no_init -exit scripts/layout_image.tcl > $(BUILD)/final/image.log 2>&1 || (tail -20 $(BUILD)/final/image.log; exit 1)
 
 # CONTINUOUS INTEGRATION
 # Synthesis through placement, failing on an unconstrained endpoint, a constraint that matches
@@ -85,9 +117,14 @@ check-floorplan: $(BUILD)/floorplan/$(TOP).def $(BUILD)/place/$(TOP).def
 	STAGE=place DEF=$(BUILD)/place/$(TOP).def $(CHECK_FLOORPLAN) > $(BUILD)/check-floorplan/place.log 2>&1; \
 	status=$$?; grep -E "^(FAIL|placed|floorplan)" $(BUILD)/check-floorplan/place.log; exit $$status
 
-# The check must fail on a placement that breaks the targets.
+# The check must fail on a placement that breaks the targets, and for the planted faults rather
+# than for a crash.
 check-floorplan-case:
-	! STAGE=place DEF=tests/cases/floorplan_bad.def $(CHECK_FLOORPLAN)
+	@mkdir -p $(BUILD)/check-floorplan
+	! STAGE=place DEF=tests/cases/floorplan_bad.def $(CHECK_FLOORPLAN) > $(BUILD)/check-floorplan/bad.log 2>&1
+	grep -q "floorplan checks failed" $(BUILD)/check-floorplan/bad.log
+	grep -q "is not a scan flop" $(BUILD)/check-floorplan/bad.log
+	grep -q "not on the west edge" $(BUILD)/check-floorplan/bad.log
 
 # PICTURE
 image: $(BUILD)/place/$(TOP).def

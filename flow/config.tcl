@@ -40,6 +40,9 @@ set pin_layers {M4 M6}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_pin_layers {M8 M9}
+set route_adjustments {}         ;# layer and share of its tracks held back from global routing
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set route_slack_floor -20        ;# ps at SS after repair on global routes, below which routing stops
 
 # SCAN
 set scan_chains 8
@@ -49,3 +52,16 @@ set reset_ports {rst_n axi_rst_n}
 
 # PLACEMENT
 set place_density 0.62
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_max_skew 30            ;# ps, with the tree builder's reserve for routing
+set sram_clock_lead 40           ;# ps at FF, macro clock pin ahead of its lane registers
+set sram_lead_reserve 5          ;# ps kept at the tree for routing and extraction
+set scan_enable_leaf 32          ;# scan enable pins on one leaf buffer
+set scan_enable_branch 8         ;# buffers below each inner buffer
+
+# TIMING REPAIR
+set setup_margin 10              ;# ps, for the wire that the next stage adds
+set hold_margin 5                ;# ps, for the drift from estimated to extracted wires
+set limit_margin 15              ;# percent of slew and load limits, for long nets read slower at sign-off

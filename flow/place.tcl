@@ -8,6 +8,12 @@ global_placement -density $place_density
 source $::env(FLOW_DIR)/chains.tcl
 global_connect
 
+# PORT BUFFERS
+# Each switching port gets a buffer of its own, so that the neighbour sees one known pin and the
+# logic behind the port is free to move. scan_en is held by case analysis, so it is skipped here
+# and gets its tree with the clocks.
+buffer_ports
+
 # TIMING-DRIVEN PLACEMENT
 hold_slvt_cap
 global_placement -timing_driven -skip_initial_place -density $place_density

@@ -42,7 +42,7 @@ proc slvt_share {} {
     set slvt 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {![$master isCore] || [$master getType] eq "CORE_WELLTAP"} continue
+        if {![$master isCore] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
         incr cells
         if {[string match *_SL [$master getName]]} { incr slvt }
     }
