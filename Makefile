@@ -15,7 +15,7 @@ include tools/flow.mk
 -include tools/checks.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth synth-units floorplan scan pdn place cts route eco final layout ci-flow equiv early check-floorplan \
+.PHONY: synth synth-units floorplan scan pdn place cts route eco final layout ci-flow equiv early check-floorplan check-final signoff \
 	check-floorplan-case image FORCE
 
 # STAMPS
@@ -125,8 +125,28 @@ check-floorplan-case:
 	grep -q "floorplan checks failed" $(BUILD)/check-floorplan/bad.log
 	grep -q "is not a scan flop" $(BUILD)/check-floorplan/bad.log
 	grep -q "not on the west edge" $(BUILD)/check-floorplan/bad.log
+	grep -q "SLVT is .* above 28%" $(BUILD)/check-floorplan/bad.log
 
 # PICTURE
 image: $(BUILD)/place/$(TOP).def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< LAYERS="M4" IMAGE=$(abspath $(BUILD))/place/$(TOP).png \
 	openroad -no_init -exit scripts/layout_image.tcl
+
+# FINAL LAYOUT TARGETS
+# The routed block is held to the same floorplan and scan targets as the placed one.
+check-final: $(BUILD)/final/$(TOP).def
+	@mkdir -p $(BUILD)/check-floorplan
+	STAGE=place DEF=$< $(CHECK_FLOORPLAN) > $(BUILD)/check-floorplan/final.log 2>&1; \
+	status=$$?; grep -E "^(FAIL|SLVT|placed|floorplan)" $(BUILD)/check-floorplan/final.log; exit $$status
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command, then the project's own checks,
+# each run even when an earlier one fails.
+OWN_CHECKS := check-floorplan check-floorplan-case check-final reset-xcheck reset-xcheck-case scan-shift scan-shift-case \
+	rc-correlation rc-correlation-case margins margins-case
+
+signoff: layout views
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
+	exit $$status

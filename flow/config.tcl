@@ -58,7 +58,7 @@ set clock_wire_layer M5
 set clock_max_skew 30            ;# ps, with the tree builder's reserve for routing
 set sram_clock_lead 40           ;# ps at FF, macro clock pin ahead of its lane registers
 set sram_lead_reserve 5          ;# ps kept at the tree for routing and extraction
-set scan_enable_leaf 32          ;# scan enable pins on one leaf buffer
+set scan_enable_leaf 24          ;# scan enable pins on one leaf buffer
 set scan_enable_branch 8         ;# buffers below each inner buffer
 
 # TIMING REPAIR

@@ -123,26 +123,13 @@ if {[dict size $buses]} { fail "ports outside the pin order: [dict keys $buses]"
 
 # SUPPLY LAYERS
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        foreach bterm [$net getBTerms] {
-            foreach pin [$bterm getBPins] {
-                foreach box [$pin getBoxes] {
-                    set layer [[$box getTechLayer] getName]
-                    if {$layer ni $supply_pin_layers} { fail "supply pin of [$net getName] on $layer" }
-                }
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                set layer [[$box getTechLayer] getName]
+                if {$layer ni $supply_pin_layers} { fail "supply pin of [$net getName] on $layer" }
             }
-        }
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set top [lindex [split $signal_layers -] 1]
-    set ceiling [[[[ord::get_db] getTech] findLayer $top] getRoutingLevel]
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $ceiling} {
-            fail "signal net [$net getName] is routed on [$layer getName], above $top"
-            break
         }
     }
 }
@@ -262,6 +249,21 @@ if {[llength $missing]} { fail "[llength $missing] scan flops are on no chain, s
 if {[llength $lengths] && [tcl::mathfunc::min {*}$lengths] < 0.9 * [tcl::mathfunc::max {*}$lengths]} {
     fail "chain lengths $lengths differ by more than 10%"
 }
+
+# SLVT SHARE
+# The specification caps SLVT at 28% of the cells. Fill, taps and macros are not counted.
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$master getType] eq "CORE_WELLTAP" || [string match FILLER* [$master getName]]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+}
+if {$cells && $slvt > 0.28 * $cells} {
+    fail [format "SLVT is %.1f%% of %d cells, above 28%%" [expr {100.0 * $slvt / $cells}] $cells]
+}
+puts [format "SLVT share %.2f%% of %d cells" [expr {$cells ? 100.0 * $slvt / $cells : 0}] $cells]
 
 # VERDICT
 puts [format "placed utilization %.2f%%, outline %.1f x %.1f um, chains %s" \

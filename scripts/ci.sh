@@ -24,7 +24,7 @@ step() {
 }
 
 
-step function signoff run signoff/hhd.toml --only lock,design,bench,mutants --out build/signoff/ci
+step function signoff run signoff/hhd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step flow make ci-flow
 step equivalence make equiv
 step early make early

@@ -366,7 +366,7 @@ ROW ROW_358 asap7sc7p5t 1080 97740 N DO 2000 BY 1 STEP 54 0 ;
 ROW ROW_359 asap7sc7p5t 1080 98010 FS DO 2000 BY 1 STEP 54 0 ;
 COMPONENTS 3 ;
 - u_lane_gen[0].u_lane.u_sram.u_macro fakeram_256x64 + FIXED ( 40000 20000 ) S ;
-- u_lane_gen[0].u_lane.index_reg BUFx2_ASAP7_75t_L + PLACED ( 38500 30000 ) N ;
+- u_lane_gen[0].u_lane.index_reg BUFx2_ASAP7_75t_SL + PLACED ( 38500 30000 ) N ;
 - u_ingress.valid_reg DFFHQNx1_ASAP7_75t_L + PLACED ( 10000 10000 ) N ;
 END COMPONENTS
 PINS 2 ;

@@ -1,0 +1,19 @@
+name,figure,value
+hhd,bench_latency_cycles,8
+hhd,bench_mpps,550.06
+hhd,bench_mpps_298,298.02
+hhd,bench_mpps_floor_epochs,545.76
+hhd,bench_read_wait_cycles,32882
+hhd,cell_area_um2,2192.02
+hhd,core_area_um2,21029.3
+hhd,die_area_um2,21673.3
+hhd,excepted_endpoints,8
+hhd,exceptions,10
+hhd,hold_slack_ns,0.004349
+hhd,max_delays_ns,2.727
+hhd,period_ns,0.909
+hhd,power_mw,46.7486
+hhd,setup_slack_ns,0.027629
+hhd,synth_cells,12088
+hhd,timed_endpoints,14798
+hhd,wire_length_um,173390
