@@ -186,8 +186,17 @@ only) and the specification's uncertainty.
      - up to about 150 um of buffered wire
 
 Every SRAM input needs 50 ps of hold at every corner, so hold binds at the
-fast corner. The SRAM clock pins hang on the register tree ahead of the lane
-registers, because their outputs have 218 ps of clock-to-output to spare.
+fast corner. The SRAM clock pins are therefore clocked ahead of the lane
+registers that feed them, by at least 40 ps at FF, which the SRAM outputs can
+afford with their 218 ps of clock-to-output. The lead is built by script: the
+SRAMs hang on a branch from the root buffer of the ``clk`` tree, and delay
+stages go between the root buffer and the register tree (see the Oboe-HHD
+flow note, section Clock structure). In the final stage's timing of the
+signed-off layout the lead is 52.6 to 63.5 ps at FF and 92.5 to 109.5 ps at
+SS. The SS lead is above the 75 ps
+first planned, because the SRAM's typical-only view gives it the same
+clock-to-output at SS, so the SS figures that rest on it are estimates. The
+SRAM address path keeps 909 - 27 - 55 - 110 = 717 ps at SS.
 
 Size
 ----
@@ -232,6 +241,18 @@ check.
 
 Floorplan
 ---------
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that signed off the first full pass
+(becae3c). The die is 120.528 um wide and 179.820 um tall (21,673 um2), with a
+core of 118.368 um by 177.660 um (21,029 um2), and the west-edge pin order
+below is the parser's and policer's. From here on an RTL change needs a reason
+from a report, a review or a failing test.
+
+Outline
+~~~~~~~
 
 The outline follows from the synthesized area at 52% starting utilization
 with a height to width of 3:2. The core is 118.37 um wide and 177.66 um tall

@@ -29,4 +29,24 @@ something.
      - -
      - 54.2%
 
+   * - signoff-1 (`first full pass`_)
+     - f7fc700
+     - Whole sign-off, FAIL on structure, electrical, record
+     - +10.4
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 54.7%
+   * - signoff-2 (`first full pass`_)
+     - becae3c
+     - Whole sign-off, SIGNOFF PASS
+     - +27.6
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 54.5%
+
 .. _placement trial: placement-trial.rst
+.. _first full pass: first-full-pass.rst
