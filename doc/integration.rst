@@ -1,9 +1,12 @@
 Oboe-HHD integration notes
 ==========================
 
-``hhd`` is a flat hard block with thirteen ``fakeram_256x64`` macros inside.
-The scrubbing ASIC instantiates it once per 200GbE port. Every functional pin
-is on the west edge, beside the parser and the policer.
+``hhd`` is a flat hard block with thirteen ``fakeram_256x64`` macros inside,
+120.528 um wide and 179.820 um tall. The scrubbing ASIC instantiates it once
+per 200GbE port. Every functional pin is on the west edge, beside the parser
+and the policer, in the order given in the plan, section West-edge pin order.
+The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the
+constraints of both modes) are built by ``make views``.
 
 Clocks
 ------
@@ -53,7 +56,8 @@ Port timing
    * - ``s_axi_*``
      - Input and output delay 910 ps against ``axi_clk``
    * - ``scan_*``
-     - Shift mode only, 10 ns clocks
+     - Shift mode: 2 ns on each side of the 10 ns shift cycle. In
+       functional mode they carry the descriptor and verdict budgets
 
 Scan
 ----

@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow at the commit named. WNS and TNS are setup at
 SS with 5% OCV (10% on the SRAMs) and the specification's uncertainty; hold is
-the worst hold slack at FF. A dash means the stage had not been reached. The
+the worst hold slack at FF. Area counts cells and macros, fill and taps
+aside. A dash means the stage had not been reached. The
 records beside this file give the cause and fix for each run that decided
 something.
 
@@ -19,6 +20,7 @@ something.
      - Overflow
      - DRC
      - Utilization
+     - Area (um2)
    * - place-1 (`placement trial`_)
      - b3b16f9
      - Placement, ideal clocks
@@ -28,6 +30,7 @@ something.
      - 0
      - -
      - 54.2%
+     - 11,397
 
    * - signoff-1 (`first full pass`_)
      - f7fc700
@@ -38,6 +41,7 @@ something.
      - 0
      - 0
      - 54.7%
+     - 11,318
    * - signoff-2 (`first full pass`_)
      - becae3c
      - Whole sign-off, SIGNOFF PASS
@@ -47,6 +51,7 @@ something.
      - 0
      - 0
      - 54.5%
+     - 11,321
 
 .. _placement trial: placement-trial.rst
 .. _first full pass: first-full-pass.rst
