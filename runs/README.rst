@@ -53,5 +53,17 @@ something.
      - 54.5%
      - 11,321
 
+   * - hold-1 (`hold margin trial`_)
+     - 4309846 with a 12 ps hold margin
+     - Five sign-off checks, all passed
+     - +14.4
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 54.8%
+     - 11,366
+
 .. _placement trial: placement-trial.rst
+.. _hold margin trial: hold-margin-trial.rst
 .. _first full pass: first-full-pass.rst
