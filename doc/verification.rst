@@ -71,8 +71,8 @@ Runs
      - Random traffic, register writes and counter reads mixed
 
 The twelve runs take about 21 s in Verilator under the sign-off command and
-about 54 s in the four-state simulator (``make bench`` and ``make
-bench-poppy``).
+about 54 s in the four-state simulator. ``make bench`` runs them in Verilator;
+the simulator's own target is in the tool notes.
 
 Results
 -------
