@@ -4,7 +4,7 @@
 # ideal clocks, so the SRAM clock lead and the hold buffers on the macro inputs count in full, and
 # the route stage's hold repair adds buffers on scan paths that the tree's figures don't show.
 set stage_setup_margin {
-    place 330
-    cts   190
+    place 345
+    cts   120
     route 15
 }
