@@ -30,6 +30,8 @@ step equivalence make equiv
 step early make early
 step floorplan make check-floorplan
 step floorplan-bad-input make check-floorplan-case
+step reset-xcheck make reset-xcheck
+step reset-xcheck-bad-input make reset-xcheck-case
 
 [ ${#missed[@]} -eq 0 ] || echo "failed: ${missed[*]}"
 echo "$passed passed, $failed failed"
