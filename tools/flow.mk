@@ -61,8 +61,6 @@ define run_equiv
 		"clock: [clk, axi_clk]" \
 		"control_rule: off" \
 		"constants: {scan_en: 0}" \
-		"reset: {rst_n: 0, axi_rst_n: 0}" \
-		"reset_cycles: 8" \
 		"hints: ['in/stages']" \
 		"threads: $(THREADS)" \
 		"budget_wall_s: 1800" \
