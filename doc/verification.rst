@@ -142,6 +142,6 @@ Not covered
 
 - Capture mode of the scan chains and any pattern generation. Scan is checked
   in shift only.
-- The equivalence run of CI starts from both resets held; the sign-off
-  command's own equivalence and RTL checks start from matching states.
+- The equivalence run of CI holds ``scan_en`` at 0 and does not look for
+  glitches on clocks and resets. Shift mode is checked by simulation only.
 - The spread of the H3 hashes is not measured.
