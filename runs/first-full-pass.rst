@@ -138,8 +138,11 @@ are estimates.
 Not checked here
 ----------------
 
-- DRC judged 47 of 234 windows, as the command does by default. Other windows
-  were not drawn.
+- DRC judges 47 of the die's 234 windows in each run. Five further draws
+  (``--only drc`` with seeds 1 to 5, on the layout of commit becae3c) passed
+  too, each with 17,203 to 20,198 markers in rules that stock blocks also
+  break. How many distinct windows the six draws covered together was not
+  counted, so parts of the die may still be unchecked.
 - Antenna rules: the kit has none.
 - The SRAM output hold at SS is +11 ps and the hold slack at FF +4.3 ps. Both
   are thin, and both rest on the typical-only SRAM view.
