@@ -64,6 +64,18 @@ something.
      - 54.8%
      - 11,366
 
+   * - place-2 (`planned clock arrival trial`_)
+     - 90dbdb9 with the SRAM lead planned at placement
+     - Three sign-off checks, FAIL on hold
+     - +24.5
+     - 0
+     - -1.5
+     - 0
+     - 0
+     - 54.5%
+     - not measured
+
 .. _placement trial: placement-trial.rst
+.. _planned clock arrival trial: planned-arrival-trial.rst
 .. _hold margin trial: hold-margin-trial.rst
 .. _first full pass: first-full-pass.rst
