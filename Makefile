@@ -126,6 +126,7 @@ check-floorplan-case:
 	grep -q "is not a scan flop" $(BUILD)/check-floorplan/bad.log
 	grep -q "not on the west edge" $(BUILD)/check-floorplan/bad.log
 	grep -q "SLVT is .* above 28%" $(BUILD)/check-floorplan/bad.log
+	grep -q "die is 110.160 x 99.360 um, not the 120.528 x 179.820 um fixed at RTL freeze" $(BUILD)/check-floorplan/bad.log
 
 # PICTURE
 image: $(BUILD)/place/$(TOP).def

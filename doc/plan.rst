@@ -235,9 +235,8 @@ and the first plan 25,000. Both counted far more logic per lane than a
 read-modify-write pipeline with one 32-bit and one 26-bit adder needs. We
 correct the planned size to about 12,000 synthesized cells and about 19,000
 placed instances, taps, ties and repair buffers included. Nothing was added to
-reach the earlier figures. Note that the sign-off configuration still carries
-a planned size of 96,000 cells, which is only an upper bound for its size
-check.
+reach the earlier figures. The specification's limits plan 24,200 cells,
+twice the first synthesis, so the size check bounds synthesis at 36,300.
 
 Floorplan
 ---------
@@ -254,10 +253,25 @@ from a report, a review or a failing test.
 Outline
 ~~~~~~~
 
-The outline follows from the synthesized area at 52% starting utilization
-with a height to width of 3:2. The core is 118.37 um wide and 177.66 um tall
-(21,029 um2), with 1.08 um between core and die, so the die is 120.53 um by
-179.82 um. The outline is fixed at RTL freeze.
+The outline is fixed at RTL freeze and stated in the flow's configuration.
+It was derived from the freeze netlist:
+
+- The synthesized cells and macros take 10,923.8 um2 by their LEF outlines
+  (the 13 macros 9,129.1 um2, standard cells 1,794.7 um2). At 52% starting utilization that asks
+  for 21,007 um2 of core.
+- At a height to width of 3:2 the core is 118.34 um wide, rounded up to the
+  0.054 um site grid as 118.368 um (2,192 sites). Its height of 177.55 um is
+  rounded up to whole row pairs of 0.54 um as 177.660 um (658 rows).
+- The core of 21,029 um2 then starts at 51.95% utilization. With 1.08 um
+  between core and die, the die is 120.528 um by 179.820 um (21,673 um2).
+
+The floorplan stage uses these figures as they stand and reports the
+utilization that the netlist gives. It stops when the cells would need more
+than 58% of the core, since the placer's density of 0.62 needs the rest for
+the clock tree and repair. The floorplan check holds the placed and the
+final layout to the same die and core.
+
+Inside the core:
 
 - A front strip of 14 um along the west edge holds the pins, the ingress,
   hash, threshold and AXI units and the port registers.

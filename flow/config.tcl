@@ -13,9 +13,14 @@ set vts {LVT SLVT RVT}
 set corners {ss SS ff FF}
 
 # FLOORPLAN
+# The outline is fixed at RTL freeze: the freeze netlist's cell and macro area at 52% starting
+# utilization, 3:2 with the long side west, on the site and row-pair grid.
+set core_width 118.368
+set core_height 177.660
+set core_margin 1.08
 set utilization 0.52
 set aspect_ratio 1.5             ;# height over width
-set core_margin 1.08
+set max_utilization 0.58         ;# leaves the placer's 0.62 room for the tree and repair cells
 set front_strip 14.0
 set macro_halo 2.0
 set open_gap 14.0                ;# narrower gaps get no taps, so they are blocked

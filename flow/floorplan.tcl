@@ -7,16 +7,19 @@ set row_height 0.270
 set site_width 0.054
 
 # OUTLINE
-# The core is sized from the synthesized cell and macro area for the starting utilization, with
-# height to width at the plan's 3:2.
+# The die is the one fixed at RTL freeze. A netlist that no longer fits it at a sane utilization
+# stops here, since the outline may only change with a new freeze.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
 }
-set core_area [expr {$cell_area / $utilization}]
-set core_width [expr {$site_width * ceil(sqrt($core_area / $aspect_ratio) / $site_width)}]
-set core_height [expr {$row_height * 2 * ceil($aspect_ratio * $core_width / $row_height / 2)}]
+set start_utilization [expr {$cell_area / ($core_width * $core_height)}]
+puts [format "starting utilization %.2f%% of the fixed core" [expr {100 * $start_utilization}]]
+if {$start_utilization > $max_utilization} {
+    error [format "the cells need %.1f%% of the fixed %.3f x %.3f um core, above the %.0f%% limit; the outline is fixed at RTL freeze" \
+        [expr {100 * $start_utilization}] $core_width $core_height [expr {100 * $max_utilization}]]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
@@ -161,6 +164,7 @@ foreach pin $pins {
 set notes [open $out/floorplan.rpt w]
 puts $notes [format "cell_and_macro_area_um2 %.1f" $cell_area]
 puts $notes [format "core_um %.3f x %.3f" $core_width $core_height]
+puts $notes [format "starting_utilization %.4f" $start_utilization]
 puts $notes [format "columns %d, lane channel %.2f um, front strip %.2f um" [llength $columns] $channel $front_strip]
 foreach stack $stacks {
     foreach inst $stack {

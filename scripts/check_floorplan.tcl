@@ -38,6 +38,16 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # OUTLINE
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+if {abs([um [$die dx]] - $die_width) > 0.001 || abs([um [$die dy]] - $die_height) > 0.001} {
+    fail [format "die is %.3f x %.3f um, not the %.3f x %.3f um fixed at RTL freeze" \
+        [um [$die dx]] [um [$die dy]] $die_width $die_height]
+}
+if {abs([um [$core dx]] - $core_width) > 0.001 || abs([um [$core dy]] - $core_height) > 0.001} {
+    fail [format "core is %.3f x %.3f um, not the %.3f x %.3f um fixed at RTL freeze" \
+        [um [$core dx]] [um [$core dy]] $core_width $core_height]
+}
 set ratio [expr {double([$die dy]) / [$die dx]}]
 if {abs($ratio - $aspect_ratio) > 0.1} {
     fail [format "outline height to width is %.2f, not about %.2f with the long side west" $ratio $aspect_ratio]
