@@ -18,7 +18,7 @@ last_line_is = [ "$$(grep -v -e 'warning' -e '^ *Time:' $1 | tail -n 1)" = "$2" 
 reset-xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	@printf '%s\n' $(RTL) sim/fakeram_256x64.sv $(XCHECK_CELLS) $(XCHECK_BENCH) > $(XCHECK_DIR)/files.f
-	$(call run_xcheck,$(XCHECK_DIR)/files.f,$(XCHECK_DIR)/reset_xcheck.log) || (grep 'rror' $(XCHECK_DIR)/reset_xcheck.log; exit 1)
+	$(call run_xcheck,$(XCHECK_DIR)/files.f,$(XCHECK_DIR)/reset_xcheck.log) || (grep -i -e 'error' -e 'XCHECK FAIL' $(XCHECK_DIR)/reset_xcheck.log; exit 1)
 	@grep -v -e 'warning' $(XCHECK_DIR)/reset_xcheck.log
 	@$(call last_line_is,$(XCHECK_DIR)/reset_xcheck.log,XCHECK PASS)
 
