@@ -72,3 +72,60 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 # POWER
 [power]
 workload = "test=workload"
+
+# FAULTS
+# Each command marks as old (-o) the databases that make would trace its inputs back to, so that
+# only the check runs on the copied layout. A planted flow file such as the RC table is an input
+# of every stage, and the analysis files are older than the databases they were made from.
+[[fault]]
+name = "pin_off_west_edge"
+build = "tclsh tests/faults/pin_to_east_edge.tcl build/hhd/place/hhd.def desc_valid"
+command = "make -o build/hhd/floorplan/hhd.odb -o build/hhd/place/hhd.odb check-floorplan"
+says = "port desc_valid is not on the west edge"
+needs = ["build/hhd/floorplan/hhd.def", "build/hhd/place/hhd.def"]
+release = true
+
+[[fault]]
+name = "die_not_frozen"
+build = "tclsh tests/faults/die_wider.tcl build/hhd/final/hhd.def"
+command = "make -o build/hhd/final/hhd.odb check-final"
+says = "not the 120.528 x 179.820 um fixed at RTL freeze"
+needs = ["build/hhd/final/hhd.def"]
+release = true
+
+[[fault]]
+name = "slvt_over_cap"
+build = "tclsh tests/faults/swap_to_slvt.tcl build/hhd/final/hhd.def"
+command = "make -o build/hhd/final/hhd.odb check-final"
+says = "above 28%"
+needs = ["build/hhd/final/hhd.def"]
+release = true
+
+[[fault]]
+name = "scan_chain_cut"
+build = "tclsh tests/cases/scan_cut_chain.tcl build/hhd/final/hhd.v build/hhd/place/chains.rpt 3 200 build/hhd/final/hhd.cut.v && mv build/hhd/final/hhd.cut.v build/hhd/final/hhd.v"
+command = "make -o build/hhd/final/hhd.odb scan-shift CHECK_THREADS=1"
+says = "SCAN FAIL chain 3"
+needs = ["build/hhd/final/hhd.v"]
+release = true
+
+[[fault]]
+name = "verdict_valid_no_reset"
+patch = "tests/faults/verdict_valid_no_reset.patch"
+command = "make reset-xcheck CHECK_THREADS=1"
+says = "XCHECK FAIL verdict_valid is X"
+
+[[fault]]
+name = "rc_table_m3_ohms"
+build = "cp --remove-destination tests/cases/rc_table_m3_ohms.tcl flow/rc_table.tcl"
+command = "make -o build/hhd/route/hhd.odb -o build/hhd/analysis/extract/route.spef rc-correlation ANALYSIS_THREADS=1"
+says = "paths are estimated more than 10% off extracted delay"
+needs = ["build/hhd/route/hhd.odb", "build/hhd/analysis/extract/route.spef"]
+release = true
+
+[[fault]]
+name = "signoff_slack_lost"
+build = "tclsh tests/faults/lose_signoff_slack.tcl build/hhd/analysis/margins/signoff.slack 30"
+command = "make -o build/hhd/analysis/margins/place.slack -o build/hhd/analysis/margins/cts.slack -o build/hhd/analysis/margins/route.slack -o build/hhd/analysis/margins/signoff.slack margins"
+says = "lose more slack than their stage's margin"
+release = true
