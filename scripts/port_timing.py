@@ -1,0 +1,498 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from bisect import bisect_right
+
+# PORTS
+OUTPUTS = [
+    ("desc_ready", 1),
+    ("verdict_valid", 1),
+    ("verdict_data", 48),
+    ("s_axi_awready", 1),
+    ("s_axi_wready", 1),
+    ("s_axi_bresp", 2),
+    ("s_axi_bvalid", 1),
+    ("s_axi_arready", 1),
+    ("s_axi_rdata", 32),
+    ("s_axi_rresp", 2),
+    ("s_axi_rvalid", 1),
+]
+INPUTS = [
+    ("desc_valid", 1),
+    ("desc_data", 64),
+    ("s_axi_awaddr", 16),
+    ("s_axi_awvalid", 1),
+    ("s_axi_wdata", 32),
+    ("s_axi_wstrb", 4),
+    ("s_axi_wvalid", 1),
+    ("s_axi_bready", 1),
+    ("s_axi_araddr", 16),
+    ("s_axi_arvalid", 1),
+    ("s_axi_rready", 1),
+]
+CLOCKS = ["clk", "axi_clk"]
+UNTABLED = [("clk", 1), ("rst_n", 1), ("axi_clk", 1), ("axi_rst_n", 1), ("scan_en", 1), ("scan_in", 8), ("scan_out", 8)]
+
+# Bits that the block never reads or that are tied to 0 have no arc in the timing model. Any
+# other bit without its arcs is an error, and so is an arc on one of these bits.
+NO_ARC = {
+    "desc_data": {48: "never read", 49: "never read", **{bit: "never read" for bit in range(56, 64)}},
+    "s_axi_bresp": {0: "constant 0"},
+    "s_axi_rresp": {0: "constant 0"},
+}
+
+
+class Fault(Exception):
+    pass
+
+
+# LIBERTY READER
+TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\n|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+', re.S)
+
+
+def tokenize(text, path):
+    tokens = []
+    line = 1
+    position = 0
+    while position < len(text):
+        match = TOKEN.match(text, position)
+        if not match:
+            raise Fault(f"{path}:{line}: cannot read {text[position:position + 20]!r}")
+        word = match.group()
+        if not (word.isspace() or word.startswith("/*") or word == "\\\n"):
+            tokens.append((word[1:-1] if word.startswith('"') else word, line, word.startswith('"')))
+        line += word.count("\n")
+        position = match.end()
+    return tokens
+
+
+class Group:
+    def __init__(self, kind, names, line):
+        self.kind = kind
+        self.names = names
+        self.line = line
+        self.attributes = {}
+        self.groups = []
+
+    @property
+    def name(self):
+        return self.names[0] if self.names else ""
+
+    def children(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+    def get(self, key):
+        values = self.attributes.get(key)
+        return values[-1] if values else None
+
+
+def parse_liberty(path):
+    with open(path) as stream:
+        tokens = tokenize(stream.read(), path)
+    position = 0
+
+    def expect(word):
+        nonlocal position
+        if position >= len(tokens) or tokens[position][0] != word or tokens[position][2]:
+            found = tokens[position] if position < len(tokens) else ("end of file", "end", False)
+            raise Fault(f"{path}:{found[1]}: expected {word!r}, found {found[0]!r}")
+        position += 1
+
+    def statement(parent):
+        nonlocal position
+        key, line, quoted = tokens[position]
+        if quoted or key in "(){}:;,":
+            raise Fault(f"{path}:{line}: unexpected {key!r}")
+        position += 1
+        if position < len(tokens) and tokens[position][0] == ":":
+            position += 1
+            value = tokens[position][0]
+            position += 1
+            expect(";")
+            parent.attributes.setdefault(key, []).append(value)
+            return
+        expect("(")
+        arguments = []
+        while tokens[position][0] != ")" or tokens[position][2]:
+            word, word_line, word_quoted = tokens[position]
+            if not word_quoted and word in "(){}:;":
+                raise Fault(f"{path}:{word_line}: unexpected {word!r} in the arguments of {key}")
+            if word != "," or word_quoted:
+                arguments.append(word)
+            position += 1
+        position += 1
+        if position < len(tokens) and tokens[position][0] == "{":
+            position += 1
+            group = Group(key, arguments, line)
+            while tokens[position][0] != "}":
+                statement(group)
+            position += 1
+            parent.groups.append(group)
+            return
+        expect(";")
+        parent.attributes.setdefault(key, []).append(arguments)
+
+    top = Group("file", [], 0)
+    try:
+        while position < len(tokens):
+            statement(top)
+    except IndexError:
+        raise Fault(f"{path}: ends inside a group") from None
+    libraries = top.children("library")
+    if len(libraries) != 1:
+        raise Fault(f"{path}: expected one library group, found {len(libraries)}")
+    return libraries[0]
+
+
+# UNITS
+def time_to_ps(library, path):
+    unit = library.get("time_unit")
+    match = re.fullmatch(r"(1|10|100)(fs|ps|ns|us)", unit or "")
+    if not match:
+        raise Fault(f"{path}: time_unit {unit!r} is not understood")
+    scale = {"fs": 1e-3, "ps": 1.0, "ns": 1e3, "us": 1e6}[match.group(2)]
+    return int(match.group(1)) * scale
+
+
+def load_unit_ff(library, path):
+    values = library.get("capacitive_load_unit")
+    unit = {"ff": 1.0, "pf": 1e3}.get(str(values[1]).lower()) if values and len(values) == 2 else None
+    if unit is None or not re.fullmatch(r"1|10|100", values[0]):
+        raise Fault(f"{path}: capacitive_load_unit {values!r} is not understood")
+    return int(values[0]) * unit
+
+
+# TABLE LOOKUP
+def numbers(text, where):
+    try:
+        return [float(value) for value in text.split(",")]
+    except ValueError:
+        raise Fault(f"{where}: {text!r} is not a list of numbers") from None
+
+
+def interpolate(axis, point, where):
+    if len(axis) == 1:
+        return 0, 0, 0.0
+    if not axis[0] <= point <= axis[-1]:
+        raise Fault(f"{where}: {point:g} lies outside the table's {axis[0]:g} to {axis[-1]:g}")
+    upper = min(max(bisect_right(axis, point), 1), len(axis) - 1)
+    lower = upper - 1
+    return lower, upper, (point - axis[lower]) / (axis[upper] - axis[lower])
+
+
+def lookup(table, templates, point, path):
+    where = f"{path}:{table.line}"
+    values = table.attributes.get("values")
+    if not values or len(values) != 1:
+        raise Fault(f"{where}: {table.kind} has no values")
+    rows = [numbers(row, where) for row in values[0]]
+    if table.name == "scalar":
+        if len(rows) != 1 or len(rows[0]) != 1:
+            raise Fault(f"{where}: scalar {table.kind} holds more than one value")
+        return rows[0][0]
+    template = templates.get(table.name)
+    if template is None:
+        raise Fault(f"{where}: no lu_table_template {table.name!r}")
+    axes = []
+    for number in (1, 2):
+        variable = template.get(f"variable_{number}")
+        if variable is None:
+            break
+        if variable not in point:
+            raise Fault(f"{where}: template {table.name} indexes {variable}, which is not set")
+        index = table.get(f"index_{number}") or template.get(f"index_{number}")
+        if index is None:
+            raise Fault(f"{where}: template {table.name} has no index_{number}")
+        axes.append((numbers(index[0], where), point[variable]))
+    if template.get("variable_3") is not None:
+        raise Fault(f"{where}: three-variable tables are not read")
+    if len(axes) == 1:
+        axes.insert(0, ([0.0], 0.0))
+        rows = [[value for row in rows for value in row]]
+    if len(rows) != len(axes[0][0]) or any(len(row) != len(axes[1][0]) for row in rows):
+        raise Fault(f"{where}: {table.kind} does not match the size of its indexes")
+    row_low, row_high, row_weight = interpolate(*axes[0], where)
+    column_low, column_high, column_weight = interpolate(*axes[1], where)
+
+    def along_row(row):
+        return rows[row][column_low] + (rows[row][column_high] - rows[row][column_low]) * column_weight
+
+    low = along_row(row_low)
+    return low + (along_row(row_high) - low) * row_weight
+
+
+# TIMING MODEL
+class TimingModel:
+    def __init__(self, path, transition_ps, load_ff):
+        self.path = path
+        library = parse_liberty(path)
+        self.corner = library.name.rsplit("_", 1)[-1].upper()
+        try:
+            self.voltage = float(library.get("nom_voltage"))
+            self.temperature = float(library.get("nom_temperature"))
+        except (TypeError, ValueError):
+            raise Fault(f"{path}: no nominal voltage or temperature") from None
+        self.time_scale = time_to_ps(library, path)
+        transition = transition_ps / self.time_scale
+        self.point = {
+            "related_pin_transition": transition,
+            "constrained_pin_transition": transition,
+            "input_net_transition": transition,
+            "total_output_net_capacitance": load_ff / load_unit_ff(library, path),
+        }
+        self.templates = {group.name: group for group in library.children("lu_table_template")}
+        cells = library.children("cell")
+        if len(cells) != 1:
+            raise Fault(f"{path}: expected one cell, found {len(cells)}")
+        self.pins = {}
+        self.collect_pins(cells[0])
+
+    def collect_pins(self, group):
+        for child in group.groups:
+            if child.kind == "pin":
+                for name in child.names:
+                    self.pins[name] = child
+            elif child.kind in ("bus", "bundle"):
+                self.collect_pins(child)
+
+    def pin(self, name):
+        if name not in self.pins:
+            raise Fault(f"{self.path}: no pin {name}")
+        return self.pins[name]
+
+    def arcs(self, name, types):
+        return [timing for timing in self.pin(name).children("timing") if timing.get("timing_type") in types]
+
+    def worst(self, timing, kinds, pick):
+        figures = []
+        for kind in kinds:
+            tables = timing.children(kind)
+            if len(tables) != 1:
+                raise Fault(f"{self.path}:{timing.line}: arc has {len(tables)} {kind} tables")
+            figures.append(lookup(tables[0], self.templates, self.point, self.path) * self.time_scale)
+        return pick(figures)
+
+    def clock_of(self, timings, name):
+        clocks = {(timing.get("related_pin"), timing.get("timing_type")) for timing in timings}
+        if len(clocks) != 1 or None in next(iter(clocks)):
+            raise Fault(f"{self.path}: {name} has arcs against {sorted(map(str, clocks))}")
+        return next(iter(clocks))
+
+
+def bits(name, width):
+    return [(None, name)] if width == 1 else [(bit, f"{name}[{bit}]") for bit in range(width)]
+
+
+def worst_over_bits(model, name, width, types, kinds, pick):
+    found = {kind: None for kind in kinds}
+    clock = None
+    for bit, pin in bits(name, width):
+        timings = model.arcs(pin, types)
+        reason = NO_ARC.get(name, {}).get(bit)
+        if reason:
+            if timings:
+                raise Fault(f"{model.path}: {pin} is listed as {reason} but has an arc")
+            continue
+        if not timings:
+            raise Fault(f"{model.path}: {pin} has no {' or '.join(sorted(types))} arc")
+        pin_clock = model.clock_of(timings, pin)
+        if clock not in (None, pin_clock):
+            raise Fault(f"{model.path}: {pin} is timed against {pin_clock}, other bits against {clock}")
+        clock = pin_clock
+        for kind in kinds:
+            value = pick(model.worst(timing, [kind], pick) for timing in timings)
+            if found[kind] is None or pick(value, found[kind][0]) == value:
+                found[kind] = (value, bit)
+    if clock is None:
+        raise Fault(f"{model.path}: {name} has no timed bit")
+    return clock, found
+
+
+# REPORT
+def cell(figure):
+    value, bit = figure
+    return f"{value:.1f}" if bit is None else f"{value:.1f} ([{bit}])"
+
+
+def clock_name(clock):
+    pin, timing_type = clock
+    edge = "rising" if "rising" in timing_type else "falling"
+    return f"``{pin}`` {edge}"
+
+
+def list_table(title, widths, header, rows):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", f"   :widths: {' '.join(map(str, widths))}", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {item}" if item else "     -" for item in row[1:])
+    return lines + [""]
+
+
+def expected_ports():
+    return {pin for name, width in OUTPUTS + INPUTS + UNTABLED for _, pin in bits(name, width)}
+
+
+def check_ports(found, path):
+    missing = sorted(expected_ports() - found)
+    extra = sorted(found - expected_ports())
+    if missing or extra:
+        raise Fault(f"{path}: ports missing {missing or 'none'}, ports not expected {extra or 'none'}")
+
+
+def port_table(model):
+    rows = []
+    for name, width in OUTPUTS:
+        clock, found = worst_over_bits(model, name, width, {"rising_edge", "falling_edge"},
+                                       ["cell_rise", "cell_fall"], max)
+        rows.append([f"``{name}``", clock_name(clock), cell(found["cell_rise"]), cell(found["cell_fall"]), "", ""])
+    for name, width in INPUTS:
+        figures = []
+        clocks = set()
+        for check in ("setup", "hold"):
+            clock, found = worst_over_bits(model, name, width, {f"{check}_rising", f"{check}_falling"},
+                                           ["rise_constraint", "fall_constraint"], max)
+            clocks.add(clock[0])
+            figures.append(max(found.values(), key=lambda figure: figure[0]))
+        if len(clocks) != 1:
+            raise Fault(f"{model.path}: setup and hold of {name} are against {', '.join(sorted(clocks))}")
+        rows.append([f"``{name}``", clock_name(clock), "", "", cell(figures[0]), cell(figures[1])])
+    title = f"{model.corner}, {model.voltage:.2f} V, {model.temperature:g} C"
+    header = ["Port", "Clock edge", "Clock to output, rise (ps)", "Clock to output, fall (ps)",
+              "Setup (ps)", "Hold (ps)"]
+    return list_table(title, [20, 16, 16, 16, 14, 14], header, rows)
+
+
+def insertion_table(models):
+    rows = []
+    for model in models:
+        row = [model.corner]
+        for clock in CLOCKS:
+            figures = []
+            for timing_type, pick in (("min_clock_tree_path", min), ("max_clock_tree_path", max)):
+                timings = model.arcs(clock, {timing_type})
+                if len(timings) != 1:
+                    raise Fault(f"{model.path}: {clock} has {len(timings)} {timing_type} arcs")
+                figures.append(model.worst(timings[0], ["cell_rise", "cell_fall"], pick))
+            row.append(f"{figures[0]:.1f} to {figures[1]:.1f}")
+        rows.append(row)
+    header = ["Corner"] + [f"``{clock}`` insertion (ps)" for clock in CLOCKS]
+    return list_table("Clock insertion delay", [20, 40, 40], header, rows)
+
+
+# PIN COLUMN
+def read_def_pins(path):
+    with open(path) as stream:
+        text = stream.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    section = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS", text, re.M | re.S)
+    if not (units and die and section):
+        raise Fault(f"{path}: no UNITS, rectangular DIEAREA or PINS section")
+    scale = int(units.group(1))
+    west = int(die.group(1))
+    pins = []
+    statements = [item.strip() for item in section.group(2).split(";") if item.strip()]
+    if len(statements) != int(section.group(1)):
+        raise Fault(f"{path}: PINS declares {section.group(1)} pins and holds {len(statements)}")
+    shape = re.compile(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
+    place = re.compile(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)")
+    for statement in statements:
+        head = re.match(r"- (\S+) \+ NET \S+", statement)
+        if not head:
+            raise Fault(f"{path}: cannot read pin statement {statement[:60]!r}")
+        if "+ SPECIAL" in statement:
+            continue
+        name = head.group(1)
+        direction = re.search(r"\+ DIRECTION (\w+)", statement)
+        shapes = shape.findall(statement)
+        places = place.findall(statement)
+        if not direction or len(shapes) != 1 or len(places) != 1:
+            raise Fault(f"{path}: pin {name} has {len(shapes)} shapes and {len(places)} placements")
+        layer, *box = shapes[0]
+        x, y, orientation = places[0]
+        if orientation != "N":
+            raise Fault(f"{path}: pin {name} has orientation {orientation}")
+        left, bottom, right, top = map(int, box)
+        if int(x) + left != west:
+            raise Fault(f"{path}: pin {name} is not on the west edge")
+        pins.append({
+            "name": name,
+            "direction": direction.group(1).lower(),
+            "layer": layer,
+            "width": (top - bottom) / scale,
+            "depth": (right - left) / scale,
+            "y": int(y) / scale,
+        })
+    pins.sort(key=lambda pin: -pin["y"])
+    return pins
+
+
+def pin_table(pins):
+    runs = []
+    for pin in pins:
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", pin["name"])
+        base, bit = (match.group(1), int(match.group(2))) if match else (pin["name"], None)
+        if runs and runs[-1]["base"] == base and bit is not None and runs[-1]["bits"][-1] is not None:
+            runs[-1]["bits"].append(bit)
+            runs[-1]["pins"].append(pin)
+        else:
+            runs.append({"base": base, "bits": [bit], "pins": [pin]})
+    names = [run["base"] for run in runs]
+    split = sorted({name for name in names if names.count(name) > 1})
+    if split:
+        raise Fault(f"buses not in one run down the edge: {', '.join(split)}")
+    rows = []
+    for run in runs:
+        layers = []
+        for pin in run["pins"]:
+            if (pin["layer"], pin["width"]) not in layers:
+                layers.append((pin["layer"], pin["width"]))
+        if len({layer for layer, _ in layers}) != len(layers):
+            raise Fault(f"{run['base']} has pins of two widths on one layer")
+        bit_range = "" if run["bits"] == [None] else f"[{run['bits'][0]}] to [{run['bits'][-1]}]"
+        north, south = run["pins"][0]["y"], run["pins"][-1]["y"]
+        rows.append([
+            f"``{run['base']}``",
+            bit_range,
+            run["pins"][0]["direction"],
+            ", ".join(layer for layer, _ in layers),
+            ", ".join(f"{width:.3f}" for _, width in layers),
+            f"{north:.3f}" if north == south else f"{north:.3f} to {south:.3f}",
+        ])
+    header = ["Port", "Bits, north first", "Direction", "Layers", "Width (um)", "Centre y (um)"]
+    depths = sorted({pin["depth"] for pin in pins})
+    note = f"{len(pins)} signal pins, {', '.join(f'{depth:.3f}' for depth in depths)} um deep."
+    return list_table("West edge, north to south", [20, 16, 10, 10, 12, 22], header, rows) + [note, ""]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Port timing of the hand-off Liberty views and the west-edge pins.")
+    parser.add_argument("liberty", nargs="*", help="timing model of one corner")
+    parser.add_argument("--def", dest="def_file", help="final DEF, for the pin column")
+    parser.add_argument("--transition", type=float, default=20.0, help="clock and data transition at the pins, ps")
+    parser.add_argument("--load", type=float, default=4.0, help="load on every output, fF")
+    arguments = parser.parse_args()
+    if not arguments.liberty and not arguments.def_file:
+        parser.error("give a Liberty file or --def")
+    lines = []
+    try:
+        models = [TimingModel(path, arguments.transition, arguments.load) for path in arguments.liberty]
+        for model in models:
+            check_ports(set(model.pins), model.path)
+            lines += port_table(model)
+        if models:
+            lines += insertion_table(models)
+        if arguments.def_file:
+            pins = read_def_pins(arguments.def_file)
+            check_ports({pin["name"] for pin in pins}, arguments.def_file)
+            lines += pin_table(pins)
+    except (Fault, OSError) as error:
+        print(f"port_timing: {error}", file=sys.stderr)
+        return 1
+    print("\n".join(lines), end="")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
