@@ -65,7 +65,8 @@ $(VIEWS)/$(TOP).v: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP)_ss.spef $(VIEW_COMMON) $(
 
 # RC CORRELATION
 # rc-correlation checks the table in use on the routed database. rc-fit writes the table anew from
-# that database before the same check.
+# that database before the same check. Both also report the wire part of the same paths, for the
+# kit's values and for the table, without a limit.
 $(ANALYSIS)/extract/route.spef: $(ROUTED)/$(TOP).def flow/extract.tcl flow/config.tcl
 	$(call extract,$<,$@,$(ANALYSIS)/extract/route.log)
 
@@ -117,3 +118,54 @@ margins-case: $(MARGIN_SLACKS) flow/margins.tcl
 	! MARGIN_DIR=$(ANALYSIS)/margins MARGINS=tests/cases/setup_margins_tight.tcl tclsh flow/margins.tcl > $(ANALYSIS)/margins/case.log 2>&1
 	grep -q "lose more slack than their stage's margin" $(ANALYSIS)/margins/case.log
 	@grep -m3 FAIL $(ANALYSIS)/margins/case.log
+
+# SRAM OUTPUT HOLD
+# Hold out of the macros with their early clock-to-output derated 10, 20 and 30% below the
+# typical-only view, one mode, corner and derate a session. The layout is read as it stands and
+# never rebuilt from here, so that the study can't move the database that it measures.
+SRAM_HOLD := $(ANALYSIS)/sram-hold
+SRAM_HOLD_DB ?= $(FINAL)/$(TOP).odb
+SRAM_HOLD_SPEF ?= $(VIEWS)/$(TOP)_ss.spef
+SRAM_HOLD_DERATES := 10 20 30
+SRAM_HOLD_CORNERS := ff ss
+SRAM_HOLD_REPORTS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(SRAM_HOLD_CORNERS), \
+	$(foreach derate,$(SRAM_HOLD_DERATES),$(SRAM_HOLD)/$(mode)_$(corner)_$(derate).rpt)))
+
+.PHONY: sram-hold sram-hold-case
+.NOTPARALLEL: sram-hold sram-hold-case
+$(SRAM_HOLD_REPORTS) sram-hold-case: ANALYSIS_THREADS := 2
+
+sram_hold_inputs = @test -s $(SRAM_HOLD_DB) -a -s $(SRAM_HOLD_SPEF) || (echo "no $(SRAM_HOLD_DB) or $(SRAM_HOLD_SPEF) to time"; exit 1)
+
+# $1 report, $2 constraints, $3 corner, $4 derate in percent
+sram_hold_run = $(call analysis,flow/sram_hold.tcl,$(SRAM_HOLD_DB),$(basename $1).log,SDC=$2 SPEF=$(SRAM_HOLD_SPEF) HOLD_CORNER=$3 SRAM_EARLY_DERATE=$4 HOLD_REPORT=$1)
+
+# $1 mode, $2 corner, $3 derate
+define sram_hold_case
+$(SRAM_HOLD)/$1_$2_$3.rpt: flow/sram_hold.tcl $(FLOW_COMMON) constraints/$(TOP)_$1.sdc
+	$$(sram_hold_inputs)
+	@mkdir -p $$(@D) && rm -f $$@
+	$$(call sram_hold_run,$$@,constraints/$(TOP)_$1.sdc,$2,$3) || (tail -30 $$(basename $$@).log; exit 1)
+	@test -s $$@ || (echo "no $$@ written"; exit 1)
+endef
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(SRAM_HOLD_CORNERS),$(foreach derate,$(SRAM_HOLD_DERATES), \
+	$(eval $(call sram_hold_case,$(mode),$(corner),$(derate))))))
+
+sram-hold: $(SRAM_HOLD_REPORTS)
+	@for report in $^; do grep -q '^summary ' $$report || { echo "$$report has no summary line"; exit 1; }; done
+	@{ echo "mode  corner derate sram_ends sram_worst_ps sram_failing design_worst_ps design_failing"; \
+		sed -n 's/^summary //p' $^; } | tee $(SRAM_HOLD)/summary.rpt
+
+# The script must fail when a derate on one macro instance in the constraints overrides the one
+# that it sets on the library cell.
+$(SRAM_HOLD)/case/override.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	{ cat $<; echo 'set_timing_derate -early 1.0 -cell_delay [lindex [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] 0]'; } > $@
+
+sram-hold-case: $(SRAM_HOLD)/case/override.sdc flow/sram_hold.tcl $(FLOW_COMMON)
+	$(sram_hold_inputs)
+	rm -f $(SRAM_HOLD)/case/override.rpt
+	! $(call sram_hold_run,$(SRAM_HOLD)/case/override.rpt,$<,ss,20)
+	grep -q "does not reach the clock-to-output arc" $(SRAM_HOLD)/case/override.log
+	@grep -o "does not reach .*" $(SRAM_HOLD)/case/override.log | head -1
