@@ -15,8 +15,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 # PATHS
-# Each path is a list of {pin edge arrival}, from the launching clock pin or input port to the
-# endpoint. Its delay leaves out the clock network.
+# Each path is a list of {pin edge arrival increment}, from the launching clock pin or input port to
+# the endpoint. Its delay leaves out the clock network.
 proc report_paths {args} {
     with_output_to_variable text {
         report_checks -path_delay max {*}$args -format full -fields input_pin -digits 3 -no_line_splits
@@ -29,8 +29,8 @@ proc report_paths {args} {
             set inside 1
         } elseif {[string match "*data arrival time*" $line]} {
             set inside 0
-        } elseif {$inside && [regexp {^\s*-?[\d.]+\s+(-?[\d.]+)\s+([v^])\s+(\S+)\s+\(} $line -> time edge pin]} {
-            lappend points [list $pin [expr {$edge eq "^" ? "rise" : "fall"}] $time]
+        } elseif {$inside && [regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+([v^])\s+(\S+)\s+\(} $line -> increment time edge pin]} {
+            lappend points [list $pin [expr {$edge eq "^" ? "rise" : "fall"}] $time $increment]
         } elseif {[regexp {^\s*(-?[\d.]+)\s+slack} $line -> slack]} {
             lappend paths [list $slack $points]
         }
@@ -62,7 +62,7 @@ proc retime {points} {
     if {[llength $found] != 1 || [lmap point $again { lrange $point 0 1 }] ne [lmap point $points { lrange $point 0 1 }]} {
         error "the path from [lindex $points 0 0] to [lindex $points end 0] can't be timed again"
     }
-    path_delay $again
+    return $again
 }
 
 set paths [lrange [lsort -real -index 0 [report_paths -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]] 0 $path_count-1]
@@ -70,9 +70,13 @@ if {[llength $paths] < $path_count} { error "only [llength $paths] setup paths a
 set extracted [lmap path $paths { path_delay [lindex $path 1] }]
 
 # ESTIMATES
-proc estimated_delays {} {
+proc estimated_paths {} {
     estimate_parasitics -global_routing
     lmap path $::paths { retime [lindex $path 1] }
+}
+
+proc estimated_delays {} {
+    lmap points [estimated_paths] { path_delay $points }
 }
 
 proc errors {estimated} {
@@ -299,19 +303,145 @@ if {$::env(RC_FIT)} {
 # CHECK
 # The table is sourced as the flow sources it, and every path must come within the limit.
 source $::env(RC_TABLE)
-set checked [errors [estimated_delays]]
-puts $summary [error_line [file tail $::env(RC_TABLE)] $checked]
+set table_name [file tail $::env(RC_TABLE)]
+set table_paths [estimated_paths]
+set checked [errors [lmap points $table_paths { path_delay $points }]]
+puts $summary [error_line $table_name $checked]
 
 # Placement estimates of the same paths, with the table's wire values, are reported and not held
 # to the limit.
 estimate_parasitics -placement
-puts $summary [error_line "placement estimate" [errors [lmap path $paths { retime [lindex $path 1] }]]]
+puts $summary [error_line "placement estimate" [errors [lmap path $paths { path_delay [retime [lindex $path 1]] }]]]
+
+# INTERCONNECT
+# Wire RC is about a twentieth of these paths' delay, so their wire part is reported beside the
+# check and is not held to a limit. The wire part of a path is its delay less its delay on ideal
+# wires, which holds the net delays and what the wires add to the cell delays through load and slew.
+source $kit/setRC.tcl
+set kit_paths [estimated_paths]
+
+# Ideal wires
+foreach layer [concat M1 $fit_layers] { set_layer_rc -layer $layer -resistance 1e-10 -capacitance 1e-10 }
+foreach layer $via_layers { set_layer_rc -via $layer -resistance 1e-10 }
+set_wire_rc -signal -resistance 1e-10 -capacitance 1e-10
+set_wire_rc -clock -resistance 1e-10 -capacitance 1e-10
+set ideal_paths [estimated_paths]
+set extracted_paths [lmap path $paths { lindex $path 1 }]
+
+proc is_load {name} {
+    set direction [get_property [pin_or_port $name] direction]
+    expr {[string first / $name] >= 0 ? $direction eq "input" : $direction eq "output"}
+}
+
+# Each stage of a path is {point net} for a load pin after the startpoint.
+set stages [lmap points $extracted_paths {
+    set loads {}
+    for {set k 1} {$k < [llength $points]} {incr k} {
+        set pin [lindex $points $k 0]
+        if {[is_load $pin]} { lappend loads [list $k [get_full_name [get_nets -of_objects [pin_or_port $pin]]]] }
+    }
+    set loads
+}]
+
+proc net_delays {timed} {
+    lmap points $timed loads $::stages {
+        tcl::mathop::+ 0.0 {*}[lmap stage $loads { lindex $points [lindex $stage 0] 3 }]
+    }
+}
+
+proc wire_delays {timed} {
+    lmap points $timed ideal $::ideal_paths { expr {[path_delay $points] - [path_delay $ideal]} }
+}
+
+proc relative_errors {estimates references} {
+    lmap estimate $estimates reference $references { expr {($estimate - $reference) / $reference} }
+}
+
+proc mean_share {parts} {
+    expr {[tcl::mathop::+ {*}[lmap part $parts delay $::extracted { expr {$part / $delay} }]] / [llength $parts]}
+}
+
+set extracted_nets [net_delays $extracted_paths]
+set extracted_wires [wire_delays $extracted_paths]
+set net_share [mean_share $extracted_nets]
+set wire_share [mean_share $extracted_wires]
+puts $summary ""
+puts $summary [format "wire part of extracted path delay, mean: nets %.2f%%, cell load and slew %.2f%%, together %.2f%%" \
+    [expr {100 * $net_share}] [expr {100 * ($wire_share - $net_share)}] [expr {100 * $wire_share}]]
+puts $summary [error_line "path delay, kit setRC.tcl" [errors [lmap points $kit_paths { path_delay $points }]]]
+puts $summary [error_line "net delay, kit setRC.tcl" [relative_errors [net_delays $kit_paths] $extracted_nets]]
+set table_nets [relative_errors [net_delays $table_paths] $extracted_nets]
+puts $summary [error_line "net delay, $table_name" $table_nets]
+puts $summary [error_line "wire part, kit setRC.tcl" [relative_errors [wire_delays $kit_paths] $extracted_wires]]
+set table_wires [relative_errors [wire_delays $table_paths] $extracted_wires]
+puts $summary [error_line "wire part, $table_name" $table_wires]
+
+# BY LAYER
+# A stage's wire part is that of its driving cell and the net after it. The net counts for a layer
+# that holds more than half of its global route, because the table's values apply there, and a net
+# without global route length lies within one gcell.
+set nets [lsort -unique [concat {*}[lmap loads $stages { lmap stage $loads { lindex $stage 1 } }]]]
+file delete $out/rc_nets.rpt
+report_wire_length -net $nets -global_route -verbose -file $out/rc_nets.rpt
+set handle [open $out/rc_nets.rpt]
+set lines [split [string trim [read $handle]] \n]
+close $handle
+set columns [lindex $lines 0]
+set net_layer {}
+foreach line [lrange $lines 1 end] {
+    if {[lindex $line 0] ne "grt:" || [llength $line] != [llength $columns]} {
+        error "unread line in $out/rc_nets.rpt: $line"
+    }
+    set total [lindex $line 2]
+    set layer [expr {$total > 0 ? "mixed" : "local"}]
+    foreach column $columns length $line {
+        if {[regexp {^(M\d)_wl$} $column -> name] && $length > 0.5 * $total} { set layer $name }
+    }
+    dict set net_layer [lindex $line 1] $layer
+}
+foreach net $nets {
+    if {![dict exists $net_layer $net]} { error "no global route length for net $net" }
+}
+
+# The startpoint's own increment lies outside the path delay.
+proc stage_wires {timed} {
+    lmap points $timed ideal $::ideal_paths loads $::stages {
+        lmap stage $loads {
+            set k [lindex $stage 0]
+            set part [expr {[lindex $points $k 3] - [lindex $ideal $k 3]}]
+            if {$k > 1} { set part [expr {$part + [lindex $points $k-1 3] - [lindex $ideal $k-1 3]}] }
+            set part
+        }
+    }
+}
+
+set layer_sums {}
+foreach loads $stages extract [stage_wires $extracted_paths] kit [stage_wires $kit_paths] table [stage_wires $table_paths] {
+    foreach stage $loads extract_part $extract kit_part $kit table_part $table {
+        set layer [dict get $net_layer [lindex $stage 1]]
+        if {![dict exists $layer_sums $layer]} { dict set layer_sums $layer {0 0.0 0.0 0.0} }
+        lassign [dict get $layer_sums $layer] count extract_sum kit_sum table_sum
+        dict set layer_sums $layer [list [incr count] [expr {$extract_sum + $extract_part}] \
+            [expr {$kit_sum + $kit_part}] [expr {$table_sum + $table_part}]]
+    }
+}
+puts $summary ""
+puts $summary "wire part by layer of the driven net, summed over the stages of all paths"
+puts $summary [format "%-8s %7s %16s %20s %20s" layer stages "extracted (ps)" "kit setRC.tcl" $table_name]
+foreach layer [lsort [dict keys $layer_sums]] {
+    lassign [dict get $layer_sums $layer] count extract_sum kit_sum table_sum
+    puts $summary [format "%-8s %7d %16.1f %+19.2f%% %+19.2f%%" $layer $count $extract_sum \
+        [expr {100 * ($kit_sum / $extract_sum - 1)}] [expr {100 * ($table_sum / $extract_sum - 1)}]]
+}
 
 set listing [open $out/rc_paths.rpt w]
-puts $listing [format "%-8s %-10s %-10s %-8s %s" slack extracted estimated error endpoint]
-foreach path $paths extract $extracted error $checked {
-    puts $listing [format "%-8.1f %-10.1f %-10.1f %-+8.2f %s" [lindex $path 0] $extract \
-        [expr {$extract * (1 + $error)}] [expr {100 * $error}] [lindex $path 1 end 0]]
+puts $listing [format "%-8s %-10s %-10s %-8s %-8s %-10s %-8s %-10s %s" slack extracted estimated error \
+    net net_error wire wire_error endpoint]
+foreach path $paths extract $extracted error $checked net $extracted_nets net_error $table_nets \
+    wire $extracted_wires wire_error $table_wires {
+    puts $listing [format "%-8.1f %-10.1f %-10.1f %-+8.2f %-8.1f %-+10.2f %-8.1f %-+10.2f %s" [lindex $path 0] $extract \
+        [expr {$extract * (1 + $error)}] [expr {100 * $error}] $net [expr {100 * $net_error}] \
+        $wire [expr {100 * $wire_error}] [lindex $path 1 end 0]]
 }
 close $listing
 close $summary
