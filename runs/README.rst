@@ -75,7 +75,31 @@ something.
      - 54.5%
      - not measured
 
+   * - sram-hold-1 (`SRAM output hold under a faster macro`_)
+     - a66f0f4, layout of signoff-2
+     - Hold timing only, macro derated 20% and 30% below its view
+     - -
+     - -
+     - FF +62.4 and +40.6, SS -9.5 and -31.3 (macro outputs)
+     - -
+     - -
+     - -
+     - -
+
+   * - place-3 (`stage margin trial with planned clock latencies`_)
+     - 540c6f3 with planned latencies for every clock group
+     - Clock tree, not routed
+     - +19.2 (after the tree)
+     - 0
+     - +5.1 (after the tree)
+     - 9 tracks at placement's trial route
+     - -
+     - 54.5%
+     - not measured
+
 .. _placement trial: placement-trial.rst
+.. _SRAM output hold under a faster macro: sram-hold-derate.rst
+.. _stage margin trial with planned clock latencies: margin-trial-2.rst
 .. _planned clock arrival trial: planned-arrival-trial.rst
 .. _hold margin trial: hold-margin-trial.rst
 .. _first full pass: first-full-pass.rst
