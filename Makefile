@@ -146,8 +146,11 @@ check-final: $(BUILD)/final/$(TOP).def
 OWN_CHECKS := check-floorplan check-floorplan-case check-final reset-xcheck reset-xcheck-case scan-shift scan-shift-case \
 	rc-correlation rc-correlation-case margins margins-case
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: layout views
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
 	exit $$status
