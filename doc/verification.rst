@@ -125,8 +125,8 @@ Checks of the project's own
        from the chain report and the netlist
      - A netlist with one chain cut
    * - Floorplan and scan targets
-     - ``make check-floorplan``, ``make check-final``: utilization, outline,
-       keep-outs, pin side and order, macro orientation, SLVT share, chains
+     - ``make check-floorplan``, ``make check-final``: utilization, the die
+       and core frozen at RTL freeze, outline ratio, keep-outs, pin side and order, macro orientation, SLVT share, chains
        and their lengths, lockup latches, chain ends, routing and supply
        layers
      - ``tests/cases/floorplan_bad.def``
@@ -136,6 +136,14 @@ Checks of the project's own
    * - Stage margins
      - ``make margins``
      - Margins tighter than the losses measured
+
+Each check also stands as a fault in the sign-off configuration, which the
+sign-off command plants in a copy of the project and shows the check failing
+on. The faults are a register without its reset (for the reset check), a cut
+scan chain, a pin moved off the west edge, a die wider than the frozen
+outline, an SLVT share above the cap, the RC table with M3 resistance in
+ohms and a sign-off endpoint slower than the stage margins allow. All but the
+first need a layout and are planted at a release only.
 
 Not covered
 -----------
