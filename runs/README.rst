@@ -97,7 +97,19 @@ something.
      - 54.5%
      - not measured
 
+   * - drc-windows (`closure against the corrected limits`_)
+     - 1827d21, layout of signoff-2
+     - DRC only, 41 seeded draws, all PASS, 234 of 234 windows
+     - -
+     - -
+     - -
+     - -
+     - 0 outside the stock classes
+     - -
+     - -
+
 .. _placement trial: placement-trial.rst
+.. _closure against the corrected limits: corrected-limits.rst
 .. _SRAM output hold under a faster macro: sram-hold-derate.rst
 .. _stage margin trial with planned clock latencies: margin-trial-2.rst
 .. _planned clock arrival trial: planned-arrival-trial.rst
