@@ -149,7 +149,9 @@ OWN_CHECKS := check-floorplan check-floorplan-case check-final reset-xcheck rese
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: layout views
+# The extraction and slack files that the RC and margin checks read are built first, because the
+# sign-off command plants those checks' faults into copies of them.
+signoff: layout views $(ANALYSIS)/extract/route.spef $(MARGIN_SLACKS)
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
