@@ -108,7 +108,41 @@ something.
      - -
      - -
 
+   * - record-1 (`closure against the corrected limits`_)
+     - a44441a, clean checkout
+     - Whole sign-off, SIGNOFF PASS, record written
+     - +27.6
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 54.5%
+     - 11,321
+
+   * - release-0 (`release 1.0`_)
+     - a44441a, clean checkout
+     - Release sign-off, FAIL on faults
+     - +27.6
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 54.5%
+     - 11,321
+
+   * - release-1 (`release 1.0`_)
+     - fbd4c85, clean checkout
+     - Release sign-off, SIGNOFF PASS
+     - +27.6
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 54.5%
+     - 11,321
+
 .. _placement trial: placement-trial.rst
+.. _release 1.0: release-1.rst
 .. _closure against the corrected limits: corrected-limits.rst
 .. _SRAM output hold under a faster macro: sram-hold-derate.rst
 .. _stage margin trial with planned clock latencies: margin-trial-2.rst

@@ -144,3 +144,25 @@ three side by side.
 
 No window failed, so the flow was not changed and the whole sign-off did not
 have to run again for DRC.
+
+Close
+-----
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean clone of
+commit a44441a gave:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hhd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+with every own check passing. The goals were judged as ``550.06 (at least
+550)``, ``8 (at most 9)``, ``298.02 (at least 298)`` and ``21673`` against
+both bounds of the die area, and the size check read ``12076 cells (at most
+36300), buffers and ties aside; 24200 planned``. The recorded figures equal
+those already in runs/signoff.csv. That clone lay outside the project's
+folder, so the lock had nothing to compare there. The release run (record
+Release 1.0) compared it and passed.
+
