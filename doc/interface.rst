@@ -270,8 +270,9 @@ slot is free for a descriptor. A slot carries one of:
        unfinished, and a counter read waits
      - As sweep; the addressed lane's updated word goes to the register side
    * - Clear
-     - Every slot of the clear pass after a core reset
-     - Writes zero with tag 0
+     - Every slot of a clear pass, after a core reset or on a ``CONTROL``
+       command
+     - Writes zero with the current tag (0 after a core reset)
 
 A slot is forced when the 63 slots before it all carried packets and a sweep
 pass is unfinished or a counter read waits. ``desc_ready`` is low in a forced
@@ -296,6 +297,30 @@ the count is 63 and a sweep or counter read is due. A pass is unfinished from
 the epoch change that starts it until the slot that sweeps index 255 has been
 chosen.
 
+Clear pass
+~~~~~~~~~~
+
+A clear pass runs after every core reset, and when software writes 1 to
+``CONTROL`` bit 0. It takes 256 slots, one for each index, from index 0, with
+``desc_ready`` low until it ends. Limits, epoch length and the epoch tag keep
+their values, so software can restart the statistics after it changes the
+limits without a reset.
+
+The core takes a ``CONTROL`` request in the core cycle that begins at the edge
+of the write handshake. From the next core cycle on, ``desc_ready`` is low and
+``STATUS[3]`` is set. Descriptors accepted up to that cycle take their slots
+ahead of the first clear slot and leave with their verdicts at the normal
+latency, counted on the old words. The first clear slot is the first issue
+cycle after the one in which the core takes the request, so the pass sets
+``STATUS[3]`` for 512 or 513 core cycles, and ``desc_ready`` is high again in
+the first issue cycle after it.
+
+A clear pass ends an unfinished sweep pass, because every word then carries
+the current tag. Counter reads are answered SLVERR during the pass, as
+during the pass after a reset, and the held high half is dropped. A counter
+read that waits, or whose slot has run but has not been answered, when a pass
+starts is answered SLVERR. No slot runs for it later.
+
 Epochs
 ------
 
@@ -306,7 +331,9 @@ unfinished, the tag advances by one (modulo 4), the timer restarts at 0 and a
 sweep pass over all 256 indices starts. An operation carries the tag of its
 issue cycle, so a slot whose issue cycle ends at that edge still carries the
 old tag. An epoch therefore lasts ``EPOCH_LENGTH`` + 1 cycles when no pass
-holds it back. The
+holds it back. The tag does not advance while a clear pass runs, and the
+timer stays at 0 from the second cycle of the pass to its end, so the first
+epoch after any clear pass is whole. The
 tag never advances while a pass is unfinished, so a word cannot alias even
 when a pass overruns. A shortened length takes effect at once: with the timer
 already past a new, shorter length, the epoch ends in the next cycle in which
@@ -344,8 +371,8 @@ register is 32 bits wide at an address that is a multiple of 4.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4844_0100 + LEVELS
-     - Block identifier, version 1, ``LEVELS`` in bits [7:0]
+     - 0x4844_0200 + LEVELS
+     - Block identifier, version 2, ``LEVELS`` in bits [7:0]
    * - 0x0004
      - ``STATUS``
      - RO
@@ -358,6 +385,12 @@ register is 32 bits wide at an address that is a multiple of 4.
      - 0x0010_0000
      - Epoch length in core cycles; a write below 0x0001_0000 stores
        0x0001_0000
+   * - 0x000C
+     - ``CONTROL``
+     - WO
+     - 0x0000_0000
+     - [0] write 1 to start a clear pass; the other bits are reserved and
+       ignored; reads return 0
    * - 0x0100 + 8k
      - ``BYTE_LIMIT_k``
      - RW
@@ -377,7 +410,13 @@ register is 32 bits wide at an address that is a multiple of 4.
 
 Write strobes select bytes. The clamps above apply to the value that the
 strobes give. A write to an RW register is answered OKAY after the register
-holds the new value. Reads of ``STATUS`` see the core with a delay of at
+holds the new value. A write to ``CONTROL`` is answered OKAY. Its response
+comes one ``axi_clk`` cycle later than that of an RW register, once the core
+has taken the request, and a clear is requested only when byte 0 is strobed
+and bit 0 is 1. A ``STATUS`` read accepted at or after the edge at which that
+response is first valid shows bit 3 set until the pass ends, so software can
+poll ``STATUS[3]`` for the end of the pass right after the response. A read of
+``CONTROL`` returns 0 with OKAY. Reads of ``STATUS`` see the core with a delay of at
 most 16 core cycles.
 
 Every other address in 0x0000 to 0x7FFF, an address in either space whose
@@ -483,6 +522,33 @@ Requests that meet
      - Both are taken, and their responses are independent
    * - Two writes, or a write and a read, to one register
      - In the order of their responses
+   * - ``CONTROL`` command against packets
+     - Descriptors accepted up to the cycle in which the core takes the
+       request are counted on the old words and keep their latency; the
+       first descriptor after the pass finds every word zero
+   * - ``CONTROL`` command during a sweep pass
+     - The sweep pass ends with the clear, which covers all 256 indices from
+       index 0; ``STATUS[2]`` is 0 from the cycle after the core takes the
+       request
+   * - ``CONTROL`` command against a counter read
+     - A read that waits for its slot, or whose slot has run and is not yet
+       answered, is answered SLVERR with 0, and no slot runs for it later; a
+       read during the pass is answered SLVERR at once; a read accepted after
+       the pass ends is served from the cleared words
+   * - ``CONTROL`` command against an epoch change
+     - An epoch change in the cycle in which the core takes the request
+       happens, and the pass writes the new tag, so no sweep pass follows;
+       an epoch change that an unfinished sweep pass holds back does not
+       happen, and the next one comes ``EPOCH_LENGTH`` + 1 cycles after the
+       pass
+   * - A second ``CONTROL`` command, or one during the clear pass after a
+       core reset
+     - Answered OKAY; it starts no further pass, and the running pass keeps
+       its end
+   * - ``CONTROL`` command and ``STATUS`` read
+     - A ``STATUS`` read accepted at the edge of the write handshake shows
+       the core before the request; one accepted at or after the response
+       shows bit 3 until the pass ends
 
 Resets
 ------
@@ -507,9 +573,29 @@ reset, and each reset must be held for at least 16 cycles of its clock.
        and counter reads answered SLVERR. It ends, with ``STATUS[3]``, one
        cycle after the slot of index 255, so ``desc_ready`` first rises 512
        cycles after the synchronized reset ends
+   * - ``rst_n`` during a commanded clear pass
+     - The commanded pass ends, as everything in flight does
+     - The reset's own pass follows, from index 0
+   * - ``rst_n`` with a ``CONTROL`` command
+     - The command is answered OKAY one ``axi_clk`` cycle after its write
+       handshake and starts no pass
+     - The reset's own pass runs once
+   * - ``axi_rst_n`` during a commanded clear pass, or between the write
+       handshake of a ``CONTROL`` command and its response
+     - A response still due is dropped; a pass that the core has taken runs
+       to its end
+     - Registers are at their reset values; a counter read accepted after
+       the pass ends is served from the cleared words
    * - ``axi_rst_n`` alone
      - All AXI ready and valid outputs are low; the limits and the epoch
        length return to their reset values; the held high half and any
        waiting counter read are dropped; counting and verdicts go on
      - The first request is accepted in the cycle after the synchronized
        reset ends
+
+Releases
+--------
+
+Release 1.1 adds the ``CONTROL`` register and its clear pass, and reads
+version 2 in ``ID``. Release 1.0 reads version 1 and answers SLVERR at
+0x000C, as at any unused address. Everything else is the same in both.
