@@ -24,8 +24,10 @@ endef
 analysis = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) ROUTER_SETUP=$(ROUTER_SETUP) STAGE_INPUT=$2 STAGE_DIR=$(dir $3) $4 laypnr -threads $(ANALYSIS_THREADS) -exit -log $3 $1 > /dev/null 2>&1
 
 # HAND-OFF VIEWS
+SHIFT_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_shift_$(corner).lib)
+
 views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) $(SHIFT_VIEWS) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
 	@ls -l $^
 
@@ -54,6 +56,17 @@ $(VIEWS)/logs/$(TOP)_func_undriven.sdc: $(SDC_FUNC)
 $(VIEWS)/$(TOP)_%.lib: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP)_%.spef $(VIEWS)/logs/$(TOP)_func_undriven.sdc $(VIEW_COMMON)
 	$(call write_view,liberty,$*,$(VIEWS)/logs/$(TOP)_func_undriven.sdc,$@)
 
+# The shift-mode model also leaves out the case analysis that holds scan_en high, so that scan_en
+# keeps its setup and hold arcs to the scan flops and clock gates. The scan_in and scan_out arcs are
+# the same with scan_en held or free.
+$(VIEWS)/logs/$(TOP)_shift_undriven.sdc: $(SDC_SHIFT)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d; /^set_case_analysis 1 \[get_ports scan_en\]$$/d' $< > $@
+	@! grep -q 'set_driving_cell\|set_case_analysis' $@ || (echo "$@ still drives or holds a port"; rm -f $@; exit 1)
+
+$(SHIFT_VIEWS): $(VIEWS)/$(TOP)_shift_%.lib: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP)_%.spef $(VIEWS)/logs/$(TOP)_shift_undriven.sdc $(VIEW_COMMON)
+	$(call write_view,liberty,$*,$(VIEWS)/logs/$(TOP)_shift_undriven.sdc,$@)
+
 $(VIEWS)/$(TOP)_%.sdc: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP)_ss.spef constraints/$(TOP)_%.sdc $(VIEW_COMMON)
 	$(call write_view,sdc,ss,constraints/$(TOP)_$*.sdc,$@)
 
@@ -72,8 +85,14 @@ $(ANALYSIS)/extract/route.spef: $(ROUTED)/$(TOP).def flow/extract.tcl flow/confi
 
 RC_INPUTS := $(ROUTED)/$(TOP).odb $(ANALYSIS)/extract/route.spef flow/rc_correlation.tcl $(FLOW_COMMON) $(SDC_FUNC)
 
+# laypnr times the inputs of a gate that carry one signal as switching together, unless told not
+# to, and OpenSTA under sign-off times them one by one. On the 1.0 layout that read 32 of the 500
+# worst endpoints at SS more than 1 ps below sign-off, by up to 16.5 ps. The session therefore
+# times them one by one, for the extracted delays and the estimates alike.
+RC_TIMER_SETTINGS := set_joint_inputs 0
+
 # $1 1 to fit and write the table, $2 table, $3 output folder
-rc_check = $(call analysis,flow/rc_correlation.tcl,$(ROUTED)/$(TOP).odb,$3/rc_correlation.log,SDC=$(SDC_FUNC) SPEF=$(ANALYSIS)/extract/route.spef RC_FIT=$1 RC_TABLE=$2)
+rc_check = $(call analysis,flow/rc_correlation.tcl,$(ROUTED)/$(TOP).odb,$3/rc_correlation.log,SDC=$(SDC_FUNC) SPEF=$(ANALYSIS)/extract/route.spef RC_FIT=$1 RC_TABLE=$2 TIMER_SETTINGS='$(RC_TIMER_SETTINGS)')
 
 rc-correlation: $(RC_INPUTS)
 	@mkdir -p $(ANALYSIS)/rc
@@ -93,8 +112,8 @@ rc-correlation-case: $(RC_INPUTS)
 	@grep rc_table_m3_ohms $(ANALYSIS)/rc-case/rc_correlation.rpt
 
 # STAGE MARGINS
-# Each stage's endpoint slacks at SS, from its own database and estimate, against sign-off's on the
-# extracted final database.
+# Each stage's endpoint slacks at SS, from its own database and estimate in laypnr, against
+# sign-off's on the extracted final layout.
 # $1 stage, $2 database, $3 further inputs
 define margin_stage
 $(ANALYSIS)/margins/$1.slack: $2 flow/stage_slack.tcl $(FLOW_COMMON) $(SDC_FUNC) $3
@@ -106,7 +125,18 @@ endef
 $(eval $(call margin_stage,place,$(BUILD)/place/$(TOP).odb))
 $(eval $(call margin_stage,cts,$(BUILD)/cts/$(TOP).odb))
 $(eval $(call margin_stage,route,$(ROUTED)/$(TOP).odb))
-$(eval $(call margin_stage,signoff,$(FINAL)/$(TOP).odb,$(VIEWS)/$(TOP)_ss.spef))
+
+# Sign-off's slacks are timed in OpenROAD, as the sign-off command times them, on the final netlist
+# and the SPEF of the views. laypnr read the 1.0 layout's worst setup endpoint 10.7 ps below sign-off
+# because of the joint inputs above. It also counts an output budget from the early clock arrival at
+# the reference register of the constraints, where OpenSTA takes the late one, and read every output
+# port 1.3 to 43.4 ps below sign-off. OpenROAD can't read laypnr's database, so the netlist is read.
+$(ANALYSIS)/margins/signoff.slack: $(FINAL)/$(TOP).v $(VIEWS)/$(TOP)_ss.spef flow/stage_slack.tcl $(FLOW_COMMON) $(SDC_FUNC)
+	@mkdir -p $(@D) && rm -f $@
+	FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) STAGE_INPUT=$< STAGE_DIR=$(@D) MARGIN_STAGE=signoff SDC=$(SDC_FUNC) \
+		SPEF=$(VIEWS)/$(TOP)_ss.spef openroad -no_init -exit -threads $(ANALYSIS_THREADS) flow/stage_slack.tcl \
+		> $(@D)/signoff.log 2>&1 || (tail -30 $(@D)/signoff.log; exit 1)
+	@test -s $@ || (echo "no $@ written"; exit 1)
 
 MARGIN_SLACKS := $(foreach stage,place cts route signoff,$(ANALYSIS)/margins/$(stage).slack)
 
