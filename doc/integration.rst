@@ -752,12 +752,11 @@ other bit of the tabled ports without its arcs:
 
 - ``desc_data[49:48]`` and ``desc_data[63:56]``, which the block never reads.
 - Bit 0 of ``s_axi_bresp`` and ``s_axi_rresp``, which is constant 0.
-- ``scan_en``, which both modes' constraints hold constant.
+- ``scan_en``, which the functional constraints hold low.
 
 ``rst_n`` and ``axi_rst_n`` have a setup arc only, because their hold is not
-checked at the synchronizers. The Liberty views are written with the
-functional constraints, so shift mode has no timing model of its own. It is
-timed with the shift constraints among the views (``hhd_shift.sdc``).
+checked at the synchronizers. These views are written with the functional
+constraints. Shift mode has Liberty views of its own, given under Scan.
 
 Scan
 ----
@@ -768,8 +767,9 @@ low in functional mode.
 
 In shift mode the chip must:
 
-- Hold ``scan_en`` high for the whole shift. The views give no timing for it,
-  so it must have settled before the first shift edge.
+- Hold ``scan_en`` high for the whole shift, and meet its setup and hold in
+  the shift-mode table below where it rises before the first shift edge and
+  where it falls after the last.
 - Run ``clk`` and ``axi_clk`` at 100 MHz with their rising edges together,
   within the 20 ps skew of functional mode. One chain passes from the ``clk``
   registers to the ``axi_clk`` registers through a lockup latch, and the shift
@@ -813,6 +813,138 @@ the mean clock arrival at the registers:
 The sign-off configuration holds every port in shift mode to at least 364 ps
 of input delay and 410 ps of output delay, with a BUFx4 driving each input and
 4 fF on each output.
+
+Shift-mode timing at the scan pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` writes a shift-mode Liberty view for each corner
+(``hhd_shift_ss.lib``, ``hhd_shift_tt.lib`` and ``hhd_shift_ff.lib``), one
+corner a session, from the shift constraints without their driving cells, as
+the functional views are written. The shift views also leave out the case
+analysis that holds ``scan_en`` high, so that ``scan_en`` keeps its setup and
+hold arcs to the scan flops and clock gates. The ``scan_in`` and ``scan_out``
+arcs come out the same with ``scan_en`` held high, which we compared at SS.
+Chip integration should take the scan pins from these views and every other
+pin from the functional ones.
+
+The table was printed by ``scripts/port_timing.py`` from the shift views of
+the release 1.0 layout (commit fbd4c85), written in run trace-1:
+
+::
+
+    scripts/port_timing.py --shift build/hhd/views/hhd_shift_{ss,tt,ff}.lib
+
+It is read as the functional tables are, at 20 ps of transition and 4 fF, in
+ps from the rising edge at the clock pin. Each port's bits are grouped by the
+clock that times them, and the bit that sets a figure is given in brackets.
+Chain 6 passes from ``clk`` to ``axi_clk`` through the lockup latch and chain
+7 lies in ``axi_clk`` alone, so ``scan_in[7]`` and ``scan_out[7:6]`` are timed
+against ``axi_clk``. ``scan_en`` reaches scan flops in both domains and has a
+setup and a hold against each clock. No arc passes an SRAM.
+
+.. list-table:: Scan ports in shift mode
+   :header-rows: 1
+   :widths: 14 18 16 22 10 10 10
+
+   * - Port
+     - Bits
+     - Clock edge
+     - Figure
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``scan_in``
+     - [0] to [6]
+     - ``clk`` rising
+     - Setup
+     - -80.9 ([6])
+     - -62.9 ([6])
+     - -54.5 ([6])
+   * - ``scan_in``
+     - [0] to [6]
+     - ``clk`` rising
+     - Hold
+     - 222.1 ([4])
+     - 160.7 ([4])
+     - 129.4 ([4])
+   * - ``scan_in``
+     - [7]
+     - ``axi_clk`` rising
+     - Setup
+     - -109.5
+     - -87.2
+     - -74.9
+   * - ``scan_in``
+     - [7]
+     - ``axi_clk`` rising
+     - Hold
+     - 197.5
+     - 149.9
+     - 124.2
+   * - ``scan_out``
+     - [0] to [5]
+     - ``clk`` rising
+     - Clock to output, rise
+     - 573.3 ([5])
+     - 417.7 ([5])
+     - 328.9 ([5])
+   * - ``scan_out``
+     - [0] to [5]
+     - ``clk`` rising
+     - Clock to output, fall
+     - 579.9 ([5])
+     - 424.9 ([5])
+     - 336.1 ([5])
+   * - ``scan_out``
+     - [6], [7]
+     - ``axi_clk`` rising
+     - Clock to output, rise
+     - 540.4 ([6])
+     - 392.6 ([6])
+     - 306.6 ([6])
+   * - ``scan_out``
+     - [6], [7]
+     - ``axi_clk`` rising
+     - Clock to output, fall
+     - 546.0 ([6])
+     - 394.4 ([6])
+     - 306.7 ([6])
+   * - ``scan_en``
+     -
+     - ``clk`` rising
+     - Setup
+     - 297.4
+     - 218.1
+     - 185.7
+   * - ``scan_en``
+     -
+     - ``clk`` rising
+     - Hold
+     - 222.5
+     - 153.0
+     - 117.2
+   * - ``scan_en``
+     -
+     - ``axi_clk`` rising
+     - Setup
+     - 214.1
+     - 156.6
+     - 132.6
+   * - ``scan_en``
+     -
+     - ``axi_clk`` rising
+     - Hold
+     - 232.0
+     - 160.8
+     - 125.1
+
+As at the functional inputs, the long hold times and negative setup times
+follow from the clock insertion delay inside the block. At 100 MHz the setup
+and clock-to-output figures are far inside the shift cycle. The slow clock does
+not ease hold, so the chip must check hold at ``scan_in`` and ``scan_en`` at
+every corner. The script fails on a view in which
+any scan bit or ``scan_en`` has no arc, which is the case for a view written
+with ``scan_en`` held constant.
 
 Power
 -----

@@ -8,8 +8,12 @@ set fit_layers {M2 M3 M4 M5 M6 M7}
 set via_layers {V1 V2 V3 V4 V5 V6 V7}
 
 # SIGN-OFF TIMING
+# The tool layer gives the timer settings under which the router's timer reads gates as the sign-off
+# timer does. They hold for the extracted delays and for the estimates, so that only the wires differ.
+eval $::env(TIMER_SETTINGS)
+
 # The constraints are read again once the extracted parasitics are in, so that the port budgets
-# count from the mean clock arrival that sign-off sees.
+# count from the mean clock arrival of the routed tree.
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -4,8 +4,10 @@ source $::env(FLOW_DIR)/open.tcl
 
 # STAGE PARASITICS
 # Each stage is timed as its own reports time it: placement on ideal clocks, the tree on placement
-# estimates with the clock wires on their layer, routing on the router's extraction. Sign-off reads
-# the extracted SPEF first, so that the port budgets count from the mean clock arrival it sees.
+# estimates with the clock wires on their layer, routing on the router's extraction. Sign-off is
+# timed in the open timer that the sign-off command runs, on the final netlist and its extracted
+# SPEF, and reads the SPEF first so that the port budgets count from the mean clock arrival it sees.
+# The router's own timer reads some endpoints of the same layout up to 43 ps away from sign-off.
 set stage $::env(MARGIN_STAGE)
 switch $stage {
     place {

@@ -31,7 +31,7 @@ switch $::env(VIEW) {
         write_sdc -digits 4 $view
     }
     liberty {
-        write_timing_model -corner $corner -library_name ${top}_$corner $view
+        write_timing_model -corner $corner -library_name [file rootname [file tail $view]] $view
     }
     default {
         error "unknown view $::env(VIEW)"

@@ -141,6 +141,17 @@ something.
      - 54.5%
      - 11,321
 
+   * - trace-1 (`sign-off slack trace`_)
+     - fbd4c85 layout, analysis at a62001e
+     - Analysis of the final layout, no layout change
+     - +27.6 (was read +17.3)
+     - 0
+     - not compared
+     - 0
+     - 0
+     - 54.5%
+     - 11,321
+
 .. _placement trial: placement-trial.rst
 .. _release 1.0: release-1.rst
 .. _closure against the corrected limits: corrected-limits.rst
@@ -149,3 +160,4 @@ something.
 .. _planned clock arrival trial: planned-arrival-trial.rst
 .. _hold margin trial: hold-margin-trial.rst
 .. _first full pass: first-full-pass.rst
+.. _sign-off slack trace: signoff-slack-trace.rst

@@ -380,6 +380,84 @@ def insertion_table(models):
     return list_table("Clock insertion delay", [20, 40, 40], header, rows)
 
 
+# SHIFT MODE
+# Each scan port's bits are grouped by the clock edge that times them. A bit timed by two clocks is
+# an error, except on scan_en, which reaches both domains and must be timed against each.
+SCAN_FIGURES = [
+    ("scan_in", 8, [("Setup", {"setup_rising", "setup_falling"}, ["rise_constraint", "fall_constraint"]),
+                    ("Hold", {"hold_rising", "hold_falling"}, ["rise_constraint", "fall_constraint"])]),
+    ("scan_out", 8, [("Clock to output, rise", {"rising_edge", "falling_edge"}, ["cell_rise"]),
+                     ("Clock to output, fall", {"rising_edge", "falling_edge"}, ["cell_fall"])]),
+    ("scan_en", 1, [("Setup", {"setup_rising", "setup_falling"}, ["rise_constraint", "fall_constraint"]),
+                    ("Hold", {"hold_rising", "hold_falling"}, ["rise_constraint", "fall_constraint"])]),
+]
+
+
+def edge_of(timing):
+    return (timing.get("related_pin"), "rising" if "rising" in timing.get("timing_type") else "falling")
+
+
+def scan_groups(model):
+    groups = {}
+    for name, width, figures in SCAN_FIGURES:
+        for bit, pin in bits(name, width):
+            for label, types, kinds in figures:
+                by_clock = {}
+                for timing in model.arcs(pin, types):
+                    value = model.worst(timing, kinds, max)
+                    clock = edge_of(timing)
+                    by_clock[clock] = max(value, by_clock.get(clock, value))
+                if not by_clock:
+                    raise Fault(f"{model.path}: {pin} has no {label.lower()} arc, so the view holds it constant")
+                if any(clock not in CLOCKS for clock, _ in by_clock):
+                    raise Fault(f"{model.path}: {pin} is timed against {sorted(by_clock)}")
+                if width > 1 and len(by_clock) > 1:
+                    raise Fault(f"{model.path}: {pin} is timed against {sorted(by_clock)}")
+                if width == 1 and sorted({clock for clock, _ in by_clock}) != sorted(CLOCKS):
+                    raise Fault(f"{model.path}: {pin} has {label.lower()} arcs against {sorted(by_clock)} only")
+                for clock, value in by_clock.items():
+                    group = groups.setdefault((name, clock), {"bits": [], "figures": {}})
+                    if bit not in group["bits"]:
+                        group["bits"].append(bit)
+                    found = group["figures"].get(label)
+                    if found is None or value > found[0]:
+                        group["figures"][label] = (value, bit)
+    return groups
+
+
+def bit_list(numbers):
+    if numbers == [None]:
+        return ""
+    runs = []
+    for number in sorted(numbers):
+        if runs and number == runs[-1][-1] + 1:
+            runs[-1].append(number)
+        else:
+            runs.append([number])
+    return ", ".join(f"[{run[0]}] to [{run[-1]}]" if len(run) > 2 else ", ".join(f"[{item}]" for item in run)
+                     for run in runs)
+
+
+def scan_table(models):
+    per_model = [scan_groups(model) for model in models]
+    order = []
+    for name, _, figures in SCAN_FIGURES:
+        keys = sorted({key for key in per_model[0] if key[0] == name}, key=lambda key: CLOCKS.index(key[1][0]))
+        order += [(key, label) for key in keys for label, _, _ in figures]
+    for model, groups in zip(models[1:], per_model[1:]):
+        if {key: group["bits"] for key, group in groups.items()} != {key: group["bits"] for key, group in per_model[0].items()}:
+            raise Fault(f"{model.path}: the scan bits fall to other clocks than in {models[0].path}")
+    rows = []
+    for key, label in order:
+        group = per_model[0][key]
+        bit_label = bit_list(group["bits"])
+        rows.append([f"``{key[0]}``", bit_label, clock_name((key[1][0], key[1][1])), label]
+                    + [cell(groups[key]["figures"][label]) if len(group["bits"]) > 1 else f"{groups[key]['figures'][label][0]:.1f}"
+                       for groups in per_model])
+    header = ["Port", "Bits", "Clock edge", "Figure"] + [f"{model.corner} (ps)" for model in models]
+    return list_table("Scan ports in shift mode", [14, 18, 16, 22] + [10] * len(models), header, rows)
+
+
 # PIN COLUMN
 def read_def_pins(path):
     with open(path) as stream:
@@ -472,6 +550,7 @@ def main():
     parser.add_argument("--def", dest="def_file", help="final DEF, for the pin column")
     parser.add_argument("--transition", type=float, default=20.0, help="clock and data transition at the pins, ps")
     parser.add_argument("--load", type=float, default=4.0, help="load on every output, fF")
+    parser.add_argument("--shift", action="store_true", help="the views are of shift mode: table the scan ports")
     arguments = parser.parse_args()
     if not arguments.liberty and not arguments.def_file:
         parser.error("give a Liberty file or --def")
@@ -480,8 +559,11 @@ def main():
         models = [TimingModel(path, arguments.transition, arguments.load) for path in arguments.liberty]
         for model in models:
             check_ports(set(model.pins), model.path)
-            lines += port_table(model)
-        if models:
+        if arguments.shift and models:
+            lines += scan_table(models)
+        elif models:
+            for model in models:
+                lines += port_table(model)
             lines += insertion_table(models)
         if arguments.def_file:
             pins = read_def_pins(arguments.def_file)
