@@ -41,9 +41,13 @@ reset-xcheck-case:
 
 # SCAN SHIFT
 # The final netlist runs in Poppy from X with the kit's cell models and without specify blocks.
-# Chain lengths come from the chain report of placement, checked against the netlist first.
+# Chain lengths come from the chain report of the stage whose database the netlist was written
+# from, checked against the netlist first. Release 1.0 keeps the chains of placement to the end,
+# so placement's report serves. A layout whose chains the ECO stage changed, spares included,
+# takes SCAN_CHAIN_STAGE=final and its own SCAN_DIR.
 SCAN_NETLIST ?= $(BUILD)/final/$(TOP).v
-SCAN_REPORT ?= $(BUILD)/place/chains.rpt
+SCAN_CHAIN_STAGE ?= place
+SCAN_REPORT ?= $(BUILD)/$(SCAN_CHAIN_STAGE)/chains.rpt
 SCAN_DIR ?= build/verif/scan
 SCAN_CELLS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
 
