@@ -240,7 +240,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {[dict get $scan_flops $name]} { fail "chain $chain meets $name a second time"; break }
         dict set scan_flops $name 1
         set domain [clock_of $cell]
-        if {$clock ne "" && $domain ne $clock && !$latched} {
+        if {$domain eq ""} {
+            fail "$name on chain $chain is clocked from no clock port"
+        } elseif {$clock ne "" && $domain ne $clock && !$latched} {
             fail "chain $chain changes from $clock to $domain at $name without a lockup latch"
         }
         set clock $domain
@@ -255,9 +257,51 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend lengths $length
 }
 set missing [lmap {name seen} $scan_flops { if {!$seen} { set name } else continue }]
+set spare_missing [lsearch -all -inline $missing spare_*]
+set missing [lsearch -all -inline -not $missing spare_*]
 if {[llength $missing]} { fail "[llength $missing] scan flops are on no chain, such as [lindex $missing 0]" }
+if {[llength $spare_missing]} {
+    fail "[llength $spare_missing] spare flops are on no chain, such as [lindex $spare_missing 0]"
+}
 if {[llength $lengths] && [tcl::mathfunc::min {*}$lengths] < 0.9 * [tcl::mathfunc::max {*}$lengths]} {
     fail "chain lengths $lengths differ by more than 10%"
+}
+
+# SPARE CELLS
+# Spares are named spare_*, and their flops are held to the chain checks above. An unused spare
+# must have its logic inputs on a tie cell, and a used one must have them driven. A flop counts as
+# used once its output reaches more than scan inputs and ports.
+proc tied {net} {
+    lassign [driver $net] kind found
+    expr {$kind eq "pin" && [string match TIE* [[[$found getInst] getMaster] getName]]}
+}
+set spares {gates 0 ties 0 flops 0}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} { dict incr spares ties; continue }
+    set flop [string match SDFH* $master]
+    dict incr spares [expr {$flop ? "flops" : "gates"}]
+    set used 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load ne $iterm && !($flop && [[$load getMTerm] getName] eq "SI")} { set used 1 }
+        }
+        if {!$flop && [llength [[$iterm getNet] getBTerms]]} { set used 1 }
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        if {$flop && $pin ne "D"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![llength [driver $net]]} {
+            fail "spare cell $name has input $pin floating"
+        } elseif {!$used && ![tied $net]} {
+            fail "spare cell $name is unused but input $pin is not tied"
+        }
+    }
 }
 
 # SLVT SHARE
@@ -278,6 +322,9 @@ puts [format "SLVT share %.2f%% of %d cells" [expr {$cells ? 100.0 * $slvt / $ce
 # VERDICT
 puts [format "placed utilization %.2f%%, outline %.1f x %.1f um, chains %s" \
     [expr {100 * [utilization $block]}] [um [$die dx]] [um [$die dy]] $lengths]
+if {[dict get $spares gates] + [dict get $spares flops]} {
+    puts "spare cells: [dict get $spares gates] gates, [dict get $spares ties] ties, [dict get $spares flops] scan flops"
+}
 foreach failure $failures { puts "FAIL $failure" }
 if {[llength $failures]} {
     puts "[llength $failures] floorplan checks failed"

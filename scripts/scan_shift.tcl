@@ -34,6 +34,7 @@ if {[dict size $chains] == 0} {
 # and SLVT cells of the same name have the same function, so they take the RVT models.
 set scan_flops {}
 set latches {}
+set spares {}
 set scan_width 0
 set copy [file join $out [file tail $netlist]]
 if {[file normalize $copy] eq [file normalize $netlist]} {
@@ -48,6 +49,9 @@ while {[gets $input line] >= 0} {
         set name [string trimleft $name \\]
         if {[string match SDFH* $cell]} { dict set scan_flops $name 1 }
         if {[string match DLL* $cell]} { dict set latches $name 1 }
+        if {[string match spare_* $name]} {
+            dict incr spares [expr {[string match SDFH* $cell] ? "flops" : [string match TIE* $cell] ? "ties" : "gates"}]
+        }
         regsub {_ASAP7_75t_(L|SL)(\s)} $line {_ASAP7_75t_R\2} line
     }
     if {[regexp {^\s*output\s+\[(\d+):0\]\s+scan_out;} $line -> msb]} { set scan_width [expr {$msb + 1}] }
@@ -77,7 +81,9 @@ dict for {chain entry} $chains {
     }
 }
 if {[dict size $scan_flops] != [dict size $placed]} {
-    lappend errors "the netlist has [dict size $scan_flops] scan flops and the chains [dict size $placed]"
+    set missing [lmap name [dict keys $scan_flops] { if {[dict exists $placed $name]} continue; set name }]
+    lappend errors "the netlist has [dict size $scan_flops] scan flops and the chains [dict size $placed],\
+        [llength $missing] on no chain such as [lindex $missing 0]"
 }
 
 # EXPECTED CHAINS
@@ -86,11 +92,18 @@ if {[dict size $scan_flops] != [dict size $placed]} {
 set arguments [open [file join $out chains.f] w]
 dict for {chain entry} $chains {
     set length [dict get $entry length]
-    puts $arguments "+length$chain=$length +invert$chain=[expr {$length % 2}]"
+    set spare_flops [llength [lsearch -all [dict get $entry members] spare_*]]
+    puts $arguments "+length$chain=$length +invert$chain=[expr {$length % 2}] +spares$chain=$spare_flops"
     set lockups [dict get $entry lockups]
-    puts "chain $chain: $length flops[expr {[llength $lockups] ? ", lockup [join $lockups]" : ""}]"
+    puts "chain $chain: $length flops[expr {$spare_flops ? " ($spare_flops spare)" : ""}][expr {[llength $lockups] ? ", lockup [join $lockups]" : ""}]"
 }
 close $arguments
+
+# SPARE CELLS
+if {[dict size $spares]} {
+    foreach kind {gates ties flops} { if {![dict exists $spares $kind]} { dict set spares $kind 0 } }
+    puts "spare cells: [dict get $spares gates] gates, [dict get $spares ties] ties, [dict get $spares flops] scan flops"
+}
 
 if {[llength $errors]} {
     foreach error [lrange $errors 0 19] { puts stderr "SCAN FAIL $error" }

@@ -55,6 +55,7 @@ module scan_shift_tb;
   // CHAIN TABLE
   int length [CHAINS];
   bit invert [CHAINS];
+  int spares [CHAINS];                  // spare flops, for the log only
   int longest = 0;
 
   // PATTERNS
@@ -114,6 +115,7 @@ module scan_shift_tb;
         $error("SCAN FAIL chain %0d has length %0d", chain, length[chain]);
         $finish;
       end
+      if (!$value$plusargs($sformatf("spares%0d=%%d", chain), spares[chain])) spares[chain] = 0;
       if (length[chain] > longest) longest = length[chain];
     end
     make_patterns();
@@ -141,7 +143,8 @@ module scan_shift_tb;
         end
       end
       if (wrong == 0) begin
-        $display("chain %0d: %0d flops, %s, %0d bits shifted through", chain, length[chain],
+        $display("chain %0d: %0d flops%s, %s, %0d bits shifted through", chain, length[chain],
+                 spares[chain] ? $sformatf(" (%0d spare)", spares[chain]) : "",
                  invert[chain] ? "inverting" : "non-inverting", CHECKED);
       end else begin
         failures++;
