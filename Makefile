@@ -156,3 +156,135 @@ signoff: layout views $(ANALYSIS)/extract/route.spef $(MARGIN_SLACKS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
 	exit $$status
+
+# RELEASE 1.1 ECO
+# Release 1.1 is a functional change made on release 1.0's routed database. The RTL and bench
+# changes stay as patches in eco/, applied in name order to a copy of the sources, and the 1.0
+# stages above rebuild the start. Every path here is literal, because the GDS and picture rules
+# run again in a recursive make with BUILD pointing at the 1.1 folder.
+ECO_BUILD := build/$(TOP)-1.1
+ECO_SOURCE := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_START := build/$(TOP)/final
+ECO_START_SYNTH := build/$(TOP)/synth
+ECO_START_DIGEST := c2e90451fc3c7289247cb840fde93cad688c33f6b2b153adec73fd8bfc9a5bad
+ECO_STAGE := $(ECO_BUILD)/final
+ECO_SCRIPTS := flow/functional_eco.tcl flow/eco_cells.tcl flow/spares.tcl scripts/eco_diff.py
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_BUILD)/design.json"))["files"]))')
+
+# The final database of 1.1 comes from the ECO stage alone. The recursive make marks it as old (-o)
+# so that the GDS and picture rules take it as it stands. The guards stop the 1.0 stages from
+# running in the 1.1 folder, and synthesis there from taking other sources than the patched copy.
+ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_STAGE)/$(TOP).odb
+
+.PHONY: eco-source eco-synth eco-start functional-eco eco-layout eco-guard
+
+$(ECO_BUILD)/floorplan/inputs.sha256: eco-guard
+ifeq ($(filter $(ECO_SOURCE)/%,$(RTL)),)
+$(ECO_BUILD)/synth/inputs.sha256: eco-guard
+endif
+eco-guard:
+	@echo "$(ECO_BUILD) is built by the functional ECO from the patched sources: run make eco-layout"; exit 1
+
+# SOURCES
+eco-source: $(ECO_BUILD)/design.json
+
+$(ECO_BUILD)/source.sha256: FORCE
+	$(call stamp,$@,design.json $(sort $(wildcard rtl/* tb/* sim/*)) $(ECO_PATCHES),)
+
+# Paths into rtl/, tb/ and sim/ are rewritten to the copy, since sign-off resolves them from the
+# project root.
+$(ECO_BUILD)/design.json: $(ECO_BUILD)/source.sha256
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb sim design.json $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --batch --quiet < $$patch || exit 1; done
+	python3 -c 'import json, os, sys; \
+		moved = lambda value: os.path.join(sys.argv[2], value) if isinstance(value, str) and value.split("/")[0] in ("rtl", "tb", "sim") else walk(value); \
+		walk = lambda value: {key: moved(item) for key, item in value.items()} if isinstance(value, dict) else [moved(item) for item in value] if isinstance(value, list) else value; \
+		json.dump(walk(json.load(open(sys.argv[1]))), open(sys.argv[3], "w"), indent=2)' \
+		$(ECO_SOURCE)/design.json $(ECO_SOURCE) $@.new
+	mv $@.new $@
+
+# SYNTHESIS
+eco-synth: $(ECO_BUILD)/design.json
+	$(ECO_MAKE) RTL="$(ECO_RTL)" $(ECO_BUILD)/synth/$(TOP).v
+
+# START
+# The start database must be release 1.0's, so the rebuilt final DEF is held to its digest before
+# anything is patched.
+eco-start: $(ECO_BUILD)/start.sha256
+
+$(ECO_BUILD)/start.sha256: $(ECO_START)/$(TOP).def
+	@mkdir -p $(@D)
+	echo "$(ECO_START_DIGEST)  $<" > $@.new
+	sha256sum --check --strict $@.new || (echo "$< is not release 1.0's final DEF"; rm -f $@.new; exit 1)
+	mv $@.new $@
+
+# ECO STAGE
+# The netlist comparison and the patch run in one stage, writing the final database, DEF and
+# netlist of 1.1 and the list of start cells that the patch removed or moved.
+functional-eco: $(ECO_STAGE)/changes.rpt
+
+$(ECO_STAGE)/eco_inputs.sha256: $(ECO_BUILD)/start.sha256 eco-synth FORCE
+	$(call stamp,$@,$(ECO_START)/$(TOP).odb $(ECO_START)/$(TOP).v $(ECO_START_SYNTH)/$(TOP).v \
+		$(ECO_START_SYNTH)/registers.tsv $(ECO_BUILD)/synth/$(TOP).v $(ECO_BUILD)/synth/registers.tsv \
+		$(FLOW_COMMON) $(ROUTER_SETUP) $(SDC_FUNC) flow/clocks.tcl flow/scan.tcl $(ECO_SCRIPTS),$(ROUTER_VERSION) $(PLATFORM_DIR))
+
+$(ECO_STAGE)/changes.rpt: $(ECO_STAGE)/eco_inputs.sha256
+	@mkdir -p $(@D) && rm -f $@ $(ECO_STAGE)/$(TOP).gds $(ECO_STAGE)/$(TOP).png $(ECO_STAGE)/wiring.rpt
+	python3 scripts/eco_diff.py --start-synth $(ECO_START_SYNTH) --synth $(ECO_BUILD)/synth \
+		--layout $(ECO_START)/$(TOP).v --platform $(PLATFORM_DIR) --out $(ECO_STAGE) > $(ECO_STAGE)/eco_diff.log 2>&1 || (tail -20 $(ECO_STAGE)/eco_diff.log; exit 1)
+	@cat $(ECO_STAGE)/endpoints.rpt
+	$(call run_stage,flow/functional_eco.tcl,$(ECO_START)/$(TOP).odb,$(ECO_STAGE))
+	@cat $(ECO_STAGE)/summary.rpt $(ECO_STAGE)/changes.rpt
+
+# GDS AND PICTURE
+eco-layout: functional-eco
+	$(ECO_MAKE) $(ECO_STAGE)/wiring.rpt $(ECO_STAGE)/$(TOP).gds $(ECO_STAGE)/$(TOP).png
+
+# RELEASE 1.1 CHECKS
+# The project's own checks on the 1.1 layout and RTL. Each runs the 1.0 target of the same name in a
+# recursive make on the 1.1 folder, except the list of removed cells, which is compared as a file.
+.PHONY: eco-check-final eco-spare-fault eco-spare-case eco-scan-shift eco-scan-shift-case eco-reset-xcheck \
+	eco-frozen-list
+
+eco-check-final: functional-eco
+	$(ECO_MAKE) check-final
+
+# A copy of the final DEF with its first spare flop taken off its chain and an input of a spare gate
+# left open. eco-spare-fault writes it over the final DEF, for the planted fault of sign-off.
+define spare_off_chain
+	@mkdir -p $(ECO_BUILD)/check-floorplan
+	FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_STAGE)/$(TOP).def BAD_DEF=$1 \
+		openroad -no_init -exit tests/cases/spare_off_chain.tcl > $(ECO_BUILD)/check-floorplan/spare_off_chain.log 2>&1 \
+		|| (tail -20 $(ECO_BUILD)/check-floorplan/spare_off_chain.log; exit 1)
+endef
+
+eco-spare-fault: functional-eco
+	$(call spare_off_chain,$(ECO_STAGE)/$(TOP).def)
+
+eco-spare-case: functional-eco
+	$(call spare_off_chain,$(ECO_BUILD)/check-floorplan/spare_off_chain.def)
+	! STAGE=place DEF=$(ECO_BUILD)/check-floorplan/spare_off_chain.def $(CHECK_FLOORPLAN) > $(ECO_BUILD)/check-floorplan/spare_bad.log 2>&1
+	grep -m 1 "spare flops are on no chain" $(ECO_BUILD)/check-floorplan/spare_bad.log
+	grep -m 1 "has input B floating" $(ECO_BUILD)/check-floorplan/spare_bad.log
+
+# The chains of 1.1 are those that the ECO stage traced in its final database.
+ECO_SCAN := SCAN_CHAIN_STAGE=final SCAN_DIR=build/verif/scan-1.1
+
+eco-scan-shift: functional-eco
+	$(ECO_MAKE) $(ECO_SCAN) scan-shift
+
+eco-scan-shift-case: functional-eco
+	$(ECO_MAKE) $(ECO_SCAN) scan-shift-case
+
+eco-reset-xcheck: $(ECO_BUILD)/design.json
+	$(MAKE) --no-print-directory RTL="$(ECO_RTL)" XCHECK_DIR=build/verif/xcheck-1.1 reset-xcheck
+
+# The sign-off configuration of 1.1 includes a committed copy of the list of start cells that the
+# patch removed or moved, which must be the list that the stage wrote.
+eco-frozen-list: functional-eco
+	@cmp -s signoff/hhd_1_1.frozen.toml $(ECO_STAGE)/frozen_except.toml \
+		|| { diff signoff/hhd_1_1.frozen.toml $(ECO_STAGE)/frozen_except.toml | head -20; \
+		echo "signoff/hhd_1_1.frozen.toml differs from the list that the ECO stage wrote"; exit 1; }
+	@echo "signoff/hhd_1_1.frozen.toml equals the ECO stage's list"
