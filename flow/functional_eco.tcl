@@ -62,13 +62,14 @@ proc find_master {name} {
     return $master
 }
 
-# An input port's net, or the output of its port buffer where the flow placed one.
+# An input port's net, or the output of its port buffer where the flow placed one. Hold repair
+# turns some port buffers into delay cells (HB*), which serve as buffers here too.
 proc port_signal {name} {
     set net [port_net [ord::get_db_block] $name]
     set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
     if {[llength $loads] == 1} {
         set buffer [[lindex $loads 0] getInst]
-        if {[string match BUF* [[$buffer getMaster] getName]] && [llength [$buffer getITerms]] <= 4} {
+        if {[regexp {^(BUF|HB)} [[$buffer getMaster] getName]] && [llength [$buffer getITerms]] <= 4} {
             set output [[$buffer findITerm Y] getNet]
             if {$output ne "NULL" && [llength [$output getBTerms]] == 0} { return $output }
         }
