@@ -2,6 +2,9 @@ VIEWS := $(BUILD)/views
 ANALYSIS := $(BUILD)/analysis
 ROUTED ?= $(BUILD)/route
 FINAL ?= $(BUILD)/final
+# A layout made by a functional ECO has no placement, tree or routing stage of its own. Its margins
+# take those stages from the build that the ECO started from (MARGIN_START=build/hhd).
+MARGIN_START ?=
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 ANALYSIS_THREADS := 4
@@ -122,30 +125,48 @@ $(ANALYSIS)/margins/$1.slack: $2 flow/stage_slack.tcl $(FLOW_COMMON) $(SDC_FUNC)
 	@test -s $$@ || (echo "no $$@ written"; exit 1)
 endef
 
-$(eval $(call margin_stage,place,$(BUILD)/place/$(TOP).odb))
-$(eval $(call margin_stage,cts,$(BUILD)/cts/$(TOP).odb))
-$(eval $(call margin_stage,route,$(ROUTED)/$(TOP).odb))
-
 # Sign-off's slacks are timed in OpenROAD, as the sign-off command times them, on the final netlist
 # and the SPEF of the views. laypnr read the 1.0 layout's worst setup endpoint 10.7 ps below sign-off
 # because of the joint inputs above. It also counts an output budget from the early clock arrival at
 # the reference register of the constraints, where OpenSTA takes the late one, and read every output
 # port 1.3 to 43.4 ps below sign-off. OpenROAD can't read laypnr's database, so the netlist is read.
-$(ANALYSIS)/margins/signoff.slack: $(FINAL)/$(TOP).v $(VIEWS)/$(TOP)_ss.spef flow/stage_slack.tcl $(FLOW_COMMON) $(SDC_FUNC)
-	@mkdir -p $(@D) && rm -f $@
-	FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) STAGE_INPUT=$< STAGE_DIR=$(@D) MARGIN_STAGE=signoff SDC=$(SDC_FUNC) \
-		SPEF=$(VIEWS)/$(TOP)_ss.spef openroad -no_init -exit -threads $(ANALYSIS_THREADS) flow/stage_slack.tcl \
-		> $(@D)/signoff.log 2>&1 || (tail -30 $(@D)/signoff.log; exit 1)
-	@test -s $@ || (echo "no $@ written"; exit 1)
+# $1 stage, $2 netlist, $3 SPEF
+define signoff_slack
+$(ANALYSIS)/margins/$1.slack: $2 $3 flow/stage_slack.tcl $(FLOW_COMMON) $(SDC_FUNC)
+	@mkdir -p $$(@D) && rm -f $$@
+	FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) STAGE_INPUT=$2 STAGE_DIR=$$(@D) MARGIN_STAGE=$1 SDC=$(SDC_FUNC) \
+		SPEF=$3 openroad -no_init -exit -threads $(ANALYSIS_THREADS) flow/stage_slack.tcl \
+		> $$(@D)/$1.log 2>&1 || (tail -30 $$(@D)/$1.log; exit 1)
+	@test -s $$@ -a -s $$(@D)/$1.nets || (echo "no $$@ or $1.nets written"; exit 1)
+endef
 
+$(eval $(call signoff_slack,signoff,$(FINAL)/$(TOP).v,$(VIEWS)/$(TOP)_ss.spef))
+
+ifeq ($(MARGIN_START),)
+$(eval $(call margin_stage,place,$(BUILD)/place/$(TOP).odb))
+$(eval $(call margin_stage,cts,$(BUILD)/cts/$(TOP).odb))
+$(eval $(call margin_stage,route,$(ROUTED)/$(TOP).odb))
 MARGIN_SLACKS := $(foreach stage,place cts route signoff,$(ANALYSIS)/margins/$(stage).slack)
+else
+# The ECO stage is timed on its own database as the routing stage is. The start is timed at
+# sign-off as well, for the net that each endpoint read there. The start's files are only read, and
+# no rule here builds them.
+$(eval $(call margin_stage,place,$(MARGIN_START)/place/$(TOP).odb))
+$(eval $(call margin_stage,cts,$(MARGIN_START)/cts/$(TOP).odb))
+$(eval $(call margin_stage,route,$(MARGIN_START)/route/$(TOP).odb))
+$(eval $(call margin_stage,eco,$(FINAL)/$(TOP).odb))
+$(eval $(call signoff_slack,start,$(MARGIN_START)/final/$(TOP).v,$(MARGIN_START)/views/$(TOP)_ss.spef))
+MARGIN_SLACKS := $(foreach stage,place cts route eco start signoff,$(ANALYSIS)/margins/$(stage).slack)
+endif
+
+margin_check = MARGIN_DIR=$(ANALYSIS)/margins MARGINS=$1 MARGIN_ECO=$(if $(MARGIN_START),1,0) tclsh flow/margins.tcl
 
 margins: $(MARGIN_SLACKS) flow/margins.tcl $(SETUP_MARGINS)
-	MARGIN_DIR=$(ANALYSIS)/margins MARGINS=$(SETUP_MARGINS) tclsh flow/margins.tcl
+	$(call margin_check,$(SETUP_MARGINS))
 
 # The check must fail with margins tighter than the losses measured.
 margins-case: $(MARGIN_SLACKS) flow/margins.tcl
-	! MARGIN_DIR=$(ANALYSIS)/margins MARGINS=tests/cases/setup_margins_tight.tcl tclsh flow/margins.tcl > $(ANALYSIS)/margins/case.log 2>&1
+	! $(call margin_check,tests/cases/setup_margins_tight.tcl) > $(ANALYSIS)/margins/case.log 2>&1
 	grep -q "lose more slack than their stage's margin" $(ANALYSIS)/margins/case.log
 	@grep -m3 FAIL $(ANALYSIS)/margins/case.log
 
