@@ -4,10 +4,11 @@ source $::env(FLOW_DIR)/open.tcl
 
 # STAGE PARASITICS
 # Each stage is timed as its own reports time it: placement on ideal clocks, the tree on placement
-# estimates with the clock wires on their layer, routing on the router's extraction. Sign-off is
-# timed in the open timer that the sign-off command runs, on the final netlist and its extracted
-# SPEF, and reads the SPEF first so that the port budgets count from the mean clock arrival it sees.
-# The router's own timer reads some endpoints of the same layout up to 43 ps away from sign-off.
+# estimates with the clock wires on their layer, routing and a functional ECO on the router's
+# extraction. Sign-off, and the sign-off of the layout that an ECO started from, are timed in the
+# open timer that the sign-off command runs, on the final netlist and its extracted SPEF, and read
+# the SPEF first so that the port budgets count from the mean clock arrival it sees. The router's
+# own timer reads some endpoints of the same layout up to 43 ps away from sign-off.
 set stage $::env(MARGIN_STAGE)
 switch $stage {
     place {
@@ -17,13 +18,13 @@ switch $stage {
         set_wire_rc -clock -layer $clock_wire_layer
         estimate_parasitics -placement
     }
-    route {
+    route - eco {
         file mkdir $out
         extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-        write_spef $out/route.spef
-        read_spef $out/route.spef
+        write_spef $out/$stage.spef
+        read_spef $out/$stage.spef
     }
-    signoff {
+    signoff - start {
         read_spef $::env(SPEF)
     }
     default {
@@ -51,4 +52,20 @@ file mkdir $out
 set table [open $out/$stage.slack w]
 dict for {endpoint slack} $slacks { puts $table "$endpoint $slack" }
 close $table
+
+# At sign-off, the net that each endpoint reads, by which the margins of a layout made by an ECO
+# tell the endpoints that the ECO rewired.
+if {$stage in {signoff start}} {
+    set table [open $out/$stage.nets w]
+    dict for {endpoint slack} $slacks {
+        if {[string first / $endpoint] >= 0} {
+            set net [get_full_name [get_nets -of_objects [get_pins $endpoint]]]
+        } else {
+            set net [[[[ord::get_db_block] findBTerm $endpoint] getNet] getName]
+        }
+        if {[llength $net] != 1} { error "no net found at endpoint $endpoint" }
+        puts $table "$endpoint $net"
+    }
+    close $table
+}
 puts "$stage: [dict size $slacks] endpoints, worst slack [tcl::mathfunc::min {*}[dict values $slacks]] ps"
