@@ -142,19 +142,28 @@ check-final: $(BUILD)/final/$(TOP).def
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command, then the project's own checks,
-# each run even when an earlier one fails.
+# each run even when an earlier one fails. Release 1.0 is signed off first, then the functional ECO
+# of release 1.1 on it.
 OWN_CHECKS := check-floorplan check-floorplan-case check-final reset-xcheck reset-xcheck-case scan-shift scan-shift-case \
 	rc-correlation rc-correlation-case margins margins-case
+ECO_OWN_CHECKS := eco-frozen-list eco-check-final eco-spare-case eco-scan-shift eco-scan-shift-case eco-reset-xcheck \
+	eco-rc-correlation eco-rc-correlation-case eco-margins eco-margins-case
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
+# $1 configuration, $2 output folder, $3 own checks
+define signoff_level
+	signoff run $1 -j $(THREADS) $(SIGNOFF_FLAGS) --out $2 || status=1; \
+	for check in $3; do $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done;
+endef
+
 # The extraction and slack files that the RC and margin checks read are built first, because the
 # sign-off command plants those checks' faults into copies of them.
-signoff: layout views $(ANALYSIS)/extract/route.spef $(MARGIN_SLACKS)
+signoff: layout views $(ANALYSIS)/extract/route.spef $(MARGIN_SLACKS) eco-views eco-analysis
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
+	$(call signoff_level,signoff/$(TOP).toml,build/signoff/$(TOP),$(OWN_CHECKS)) \
+	$(call signoff_level,signoff/$(TOP)_1_1.toml,build/signoff/$(TOP)_1_1,$(ECO_OWN_CHECKS)) \
 	exit $$status
 
 # RELEASE 1.1 ECO
@@ -288,3 +297,25 @@ eco-frozen-list: functional-eco
 		|| { diff signoff/hhd_1_1.frozen.toml $(ECO_STAGE)/frozen_except.toml | head -20; \
 		echo "signoff/hhd_1_1.frozen.toml differs from the list that the ECO stage wrote"; exit 1; }
 	@echo "signoff/hhd_1_1.frozen.toml equals the ECO stage's list"
+
+# VIEWS AND FLOW RESULTS OF 1.1
+# The hand-off views, the RC correlation and the stage margins of the 1.1 layout. The routed database
+# for the RC check is the ECO stage's, which keeps its global routes, and the margins take placement
+# and tree from the start build.
+ECO_ANALYSIS_MAKE := $(ECO_MAKE) ROUTED=$(ECO_STAGE) MARGIN_START=build/$(TOP)
+
+.PHONY: eco-views eco-analysis eco-rc-correlation eco-rc-correlation-case eco-margins eco-margins-case
+
+eco-views: eco-layout
+	$(ECO_MAKE) views
+
+eco-analysis: eco-views
+	$(ECO_ANALYSIS_MAKE) $(ECO_BUILD)/analysis/extract/route.spef \
+		$(foreach stage,place cts route eco start signoff,$(ECO_BUILD)/analysis/margins/$(stage).slack)
+
+# ECO_KEEP names further files that the recursive make must take as they stand (-o), as the planted
+# faults of sign-off need.
+ECO_KEEP ?=
+
+eco-rc-correlation eco-rc-correlation-case eco-margins eco-margins-case:
+	$(ECO_ANALYSIS_MAKE) $(foreach file,$(ECO_KEEP),-o $(file)) $(patsubst eco-%,%,$@)
