@@ -410,10 +410,12 @@ register is 32 bits wide at an address that is a multiple of 4.
 
 Write strobes select bytes. The clamps above apply to the value that the
 strobes give. A write to an RW register is answered OKAY after the register
-holds the new value. A write to ``CONTROL`` is answered OKAY. Its response
-comes one ``axi_clk`` cycle later than that of an RW register, once the core
-has taken the request, and a clear is requested only when byte 0 is strobed
-and bit 0 is 1. A ``STATUS`` read accepted at or after the edge at which that
+holds the new value, with ``s_axi_bvalid`` first high at the first edge after
+the write handshake. A write to ``CONTROL`` is answered OKAY. A clear is
+requested only when byte 0 is strobed and bit 0 is 1. The response to such a
+write comes one ``axi_clk`` cycle later than that of an RW register, once the
+core has taken the request, and a write that requests no clear is answered as
+an RW register's write. A ``STATUS`` read accepted at or after the edge at which that
 response is first valid shows bit 3 set until the pass ends, so software can
 poll ``STATUS[3]`` for the end of the pass right after the response. A read of
 ``CONTROL`` returns 0 with OKAY. Reads of ``STATUS`` see the core with a delay of at
@@ -537,10 +539,12 @@ Requests that meet
        the pass ends is served from the cleared words
    * - ``CONTROL`` command against an epoch change
      - An epoch change in the cycle in which the core takes the request
-       happens, and the pass writes the new tag, so no sweep pass follows;
-       an epoch change that an unfinished sweep pass holds back does not
-       happen, and the next one comes ``EPOCH_LENGTH`` + 1 cycles after the
-       pass
+       happens, and the pass writes the new tag, so no sweep pass follows.
+       None happens during the pass, and the next one comes
+       ``EPOCH_LENGTH`` + 1 cycles after it. (An epoch change held back by
+       an unfinished sweep pass would not happen either, but cannot arise,
+       because a pass ends within 32,768 cycles and an epoch lasts at least
+       65,536.)
    * - A second ``CONTROL`` command, or one during the clear pass after a
        core reset
      - Answered OKAY; it starts no further pass, and the running pass keeps
@@ -577,8 +581,9 @@ reset, and each reset must be held for at least 16 cycles of its clock.
      - The commanded pass ends, as everything in flight does
      - The reset's own pass follows, from index 0
    * - ``rst_n`` with a ``CONTROL`` command
-     - The command is answered OKAY one ``axi_clk`` cycle after its write
-       handshake and starts no pass
+     - The command is answered OKAY at the time of any ``CONTROL`` request
+       (one ``axi_clk`` cycle later than an RW register's write) and starts
+       no pass
      - The reset's own pass runs once
    * - ``axi_rst_n`` during a commanded clear pass, or between the write
        handshake of a ``CONTROL`` command and its response
