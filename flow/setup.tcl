@@ -1,8 +1,9 @@
 # DONT USE
 # Weak drives (x1p, xp) are barred but for the HB delay cells kept for hold. DFFHQx4 has no scan
 # twin, latches and negative-edge or reset flops have no place in a full-scan design. RVT is barred
-# too: resizing took 80% of the cells to RVT at placement, spending slack that the clock tree and
-# routing need, so it is left for leakage recovery at the end.
+# too, because resizing took 80% of the cells to RVT at placement and spent slack that the clock
+# tree and routing need. No stage recovers leakage, so the only RVT logic cells are the RTL's own
+# clock gates (ICGx1) that repair leaves at their size. Repair moves cells between LVT and SLVT alone.
 set dont_use [get_lib_cells *_ASAP7_75t_R]
 foreach cell [get_lib_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}] {
     if {![string match HB* [get_name $cell]]} { lappend dont_use $cell }
