@@ -4,7 +4,10 @@ Oboe-HHD design review
 The plan was reviewed before design work against the requirements alone, and
 a second set of cases was raised against the plan later. Each row gives the
 failing case, its severity, the fix, and the bench run (``+test=NAME``) or
-layout check that covers it.
+layout check that covers it. Run names in the first two tables are those of
+the release 1.0 bench. The 1.1 bench keeps every check of those runs, with
+``core_reset``, ``axi_reset`` and ``held_half`` inside ``resets``, and
+``rate298`` and ``floor_rate`` inside ``rates``.
 
 First review
 ------------
@@ -132,3 +135,55 @@ Second review
        verdict: 8 cycles, one spare stage
      - Every run checks every verdict at 8 cycles and prints ``FIGURE
        latency_cycles``
+
+Release 1.1 change
+------------------
+
+The section of the plan on the software-started clear, made as a functional
+ECO, was reviewed against the requirements and the released design's
+specification before its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A low counter read waits behind a sweep when ``CONTROL`` is written.
+       The register side answers SLVERR, but only a reset drops the core's
+       copy, so the read retried right after the pass turns the request tag
+       back to the served value and is answered OKAY with the previous
+       read's word, while no slot runs for it
+     - Serious
+     - The core side drops a waiting read whenever a clear pass starts, as
+       in either reset
+     - ``clear_traffic`` (a read waiting behind a sweep at saturated input,
+       ``CONTROL`` written, retries through the pass and in the first cycle
+       after it, every OKAY word checked against the model)
+   * - Spare scan flops with tied inputs are on no chain: the floorplan
+       check fails on scan flops outside the chains, the scan shift check
+       counts more flops than the chains hold, and an unclocked flop breaks
+       full scan in 8 chains
+     - Serious
+     - Spare flops are clocked from the nearest leaf of their domain's tree
+       and stitched into a chain of that domain with D tied low. Spare gates
+       have their inputs tied
+     - Floorplan check and scan shift on the 1.1 final layout with the
+       spares counted (``make eco-check-final``, ``make eco-scan-shift``);
+       ``make eco-spare-case`` fails the floorplan check with a spare flop
+       taken off its chain
+   * - The function checks of sign-off read ``design.json``, not the
+       resynthesized netlist. With the 1.0 RTL kept there, ``rtl`` fails on
+       the ID and the ``CONTROL`` decode, and gate simulation runs the 1.0
+       bench, which expects SLVERR at 0x000C, so no 1.1 behaviour is
+       simulated
+     - Minor
+     - The 1.1 configuration reads the ``design.json`` of the patched copy of
+       the sources, so RTL, design.json and bench describe 1.1. The 1.0
+       start is rebuilt from committed files and held to release 1.0's final
+       DEF digest before the patch
+     - ``make signoff`` of release 1.1 from a clean checkout, with every
+       function check on the 1.1 RTL; ``make eco-start`` and its planted
+       fault ``start_not_release_1_0``
