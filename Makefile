@@ -252,12 +252,14 @@ eco-layout: functional-eco
 	$(ECO_MAKE) $(ECO_STAGE)/wiring.rpt $(ECO_STAGE)/$(TOP).gds $(ECO_STAGE)/$(TOP).png
 
 # RELEASE 1.1 CHECKS
-# The project's own checks on the 1.1 layout and RTL. Each runs the 1.0 target of the same name in a
-# recursive make on the 1.1 folder, except the list of removed cells, which is compared as a file.
+# The project's own checks on the 1.1 layout and RTL, after make eco-layout. Each runs the 1.0 target
+# of the same name in a recursive make on the 1.1 folder, except the list of removed cells, which is
+# compared as a file. They do not remake the layout, so that a planted fault stays in the copy that
+# sign-off checks.
 .PHONY: eco-check-final eco-spare-fault eco-spare-case eco-scan-shift eco-scan-shift-case eco-reset-xcheck \
 	eco-frozen-list
 
-eco-check-final: functional-eco
+eco-check-final:
 	$(ECO_MAKE) check-final
 
 # A copy of the final DEF with its first spare flop taken off its chain and an input of a spare gate
@@ -269,10 +271,10 @@ define spare_off_chain
 		|| (tail -20 $(ECO_BUILD)/check-floorplan/spare_off_chain.log; exit 1)
 endef
 
-eco-spare-fault: functional-eco
+eco-spare-fault:
 	$(call spare_off_chain,$(ECO_STAGE)/$(TOP).def)
 
-eco-spare-case: functional-eco
+eco-spare-case:
 	$(call spare_off_chain,$(ECO_BUILD)/check-floorplan/spare_off_chain.def)
 	! STAGE=place DEF=$(ECO_BUILD)/check-floorplan/spare_off_chain.def $(CHECK_FLOORPLAN) > $(ECO_BUILD)/check-floorplan/spare_bad.log 2>&1
 	grep -m 1 "spare flops are on no chain" $(ECO_BUILD)/check-floorplan/spare_bad.log
@@ -281,10 +283,10 @@ eco-spare-case: functional-eco
 # The chains of 1.1 are those that the ECO stage traced in its final database.
 ECO_SCAN := SCAN_CHAIN_STAGE=final SCAN_DIR=build/verif/scan-1.1
 
-eco-scan-shift: functional-eco
+eco-scan-shift:
 	$(ECO_MAKE) $(ECO_SCAN) scan-shift
 
-eco-scan-shift-case: functional-eco
+eco-scan-shift-case:
 	$(ECO_MAKE) $(ECO_SCAN) scan-shift-case
 
 eco-reset-xcheck: $(ECO_BUILD)/design.json
@@ -292,7 +294,7 @@ eco-reset-xcheck: $(ECO_BUILD)/design.json
 
 # The sign-off configuration of 1.1 includes a committed copy of the list of start cells that the
 # patch removed or moved, which must be the list that the stage wrote.
-eco-frozen-list: functional-eco
+eco-frozen-list:
 	@cmp -s signoff/hhd_1_1.frozen.toml $(ECO_STAGE)/frozen_except.toml \
 		|| { diff signoff/hhd_1_1.frozen.toml $(ECO_STAGE)/frozen_except.toml | head -20; \
 		echo "signoff/hhd_1_1.frozen.toml differs from the list that the ECO stage wrote"; exit 1; }

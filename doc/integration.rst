@@ -6,7 +6,36 @@ Oboe-HHD integration notes
 per 200GbE port. Every functional pin is on the west edge, beside the parser
 and the policer, in the order given in the plan, section West-edge pin order.
 The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the
-constraints of both modes) are built by ``make views``.
+constraints of both modes) of release 1.1 are built by ``make eco-views``, and
+those of release 1.0 by ``make views``.
+
+Release 1.1
+-----------
+
+These notes describe release 1.1, which is the delivered block. It adds a
+clear of every counter that software starts with the core running, by a write
+of 1 to bit 0 of the ``CONTROL`` register (0x000C), and its ``ID`` register
+reads version 2. The register and its clear pass are specified in the
+Oboe-HHD interface note, sections Clear pass and Releases. Release 1.1 was
+made as a functional ECO on the routed layout of release 1.0, and for chip
+integration it differs from release 1.0 only as follows:
+
+- The ``CONTROL`` register and the clear pass are seen by software and need
+  nothing from the chip. At the pins the pass only holds ``desc_ready`` low
+  for 512 or 513 core cycles, as after a core reset, which the descriptor
+  handshake already allows. Descriptors accepted before it leave with their
+  verdicts at the normal latency.
+- The 8 scan chains are 395 to 399 flops long, against 394 to 395 in release
+  1.0, because they also hold the two new registers of the clear and 15 spare
+  flops. The spare flops are kept for later metal-only changes and have D tied
+  low. Test patterns must be generated from the release 1.1 netlist.
+- The Liberty figures moved by up to 22 ps at the outputs and 36 ps at the
+  inputs, except the setup time of ``s_axi_awaddr``, which rose by 128 ps
+  (see Port timing). The chip must be timed with the release 1.1 views.
+
+Everything else is as in release 1.0: the pins with their order, layers and
+shapes, the outline, the supply straps on M8 and M9, the LEF view, the port
+budgets, the clocks and resets, and the scan pins and shift conditions.
 
 Clocks
 ------
@@ -56,8 +85,10 @@ West-edge pin order. Bit 0 of every bus is northmost. The pins alternate
 between M4 and M6 down the whole column, so where a bus has two layers the
 first is that of bit 0. Every pin is 0.240 um deep from the die edge. The
 table below was printed by ``scripts/port_timing.py --def`` from the final DEF
-of the signed-off layout (commit becae3c, run signoff-2). The y figures are
-pin centres above the die's south edge.
+of the release 1.1 layout (sha256 b81da225..., run eco-analysis-1). It is the
+same table as that of release 1.0 (commit becae3c, run signoff-2), because the
+ECO kept every pin, and the PINS sections of the two final DEFs are identical.
+The y figures are pin centres above the die's south edge.
 
 .. list-table:: West edge, north to south
    :header-rows: 1
@@ -267,11 +298,11 @@ registers, as in the block's constraints.
 
 The three tables that follow give the port timing of the Liberty views, one
 for each corner. They were printed by ``scripts/port_timing.py`` from the views
-of the signed-off layout (commit becae3c, run signoff-2):
+of the release 1.1 layout (final DEF sha256 b81da225..., run eco-analysis-1):
 
 ::
 
-    scripts/port_timing.py build/hhd/views/hhd_{ss,tt,ff}.lib --def build/hhd/final/hhd.def
+    scripts/port_timing.py build/hhd-1.1/views/hhd_{ss,tt,ff}.lib --def build/hhd-1.1/final/hhd.def
 
 Every figure is in ps from the rising edge at the clock pin named in the
 Clock edge column, so it includes the block's clock insertion delay. The
@@ -295,6 +326,25 @@ parser, the policer and the AXI master against the block's insertion delay
 (last table), and the chip's timing must check hold at these inputs at every
 corner.
 
+Against release 1.0 (commit becae3c, run signoff-2), the figures below moved
+by more than 1 ps. They are given at SS, and at TT and FF the same figures
+moved less in the same direction, except the setup time of ``s_axi_wstrb``,
+which rose by 5.7 ps at FF only.
+
+- The clock to output of ``desc_ready`` rose by up to 22.0 ps, because its
+  register is one of the patched endpoints, and that of ``verdict_valid`` by
+  up to 11.5 ps.
+- The setup time of ``desc_valid`` fell by 36.1 ps, and its hold time rose by
+  1.3 ps.
+- The clock to output of the AXI ready and valid outputs fell by 8.4 to
+  20.2 ps, and that of ``s_axi_rdata``, ``s_axi_bresp`` and ``s_axi_rresp``
+  rose by 1.3 to 7.8 ps.
+- The setup time of ``s_axi_awaddr`` rose by 128.1 ps and its hold time fell
+  by 32.6 ps, because the write response decode behind it now also
+  recognizes ``CONTROL``, and the other AXI inputs moved by 12.2 ps at most.
+- The late end of the clock insertion delay rose by 1.2 ps on ``clk`` and
+  1.6 ps on ``axi_clk``.
+
 .. list-table:: SS, 0.63 V, 100 C
    :header-rows: 1
    :widths: 20 16 16 16 14 14
@@ -307,136 +357,136 @@ corner.
      - Hold (ps)
    * - ``desc_ready``
      - ``clk`` rising
-     - 437.1
-     - 440.8
+     - 455.9
+     - 462.8
      -
      -
    * - ``verdict_valid``
      - ``clk`` rising
-     - 491.7
-     - 502.5
+     - 503.2
+     - 512.6
      -
      -
    * - ``verdict_data``
      - ``clk`` rising
      - 444.1 ([46])
-     - 442.5 ([46])
+     - 442.4 ([46])
      -
      -
    * - ``s_axi_awready``
      - ``axi_clk`` rising
-     - 565.0
-     - 569.4
+     - 556.5
+     - 555.4
      -
      -
    * - ``s_axi_wready``
      - ``axi_clk`` rising
-     - 564.2
-     - 568.6
+     - 555.8
+     - 554.6
      -
      -
    * - ``s_axi_bresp``
      - ``axi_clk`` rising
-     - 503.9 ([1])
-     - 499.3 ([1])
+     - 510.1 ([1])
+     - 505.7 ([1])
      -
      -
    * - ``s_axi_bvalid``
      - ``axi_clk`` rising
-     - 496.5
-     - 511.3
+     - 479.8
+     - 491.1
      -
      -
    * - ``s_axi_arready``
      - ``axi_clk`` rising
-     - 550.6
-     - 557.1
+     - 541.0
+     - 543.6
      -
      -
    * - ``s_axi_rdata``
      - ``axi_clk`` rising
-     - 552.8 ([13])
-     - 549.6 ([13])
+     - 560.6 ([13])
+     - 557.0 ([13])
      -
      -
    * - ``s_axi_rresp``
      - ``axi_clk`` rising
-     - 467.7 ([1])
-     - 463.7 ([1])
+     - 469.0 ([1])
+     - 465.2 ([1])
      -
      -
    * - ``s_axi_rvalid``
      - ``axi_clk`` rising
-     - 564.3
-     - 573.5
+     - 553.0
+     - 559.0
      -
      -
    * - ``desc_valid``
      - ``clk`` rising
      -
      -
-     - 62.1
-     - 221.1
+     - 26.0
+     - 222.4
    * - ``desc_data``
      - ``clk`` rising
      -
      -
-     - -103.3 ([7])
-     - 211.8 ([6])
+     - -103.4 ([7])
+     - 211.9 ([6])
    * - ``s_axi_awaddr``
      - ``axi_clk`` rising
      -
      -
-     - 164.0 ([15])
-     - 182.2 ([7])
+     - 292.1 ([6])
+     - 149.6 ([4])
    * - ``s_axi_awvalid``
      - ``axi_clk`` rising
      -
      -
-     - 105.2
-     - 234.6
+     - 107.6
+     - 230.7
    * - ``s_axi_wdata``
      - ``axi_clk`` rising
      -
      -
-     - 184.0 ([28])
-     - 247.2 ([27])
+     - 184.3 ([28])
+     - 246.5 ([27])
    * - ``s_axi_wstrb``
      - ``axi_clk`` rising
      -
      -
-     - 169.8 ([3])
-     - 220.9 ([3])
+     - 169.6 ([3])
+     - 220.8 ([3])
    * - ``s_axi_wvalid``
      - ``axi_clk`` rising
      -
      -
-     - 101.9
-     - 241.9
+     - 104.7
+     - 236.6
    * - ``s_axi_bready``
      - ``axi_clk`` rising
      -
      -
-     - -146.3
-     - 231.7
+     - -134.1
+     - 226.0
    * - ``s_axi_araddr``
      - ``axi_clk`` rising
      -
      -
-     - 436.6 ([6])
-     - 255.9 ([3])
+     - 440.2 ([7])
+     - 248.6 ([3])
    * - ``s_axi_arvalid``
      - ``axi_clk`` rising
      -
      -
-     - 105.7
-     - 236.5
+     - 112.5
+     - 236.6
    * - ``s_axi_rready``
      - ``axi_clk`` rising
      -
      -
-     - -119.4
-     - 204.4
+     - -118.1
+     - 203.5
 
 .. list-table:: TT, 0.70 V, 25 C
    :header-rows: 1
@@ -450,136 +500,136 @@ corner.
      - Hold (ps)
    * - ``desc_ready``
      - ``clk`` rising
-     - 317.9
-     - 320.2
+     - 332.0
+     - 335.8
      -
      -
    * - ``verdict_valid``
      - ``clk`` rising
-     - 357.1
-     - 361.3
+     - 365.4
+     - 368.5
      -
      -
    * - ``verdict_data``
      - ``clk`` rising
-     - 319.5 ([46])
+     - 319.4 ([46])
      - 319.2 ([46])
      -
      -
    * - ``s_axi_awready``
      - ``axi_clk`` rising
-     - 409.4
-     - 413.4
+     - 402.0
+     - 404.8
      -
      -
    * - ``s_axi_wready``
      - ``axi_clk`` rising
-     - 408.6
-     - 412.6
+     - 401.2
+     - 404.0
      -
      -
    * - ``s_axi_bresp``
      - ``axi_clk`` rising
-     - 362.9 ([1])
-     - 362.4 ([1])
+     - 367.2 ([1])
+     - 366.9 ([1])
      -
      -
    * - ``s_axi_bvalid``
      - ``axi_clk`` rising
-     - 364.6
-     - 370.9
+     - 352.6
+     - 357.6
      -
      -
    * - ``s_axi_arready``
      - ``axi_clk`` rising
-     - 400.6
-     - 404.6
+     - 393.5
+     - 396.3
      -
      -
    * - ``s_axi_rdata``
      - ``axi_clk`` rising
-     - 395.6 ([13])
-     - 395.9 ([13])
+     - 400.6 ([13])
+     - 401.4 ([13])
      -
      -
    * - ``s_axi_rresp``
      - ``axi_clk`` rising
-     - 338.6 ([1])
-     - 338.1 ([1])
+     - 339.6 ([1])
+     - 339.1 ([1])
      -
      -
    * - ``s_axi_rvalid``
      - ``axi_clk`` rising
-     - 411.1
-     - 414.1
+     - 402.8
+     - 405.5
      -
      -
    * - ``desc_valid``
      - ``clk`` rising
      -
      -
-     - 36.5
-     - 166.9
+     - 7.9
+     - 167.9
    * - ``desc_data``
      - ``clk`` rising
      -
      -
-     - -85.6 ([7])
-     - 162.1 ([6])
+     - -85.7 ([7])
+     - 162.3 ([6])
    * - ``s_axi_awaddr``
      - ``axi_clk`` rising
      -
      -
-     - 98.7 ([15])
-     - 139.7 ([6])
+     - 182.4 ([7])
+     - 116.7 ([4])
    * - ``s_axi_awvalid``
      - ``axi_clk`` rising
      -
      -
-     - 64.7
-     - 177.1
+     - 66.1
+     - 175.1
    * - ``s_axi_wdata``
      - ``axi_clk`` rising
      -
      -
-     - 124.4 ([28])
-     - 188.9 ([27])
+     - 124.7 ([28])
+     - 188.7 ([29])
    * - ``s_axi_wstrb``
      - ``axi_clk`` rising
      -
      -
-     - 101.4 ([3])
-     - 168.9 ([3])
+     - 102.8 ([0])
+     - 168.8 ([3])
    * - ``s_axi_wvalid``
      - ``axi_clk`` rising
      -
      -
-     - 59.5
-     - 183.8
+     - 61.2
+     - 180.8
    * - ``s_axi_bready``
      - ``axi_clk`` rising
      -
      -
-     - -116.4
-     - 176.7
+     - -109.5
+     - 171.9
    * - ``s_axi_araddr``
      - ``axi_clk`` rising
      -
      -
-     - 296.4 ([6])
-     - 192.4 ([3])
+     - 299.1 ([5])
+     - 187.2 ([3])
    * - ``s_axi_arvalid``
      - ``axi_clk`` rising
      -
      -
-     - 65.5
-     - 180.2
+     - 71.1
+     - 180.4
    * - ``s_axi_rready``
      - ``axi_clk`` rising
      -
      -
-     - -97.0
-     - 158.8
+     - -96.2
+     - 158.1
 
 .. list-table:: FF, 0.77 V, 0 C
    :header-rows: 1
@@ -593,14 +643,14 @@ corner.
      - Hold (ps)
    * - ``desc_ready``
      - ``clk`` rising
-     - 248.4
-     - 250.7
+     - 260.2
+     - 262.6
      -
      -
    * - ``verdict_valid``
      - ``clk`` rising
-     - 278.6
-     - 280.7
+     - 285.2
+     - 286.2
      -
      -
    * - ``verdict_data``
@@ -611,58 +661,58 @@ corner.
      -
    * - ``s_axi_awready``
      - ``axi_clk`` rising
-     - 320.3
-     - 324.3
+     - 314.7
+     - 318.1
      -
      -
    * - ``s_axi_wready``
      - ``axi_clk`` rising
-     - 319.5
-     - 323.4
+     - 313.8
+     - 317.3
      -
      -
    * - ``s_axi_bresp``
      - ``axi_clk`` rising
-     - 281.9 ([1])
-     - 282.9 ([1])
+     - 285.6 ([1])
+     - 286.6 ([1])
      -
      -
    * - ``s_axi_bvalid``
      - ``axi_clk`` rising
-     - 288.4
-     - 291.7
+     - 279.3
+     - 281.9
      -
      -
    * - ``s_axi_arready``
      - ``axi_clk`` rising
-     - 314.0
-     - 317.5
+     - 308.5
+     - 311.5
      -
      -
    * - ``s_axi_rdata``
      - ``axi_clk`` rising
-     - 304.9 ([13])
-     - 306.4 ([13])
+     - 308.5 ([13])
+     - 310.2 ([13])
      -
      -
    * - ``s_axi_rresp``
      - ``axi_clk`` rising
-     - 265.3 ([1])
-     - 265.8 ([1])
+     - 265.9 ([1])
+     - 266.4 ([1])
      -
      -
    * - ``s_axi_rvalid``
      - ``axi_clk`` rising
-     - 321.9
-     - 323.6
+     - 315.5
+     - 317.2
      -
      -
    * - ``desc_valid``
      - ``clk`` rising
      -
      -
-     - 23.9
-     - 135.3
+     - 0.7
+     - 136.0
    * - ``desc_data``
      - ``clk`` rising
      -
@@ -673,56 +723,56 @@ corner.
      - ``axi_clk`` rising
      -
      -
-     - 65.2 ([15])
-     - 117.7 ([5])
+     - 122.1 ([7])
+     - 98.7 ([4])
    * - ``s_axi_awvalid``
      - ``axi_clk`` rising
      -
      -
-     - 45.5
-     - 146.5
+     - 46.5
+     - 145.0
    * - ``s_axi_wdata``
      - ``axi_clk`` rising
      -
      -
-     - 92.5 ([30])
-     - 155.0 ([27])
+     - 92.5 ([28])
+     - 154.9 ([29])
    * - ``s_axi_wstrb``
      - ``axi_clk`` rising
      -
      -
-     - 70.6 ([3])
-     - 139.0 ([3])
+     - 76.3 ([0])
+     - 138.9 ([3])
    * - ``s_axi_wvalid``
      - ``axi_clk`` rising
      -
      -
-     - 40.6
-     - 152.4
+     - 41.9
+     - 150.2
    * - ``s_axi_bready``
      - ``axi_clk`` rising
      -
      -
-     - -98.0
-     - 147.4
+     - -92.9
+     - 144.2
    * - ``s_axi_araddr``
      - ``axi_clk`` rising
      -
      -
-     - 220.3 ([6])
-     - 158.2 ([3])
+     - 223.1 ([5])
+     - 154.2 ([3])
    * - ``s_axi_arvalid``
      - ``axi_clk`` rising
      -
      -
-     - 46.6
-     - 150.0
+     - 52.8
+     - 150.1
    * - ``s_axi_rready``
      - ``axi_clk`` rising
      -
      -
-     - -82.8
-     - 134.4
+     - -82.2
+     - 133.9
 
 The clock insertion delay, from the minimum and maximum clock-tree-path arcs
 of the same views, is:
@@ -735,14 +785,14 @@ of the same views, is:
      - ``clk`` insertion (ps)
      - ``axi_clk`` insertion (ps)
    * - SS
-     - 139.4 to 321.6
-     - 290.5 to 352.4
+     - 139.3 to 322.8
+     - 290.7 to 354.0
    * - TT
-     - 105.6 to 232.8
-     - 217.9 to 248.8
+     - 105.6 to 233.0
+     - 218.0 to 249.1
    * - FF
      - 85.7 to 183.7
-     - 176.2 to 193.9
+     - 176.2 to 194.1
 
 The low end of the ``clk`` range is at the SRAM clock pins, which are clocked
 ahead of their lane registers.
@@ -817,22 +867,23 @@ of input delay and 410 ps of output delay, with a BUFx4 driving each input and
 Shift-mode timing at the scan pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` writes a shift-mode Liberty view for each corner
+``make eco-views`` writes a shift-mode Liberty view for each corner
 (``hhd_shift_ss.lib``, ``hhd_shift_tt.lib`` and ``hhd_shift_ff.lib``), one
 corner a session, from the shift constraints without their driving cells, as
 the functional views are written. The shift views also leave out the case
 analysis that holds ``scan_en`` high, so that ``scan_en`` keeps its setup and
 hold arcs to the scan flops and clock gates. The ``scan_in`` and ``scan_out``
-arcs come out the same with ``scan_en`` held high, which we compared at SS.
+arcs come out the same with ``scan_en`` held high, which we compared at SS on
+both releases.
 Chip integration should take the scan pins from these views and every other
 pin from the functional ones.
 
 The table was printed by ``scripts/port_timing.py`` from the shift views of
-the release 1.0 layout (commit fbd4c85), written in run trace-1:
+the release 1.1 layout (final DEF sha256 b81da225..., run eco-analysis-1):
 
 ::
 
-    scripts/port_timing.py --shift build/hhd/views/hhd_shift_{ss,tt,ff}.lib
+    scripts/port_timing.py --shift build/hhd-1.1/views/hhd_shift_{ss,tt,ff}.lib
 
 It is read as the functional tables are, at 20 ps of transition and 4 fF, in
 ps from the rising edge at the clock pin. Each port's bits are grouped by the
@@ -857,86 +908,86 @@ setup and a hold against each clock. No arc passes an SRAM.
      - [0] to [6]
      - ``clk`` rising
      - Setup
-     - -80.9 ([6])
+     - -81.0 ([6])
      - -62.9 ([6])
-     - -54.5 ([6])
+     - -54.6 ([6])
    * - ``scan_in``
      - [0] to [6]
      - ``clk`` rising
      - Hold
-     - 222.1 ([4])
-     - 160.7 ([4])
-     - 129.4 ([4])
+     - 222.4 ([4])
+     - 161.0 ([4])
+     - 129.8 ([4])
    * - ``scan_in``
      - [7]
      - ``axi_clk`` rising
      - Setup
-     - -109.5
-     - -87.2
-     - -74.9
+     - -109.8
+     - -87.4
+     - -75.0
    * - ``scan_in``
      - [7]
      - ``axi_clk`` rising
      - Hold
-     - 197.5
-     - 149.9
-     - 124.2
+     - 197.7
+     - 150.0
+     - 124.3
    * - ``scan_out``
      - [0] to [5]
      - ``clk`` rising
      - Clock to output, rise
-     - 573.3 ([5])
-     - 417.7 ([5])
-     - 328.9 ([5])
+     - 573.4 ([5])
+     - 417.8 ([5])
+     - 329.0 ([5])
    * - ``scan_out``
      - [0] to [5]
      - ``clk`` rising
      - Clock to output, fall
-     - 579.9 ([5])
-     - 424.9 ([5])
-     - 336.1 ([5])
+     - 580.0 ([5])
+     - 425.0 ([5])
+     - 336.2 ([5])
    * - ``scan_out``
      - [6], [7]
      - ``axi_clk`` rising
      - Clock to output, rise
-     - 540.4 ([6])
-     - 392.6 ([6])
-     - 306.6 ([6])
+     - 540.7 ([6])
+     - 392.8 ([6])
+     - 306.8 ([6])
    * - ``scan_out``
      - [6], [7]
      - ``axi_clk`` rising
      - Clock to output, fall
-     - 546.0 ([6])
-     - 394.4 ([6])
-     - 306.7 ([6])
+     - 546.3 ([6])
+     - 394.6 ([6])
+     - 306.8 ([6])
    * - ``scan_en``
      -
      - ``clk`` rising
      - Setup
-     - 297.4
-     - 218.1
-     - 185.7
+     - 297.3
+     - 218.0
+     - 185.6
    * - ``scan_en``
      -
      - ``clk`` rising
      - Hold
-     - 222.5
-     - 153.0
+     - 222.4
+     - 152.9
      - 117.2
    * - ``scan_en``
      -
      - ``axi_clk`` rising
      - Setup
-     - 214.1
-     - 156.6
-     - 132.6
+     - 215.8
+     - 158.0
+     - 133.8
    * - ``scan_en``
      -
      - ``axi_clk`` rising
      - Hold
-     - 232.0
-     - 160.8
-     - 125.1
+     - 232.4
+     - 161.1
+     - 125.3
 
 As at the functional inputs, the long hold times and negative setup times
 follow from the clock insertion delay inside the block. At 100 MHz the setup
@@ -946,6 +997,10 @@ every corner. The script fails on a view in which
 any scan bit or ``scan_en`` has no arc, which is the case for a view written
 with ``scan_en`` held constant.
 
+Against release 1.0 (commit fbd4c85, run trace-1), only the setup time of
+``scan_en`` against ``axi_clk`` moved by more than 1 ps, rising by 1.7 ps at
+SS, 1.4 ps at TT and 1.2 ps at FF.
+
 Power
 -----
 
@@ -953,10 +1008,10 @@ The block's supply pins are the VDD and VSS straps on M8 and M9. The chip's
 grid must connect to them on M9.
 
 The specification's limit is 3% static drop on each rail, and the drops of
-the chip's grid and of the block's own grid add. The block's own drop at
-sign-off (run signoff-2, commit becae3c) is:
+the chip's grid and of the block's own grid add. The table gives release
+1.0's own drop at sign-off (run signoff-2, commit becae3c):
 
-.. list-table::
+.. list-table:: Release 1.0
    :header-rows: 1
 
    * - Rail
@@ -975,6 +1030,9 @@ specification's 3 mW. The worst point of both rails is at lane 11's SRAM,
 near the north-east corner. The SRAM power comes from the macro's
 typical-only view, so these figures are estimates.
 
+Release 1.1 keeps the supply grid and pins of release 1.0. Its own drop, and
+the share left to the chip, are those of the release 1.1 sign-off run.
+
 The chip must give the block its share. Its IR budget must reserve at least
 the block's figure on each rail, so that the drop of the chip's grid up to the
-block's M9 pins stays within the share left in the table.
+block's M9 pins stays within the share left to it.
