@@ -1,12 +1,20 @@
 Oboe-HHD verification
 =====================
 
-The block is verified at its ports against the Oboe-HHD interface note. The
+The block is verified at its ports against the Oboe-HHD interface note, at
+release 1.1, which adds the ``CONTROL`` register and its clear pass. The
 testbench ``hhd_tb`` and its reference model were written from that note
 alone, by an author other than the RTL's, and check every verdict, every
 counter read and every AXI response cycle by cycle. The sign-off command runs
 the same bench on the RTL, on the synthesized and final netlists, for
 coverage and against mutants.
+
+Release 1.1 is made as a functional ECO, so ``tb/`` and ``rtl/`` keep release
+1.0's bench and RTL, which ``signoff/hhd.toml`` judges. The 1.1 bench and model
+are ``eco/1.1-bench.patch``, and the 1.1 RTL ``eco/1.1-rtl.patch``. ``make
+eco-source`` applies both to a copy under ``build/hhd-1.1/src``, which
+``signoff/hhd_1_1.toml`` judges. The runs and checks below are those of the
+1.1 bench, which keeps every check of the 1.0 runs.
 
 Reference model
 ---------------
@@ -19,6 +27,34 @@ the specification. Where the interface note leaves a window open (the cycle in
 which a new epoch length takes effect, the slot in which a waiting counter
 read is served), the model keeps each state that the note allows and drops
 those that the ports contradict.
+
+A ``CONTROL`` request is taken in the core cycle that begins at the edge of
+its write handshake. From the next cycle on, the model runs the 256 clear
+slots from index 0 with ``desc_ready`` low, ends an unfinished sweep pass,
+holds the timer at 0 and keeps the tag. A counter read that is due when the
+pass starts, or taken during it, must be answered SLVERR with 0, and a high
+half read answered from the second ``axi_clk`` edge after the handshake on
+finds nothing held. A low read taken at the edge at which the pass ends may
+be refused or served. A later one must be served from a slot that ran for it.
+A ``STATUS`` read must show the core after an edge in the 16 cycles up to its
+handshake, and shows bit 3 from the response of a request until the pass
+ends.
+
+Every OKAY write response is timed from its write handshake, with no
+tolerance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - ``s_axi_bvalid`` first high
+   * - RW register
+     - First ``axi_clk`` edge after the handshake
+   * - ``CONTROL`` with byte 0 strobed and bit 0 set
+     - Second ``axi_clk`` edge after the handshake, also during a core reset
+       or a clear pass
+   * - ``CONTROL`` that requests no clear
+     - First ``axi_clk`` edge after the handshake
 
 The bench drives inputs and samples outputs at the falling edge of ``clk``, so
 that the result does not depend on the simulator's ordering at the rising
@@ -48,62 +84,150 @@ Runs
    * - ``poll``
      - Saturated input and continuous counter polling over five floor-length
        epochs, every count against the model, and the read wait bound
-   * - ``rate298``
-     - 298 Mpps across epoch changes, no slot lost
-   * - ``floor_rate``
-     - Saturated input across floor-length epochs against 550 x (1 - 512/E)
+   * - ``rates``
+     - 298 Mpps across epoch changes with no slot lost, then saturated input
+       across floor-length epochs against 550 x (1 - 512/E)
    * - ``registers``
-     - ID, STATUS, reset values, strobes, clamps, SLVERR cases, misaligned
-       addresses; a byte count saturated with limits at reset and no flag; a
-       packet count taken past 2^18
-   * - ``core_reset``
+     - ID (version 2), STATUS, reset values, strobes, clamps, SLVERR cases,
+       misaligned addresses, ``CONTROL`` writes that request no pass; a byte
+       count saturated with limits at reset and no flag; a packet count taken
+       past 2^18
+   * - ``resets``
      - Core reset alone in traffic with a counter read waiting: SLVERR, the
-       512-cycle clear pass, zero read-back after it, the first descriptor in
-       the first possible cycle; the AXI side offering in every cycle
-   * - ``axi_reset``
-     - AXI reset alone in traffic with a read waiting: reset values, nothing
-       flagged, counting goes on, the first access in the first cycle after
-       the reset, a read of another word returns that word
-   * - ``held_half``
-     - Held high half across a core reset and after failed reads; high reads
-       with nothing held; misaligned window addresses
+       512-cycle clear pass, zero read-back, the first descriptor in the first
+       possible cycle. AXI reset alone in traffic with a read waiting: reset
+       values, counting goes on, the first access in the first cycle after the
+       reset. The held high half across a core reset, an AXI reset and failed
+       reads
    * - ``random`` (two seeds)
-     - Random traffic, register writes and counter reads mixed
+     - Random traffic, register writes, counter reads, ``CONTROL`` writes and
+       both resets mixed
+   * - ``clear_traffic``
+     - Clear passes at saturated input and at 298 Mpps, with every word of
+       every lane read back as zero; ``STATUS`` read at the write handshake
+       and at the response; a second command during the pass; a counter read
+       waiting behind a sweep pass when the command comes, retried through the
+       pass and in the first cycle after it; a descriptor and a read in the
+       first cycle after the pass; ``CONTROL`` reads
+   * - ``clear_sweep``
+     - A clear during an unfinished sweep pass, with every word read back;
+       epoch changes due in the cycle that takes the request and in the first
+       cycle of the pass, with the tag and the length of the next epoch
+   * - ``clear_reset``
+     - A core reset during a commanded pass; commands during the reset's own
+       pass; commands taken at the first ``axi_clk`` edge after ``rst_n``
+       falls, in the middle of the reset and in the first cycle after the
+       synchronized reset ends, with a write that requests no clear between
+       them; an AXI reset during a pass and between the handshake of a
+       command and its response; passes of 513 cycles
 
-The twelve runs take about 21 s in Verilator under the sign-off command and
-about 54 s in the four-state simulator. ``make bench`` runs them in Verilator;
-the simulator's own target is in the tool notes.
+Every run that has a commanded pass checks that ``desc_ready`` is low for 512
+or 513 cycles from the cycle after the one that takes the request, and that it
+is high in the first issue cycle after the pass.
+
+In run bench-11-2 the bench check took 26.1 s under the sign-off command
+with 4 cores: 2.3 s to translate the bench, 15.6 s to compile it and 4.6 s
+for the twelve runs side by side. The runs took 14.4 s of processor time
+together. The longest is ``epoch`` (4.6 s), most of it the 1,048,576 cycles
+that the timer needs to pass the reset length of the epoch.
+
+The check had taken 32 to 38 s, with up to 24 s of compiling, while the parts
+of ``rates`` and ``resets`` could also be run from a second place in the run
+selection. The simulator copies a task into every place that calls it, so
+each part is now called from one place only. This took about 30,000 lines out
+of the generated code. No run and no check was shortened. The four-state
+simulator's own target is in the tool notes, and it was not run on this
+version of the bench.
 
 Results
 -------
 
-From the SIGNOFF PASS run (signoff-2, commit becae3c):
+Release 1.0 is the SIGNOFF PASS run (signoff-2, commit becae3c). Release 1.1
+is run bench-11-2, which is ``signoff run`` with ``--only design,bench``, then
+``--only coverage`` and then ``--only mutants``, each with 4 cores, on the 1.1
+RTL and bench on top of commit 59d7bff, before they were committed. The three
+checks took 26.1 s, 29.4 s and 76.0 s.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 1.0
+     - Release 1.1
    * - Workload rate
+     - 550.06 Mpps
      - 550.06 Mpps
    * - Rate across floor-length epochs
      - 545.76 Mpps (bound 545.70)
+     - 545.76 Mpps
    * - Rate at 298 Mpps offered
+     - 298.02 Mpps, no slot lost
      - 298.02 Mpps, no slot lost
    * - Longest counter read wait
      - 32,882 cycles (bound 33,000)
+     - 32,882 cycles
    * - Latency
      - 8 cycles on every packet of every run
+     - Same
+   * - Runs passed
+     - 12 of 12
+     - 12 of 12
    * - Line and branch coverage
      - 100%, 99.0%
+     - 100% (296 of 296), 98.2% (108 of 110)
    * - Mutants caught
      - 30 of 30 over all modules, 20 of 20 in control logic
+     - 30 of 30, 20 of 20
    * - Gate-level runs
      - all 12 runs on the synthesized and final netlists, from three random
        starts and from all ones
+     - not run
 
-The one branch not covered is the packet-count saturation of a lane, which
-needs 67 million packets to one word.
+The interface note was corrected at commit 59d7bff. Its Resets table had
+given a ``CONTROL`` write during a core reset its response one ``axi_clk``
+cycle after the handshake, where the register text gives one cycle later than
+an RW register's write. The bench now holds every OKAY write response to the
+exact edge in the table under Reference model, in and out of a core reset,
+and the 1.1 RTL meets it in every run. Coverage and mutants were measured on
+this bench as it stands.
+
+Two branches are not covered. One is the packet-count saturation of a lane,
+which needs 67 million packets to one word. The other is the register side
+holding a ``CONTROL`` request for a second ``axi_clk`` cycle before it
+answers. The interface note fixes the response time of every ``CONTROL``
+write, so we do not expect a sequence at the ports to reach it.
+
+We planted four faults of the clear pass in copies of the RTL, and the
+``clear_*`` runs caught each of them:
+
+- The core keeps a counter read due through a commanded pass. The read taken
+  in the first cycle after the pass is answered with an old word and no slot
+  runs for it.
+- The shared slot index does not restart at 0 on a command.
+- The clear does not end an unfinished sweep pass.
+- The epoch may change in the first cycle of the pass.
+
+For the response times we planted three faults in copies of the AXI register
+file, and each failed these runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs that fail
+   * - A ``CONTROL`` write that requests no clear is answered one
+       ``axi_clk`` cycle late
+     - ``registers``, ``clear_traffic``, ``clear_reset``, both ``random``
+   * - A ``CONTROL`` write that requests a clear is answered at an RW
+       register's time while the core is in reset or in a clear pass
+     - ``clear_traffic``, ``clear_reset``, both ``random``
+   * - An ``EPOCH_LENGTH`` write is answered one ``axi_clk`` cycle late
+     - Nine of the twelve, all but ``workload``, ``collide`` and
+       ``clear_reset``
+
+With the response check as it was before the correction, which took either
+response time for a write that requests no clear, the first fault passed
+``registers``, ``clear_traffic`` and both ``random`` runs.
 
 Checks of the project's own
 ---------------------------
@@ -153,3 +277,8 @@ Not covered
 - The equivalence run of CI holds ``scan_en`` at 0 and does not look for
   glitches on clocks and resets. Shift mode is checked by simulation only.
 - The spread of the H3 hashes is not measured.
+- A ``CONTROL`` request that meets an epoch change held back by an unfinished
+  sweep pass. The interface note states that this cannot arise at the ports,
+  because a sweep pass ends within 32,768 cycles and an epoch lasts at least
+  65,536.
+- The gate-level runs of release 1.1.
