@@ -32,6 +32,9 @@ step floorplan make check-floorplan
 step floorplan-bad-input make check-floorplan-case
 step reset-xcheck make reset-xcheck
 step reset-xcheck-bad-input make reset-xcheck-case
+step sources-1.1 make eco-source
+step function-1.1 signoff run signoff/hhd_1_1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-1.1
+step reset-xcheck-1.1 make eco-reset-xcheck
 
 [ ${#missed[@]} -eq 0 ] || echo "failed: ${missed[*]}"
 echo "$passed passed, $failed failed"
