@@ -17,3 +17,21 @@ hhd,setup_slack_ns,0.027629
 hhd,synth_cells,12088
 hhd,timed_endpoints,14798
 hhd,wire_length_um,173390
+hhd_1_1,bench_latency_cycles,8
+hhd_1_1,bench_mpps,550.06
+hhd_1_1,bench_mpps_298,298.02
+hhd_1_1,bench_mpps_floor_epochs,545.76
+hhd_1_1,bench_read_wait_cycles,32882
+hhd_1_1,cell_area_um2,2215.04
+hhd_1_1,core_area_um2,21029.3
+hhd_1_1,die_area_um2,21673.3
+hhd_1_1,excepted_endpoints,8
+hhd_1_1,exceptions,10
+hhd_1_1,hold_slack_ns,0.003996
+hhd_1_1,max_delays_ns,2.727
+hhd_1_1,period_ns,0.909
+hhd_1_1,power_mw,46.786
+hhd_1_1,setup_slack_ns,0.027006
+hhd_1_1,synth_cells,12073
+hhd_1_1,timed_endpoints,14836
+hhd_1_1,wire_length_um,175411
