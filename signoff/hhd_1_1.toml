@@ -156,9 +156,12 @@ says = "paths are estimated more than 10% off extracted delay"
 needs = ["build/hhd-1.1/final/hhd.odb", "build/hhd-1.1/analysis/extract/route.spef"]
 release = true
 
+# The ECO stage's timer reads the worst endpoint (lane 0 over_bytes) 16 ps below sign-off, so a loss
+# of 30 ps there, as planted in release 1.0, still lies within the 15 ps routing margin against that
+# stage. 45 ps breaks it.
 [[fault]]
 name = "signoff_slack_lost"
-build = "tclsh tests/faults/lose_signoff_slack.tcl build/hhd-1.1/analysis/margins/signoff.slack 30"
+build = "tclsh tests/faults/lose_signoff_slack.tcl build/hhd-1.1/analysis/margins/signoff.slack 45"
 command = "make eco-margins ECO_KEEP='build/hhd-1.1/analysis/margins/place.slack build/hhd-1.1/analysis/margins/cts.slack build/hhd-1.1/analysis/margins/route.slack build/hhd-1.1/analysis/margins/eco.slack build/hhd-1.1/analysis/margins/start.slack build/hhd-1.1/analysis/margins/signoff.slack'"
 says = "lose more slack than their stage's margin"
 release = true
