@@ -152,6 +152,50 @@ something.
      - 54.5%
      - 11,321
 
+   * - eco-analysis-1 (`both results on the release 1.1 layout`_)
+     - 6b1c63b, working tree
+     - ECO layout of 1.1: RC correlation, stage margins, views
+     - +27.0
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 54.6%
+     - 11,344
+
+   * - record-11 (`release 1.1`_)
+     - 4f80d77, clean checkout
+     - Sign-off of 1.0 and of the 1.1 ECO, SIGNOFF PASS at both, figures recorded
+     - +27.0
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 54.6%
+     - 11,344
+
+   * - release-2 (`release 1.1`_)
+     - fb42e8c, clean checkout
+     - Release sign-off, 1.0 PASS, 1.1 FAIL on one planted fault
+     - +27.0
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 54.6%
+     - 11,344
+
+   * - release-3 (`release 1.1`_)
+     - 0032414, clean checkout
+     - Release sign-off of 1.0 and 1.1, SIGNOFF PASS at both
+     - +27.0
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 54.6%
+     - 11,344
+
 .. _placement trial: placement-trial.rst
 .. _release 1.0: release-1.rst
 .. _closure against the corrected limits: corrected-limits.rst
@@ -161,3 +205,5 @@ something.
 .. _hold margin trial: hold-margin-trial.rst
 .. _first full pass: first-full-pass.rst
 .. _sign-off slack trace: signoff-slack-trace.rst
+.. _both results on the release 1.1 layout: eco-analysis.rst
+.. _release 1.1: release-1.1.rst

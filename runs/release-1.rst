@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit fbd4c85 (tag ``v1.0``). From a clean clone of that
+Release 1.0 is commit fbd4c85. From a clean clone of that
 commit, placed beside the specification's lock so that the lock check runs,
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` rebuilt synthesis, the
 layout to GDS and the views, ran the whole sign-off command with the release
