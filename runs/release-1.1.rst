@@ -202,6 +202,25 @@ run record-11 (sha256 b81da225...2d6f), and release 1.0's final DEF rebuilt in
 the same run had release 1.0's (c2e90451...2bad), so both releases rest on the
 layouts compared above.
 
+DRC windows
+-----------
+
+Each sign-off run judges 47 of the die's 234 windows. The 1.1 layout was
+drawn again with the 40 seeds that covered the die for release 1.0 (seeds 1
+to 6, 9, 25, 28 to 32, 36, 38, 43, 46, 54, 62, 64, 67, 69, 75, 78, 80, 83, 85,
+103, 107, 108, 114, 116, 118, 121, 128, 129, 133, 140, 153 and 161), each
+``signoff run signoff/hhd_1_1.toml --only drc --seed N`` on 3 cores in the
+project's build at commit 34ab730, whose 1.1 GDS is that of release-3 by its
+DEF. With the default draw of release-3 that made 41 draws, every one PASS
+with 0 violations and 16,608 to 21,362 markers in the stock classes.
+``scripts/drc_windows.py`` counted the windows of their clips:
+
+.. code-block:: text
+
+   build/signoff/drc11-seed153: 47 clips, 47 windows, 2 new, union 233
+   build/signoff/drc11-seed161: 47 clips, 47 windows, 1 new, union 234
+   union 234 of 234 windows
+
 Not checked
 -----------
 
