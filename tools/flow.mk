@@ -72,3 +72,14 @@ endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# ROUTER SCRIPTS OUTSIDE THE STAGES
+# $1 script, $2 folder, $3 log name, $4 further settings
+define run_script
+	FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$2 SDC=$(SDC_FUNC) ROUTER_SETUP=$(ROUTER_SETUP) $4 \
+	laypnr -threads $(THREADS) -exit -log $2/$3.log $1 > /dev/null 2>&1 || (tail -40 $2/$3.log; exit 1)
+endef
+
+# The router's timer takes the inputs of a gate that carry one net as switching together unless
+# told otherwise. Sign-off times each input alone, and so does the metal-only ECO stage.
+METAL_TIMER_SETTINGS := set_joint_inputs 0

@@ -5,6 +5,9 @@ FINAL ?= $(BUILD)/final
 # A layout made by a functional ECO has no placement, tree or routing stage of its own. Its margins
 # take those stages from the build that the ECO started from (MARGIN_START=build/hhd).
 MARGIN_START ?=
+# The metal-only ECO stage times each gate input alone, and its margin stage is timed so too
+# (ECO_MARGIN_SETTINGS=ROUTER_SETUP=tools/router_setup_joint_off.tcl).
+ECO_MARGIN_SETTINGS ?=
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 ANALYSIS_THREADS := 4
@@ -29,6 +32,16 @@ analysis = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) ROUTER_SETUP=$(ROUTER_SETU
 # HAND-OFF VIEWS
 SHIFT_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_shift_$(corner).lib)
 
+# The views are timed with each gate input on its own, as OpenSTA times them under sign-off (see
+# RC_TIMER_SETTINGS). At laypnr's default the SS views of 1.0 and 1.1 read 23 to 27 hold arcs of the
+# AXI inputs up to 16.1 ps above sign-off and the setup of desc_valid 8.7 ps above it. With the
+# setting every port arc is within 1.0 ps of sign-off (run record Liberty views timed as sign-off).
+# The settings are stamped, so that a change writes the views again.
+VIEW_TIMER_SETTINGS := set_joint_inputs 0
+
+$(VIEWS)/logs/timer.sha256: FORCE
+	$(call stamp,$@,flow/views.tcl,$(VIEW_TIMER_SETTINGS))
+
 views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) $(SHIFT_VIEWS) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
@@ -45,7 +58,7 @@ $(VIEWS)/$(TOP)_%.spef: $(FINAL)/$(TOP).def flow/extract.tcl flow/config.tcl
 # $1 view, $2 corner, $3 constraints, $4 file
 define write_view
 	@mkdir -p $(VIEWS)/logs && rm -f $4
-	$(call analysis,flow/views.tcl,$(FINAL)/$(TOP).odb,$(VIEWS)/logs/$(notdir $4).log,VIEW=$1 VIEW_CORNER=$2 VIEW_FILE=$4 SDC=$3 SPEF=$(VIEWS)/$(TOP)_$2.spef) || (tail -30 $(VIEWS)/logs/$(notdir $4).log; exit 1)
+	$(call analysis,flow/views.tcl,$(FINAL)/$(TOP).odb,$(VIEWS)/logs/$(notdir $4).log,VIEW=$1 VIEW_CORNER=$2 VIEW_FILE=$4 SDC=$3 SPEF=$(VIEWS)/$(TOP)_$2.spef TIMER_SETTINGS='$(VIEW_TIMER_SETTINGS)') || (tail -30 $(VIEWS)/logs/$(notdir $4).log; exit 1)
 	@test -s $4 || (echo "no $4 written"; exit 1)
 endef
 
@@ -56,7 +69,7 @@ $(VIEWS)/logs/$(TOP)_func_undriven.sdc: $(SDC_FUNC)
 	sed '/^set_driving_cell/d' $< > $@
 	@! grep -q set_driving_cell $@
 
-$(VIEWS)/$(TOP)_%.lib: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP)_%.spef $(VIEWS)/logs/$(TOP)_func_undriven.sdc $(VIEW_COMMON)
+$(VIEWS)/$(TOP)_%.lib: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP)_%.spef $(VIEWS)/logs/$(TOP)_func_undriven.sdc $(VIEW_COMMON) $(VIEWS)/logs/timer.sha256
 	$(call write_view,liberty,$*,$(VIEWS)/logs/$(TOP)_func_undriven.sdc,$@)
 
 # The shift-mode model also leaves out the case analysis that holds scan_en high, so that scan_en
@@ -67,7 +80,8 @@ $(VIEWS)/logs/$(TOP)_shift_undriven.sdc: $(SDC_SHIFT)
 	sed '/^set_driving_cell/d; /^set_case_analysis 1 \[get_ports scan_en\]$$/d' $< > $@
 	@! grep -q 'set_driving_cell\|set_case_analysis' $@ || (echo "$@ still drives or holds a port"; rm -f $@; exit 1)
 
-$(SHIFT_VIEWS): $(VIEWS)/$(TOP)_shift_%.lib: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP)_%.spef $(VIEWS)/logs/$(TOP)_shift_undriven.sdc $(VIEW_COMMON)
+$(SHIFT_VIEWS): $(VIEWS)/$(TOP)_shift_%.lib: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP)_%.spef $(VIEWS)/logs/$(TOP)_shift_undriven.sdc $(VIEW_COMMON) \
+	$(VIEWS)/logs/timer.sha256
 	$(call write_view,liberty,$*,$(VIEWS)/logs/$(TOP)_shift_undriven.sdc,$@)
 
 $(VIEWS)/$(TOP)_%.sdc: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP)_ss.spef constraints/$(TOP)_%.sdc $(VIEW_COMMON)
@@ -118,10 +132,11 @@ rc-correlation-case: $(RC_INPUTS)
 # Each stage's endpoint slacks at SS, from its own database and estimate in laypnr, against
 # sign-off's on the extracted final layout.
 # $1 stage, $2 database, $3 further inputs
+# $1 stage, $2 database, $3 further inputs, $4 further settings
 define margin_stage
 $(ANALYSIS)/margins/$1.slack: $2 flow/stage_slack.tcl $(FLOW_COMMON) $(SDC_FUNC) $3
 	@mkdir -p $$(@D) && rm -f $$@
-	$$(call analysis,flow/stage_slack.tcl,$2,$$(@D)/$1.log,MARGIN_STAGE=$1 SDC=$(SDC_FUNC) SPEF=$(VIEWS)/$(TOP)_ss.spef) || (tail -30 $$(@D)/$1.log; exit 1)
+	$$(call analysis,flow/stage_slack.tcl,$2,$$(@D)/$1.log,MARGIN_STAGE=$1 SDC=$(SDC_FUNC) SPEF=$(VIEWS)/$(TOP)_ss.spef $4) || (tail -30 $$(@D)/$1.log; exit 1)
 	@test -s $$@ || (echo "no $$@ written"; exit 1)
 endef
 
@@ -154,7 +169,7 @@ else
 $(eval $(call margin_stage,place,$(MARGIN_START)/place/$(TOP).odb))
 $(eval $(call margin_stage,cts,$(MARGIN_START)/cts/$(TOP).odb))
 $(eval $(call margin_stage,route,$(MARGIN_START)/route/$(TOP).odb))
-$(eval $(call margin_stage,eco,$(FINAL)/$(TOP).odb))
+$(eval $(call margin_stage,eco,$(FINAL)/$(TOP).odb,,$(ECO_MARGIN_SETTINGS)))
 $(eval $(call signoff_slack,start,$(MARGIN_START)/final/$(TOP).v,$(MARGIN_START)/views/$(TOP)_ss.spef))
 MARGIN_SLACKS := $(foreach stage,place cts route eco start signoff,$(ANALYSIS)/margins/$(stage).slack)
 endif
