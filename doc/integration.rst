@@ -9,6 +9,13 @@ The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the
 constraints of both modes) of release 1.1 are built by ``make eco-views``, and
 those of release 1.0 by ``make views``.
 
+The GDS is written with every library and structure date set to zero, so a
+rebuild of the same layout gives a byte-identical file and its digest names
+the layout. In run views-timer-1 (commit to be filled in) two streams of each
+final DEF were identical: sha256 aa56f7ec...d50b for release 1.1 and
+4ce01e83...a903 for release 1.0. Every release's stream is written by the same
+rule, so that two releases can be compared layer by layer.
+
 Release 1.1
 -----------
 
@@ -29,7 +36,7 @@ integration it differs from release 1.0 only as follows:
   1.0, because they also hold the two new registers of the clear and 15 spare
   flops. The spare flops are kept for later metal-only changes and have D tied
   low. Test patterns must be generated from the release 1.1 netlist.
-- The Liberty figures moved by up to 22 ps at the outputs and 36 ps at the
+- The Liberty figures moved by up to 22 ps at the outputs and 33 ps at the
   inputs, except the setup time of ``s_axi_awaddr``, which rose by 128 ps
   (see Port timing). The chip must be timed with the release 1.1 views.
 
@@ -298,7 +305,8 @@ registers, as in the block's constraints.
 
 The three tables that follow give the port timing of the Liberty views, one
 for each corner. They were printed by ``scripts/port_timing.py`` from the views
-of the release 1.1 layout (final DEF sha256 b81da225..., run eco-analysis-1):
+of the release 1.1 layout (final DEF sha256 b81da225..., run views-timer-1,
+commit to be filled in):
 
 ::
 
@@ -314,6 +322,24 @@ more than 6 ps. Clock to output is the latest over a port's bits. Setup and
 hold are the largest requirement over the bits and both data edges. For a
 bus, the bit that sets the figure is given in brackets.
 
+The views are timed as sign-off times the block, with each gate input timed
+on its own. At SS we read them in OpenSTA as a chip would, with propagated
+clocks, 4 fF on each output and the block's 5% OCV, and every port arc of both
+modes came within 1.0 ps of sign-off's timing of the block (run record Liberty
+views timed as sign-off). Two conventions of the views matter when the figures
+below are compared with the block's own reports:
+
+- The clock-to-output arcs carry no OCV derate, so the chip's own derate
+  applies to them. The setup and hold arcs include the block's derate and no
+  clock uncertainty.
+- The load of a clock-to-output arc is the total on the port's net, which
+  includes the port's own pin capacitance (0.15 to 3.3 fF). OpenSTA adds that
+  capacitance to the chip's load on the pin.
+
+The tables read the outputs at 4 fF of net load without a derate, so at SS
+they lie 23 to 50 ps below the arrival that sign-off reports with 4 fF on the
+pin.
+
 Figures on paths through an SRAM rest on the macro's typical-only view and are
 estimates. None of the arcs below is such a path. A functional-mode timing
 query on the netlist view of the same layout found no path from an input port
@@ -326,20 +352,20 @@ parser, the policer and the AXI master against the block's insertion delay
 (last table), and the chip's timing must check hold at these inputs at every
 corner.
 
-Against release 1.0 (commit becae3c, run signoff-2), the figures below moved
+Against the views of release 1.0 from the same run, the figures below moved
 by more than 1 ps. They are given at SS, and at TT and FF the same figures
 moved less in the same direction, except the setup time of ``s_axi_wstrb``,
-which rose by 5.7 ps at FF only.
+which rose by 1.6 ps at TT and 5.7 ps at FF and by less than 1 ps at SS.
 
 - The clock to output of ``desc_ready`` rose by up to 22.0 ps, because its
   register is one of the patched endpoints, and that of ``verdict_valid`` by
   up to 11.5 ps.
-- The setup time of ``desc_valid`` fell by 36.1 ps, and its hold time rose by
+- The setup time of ``desc_valid`` fell by 31.5 ps, and its hold time rose by
   1.3 ps.
 - The clock to output of the AXI ready and valid outputs fell by 8.4 to
   20.2 ps, and that of ``s_axi_rdata``, ``s_axi_bresp`` and ``s_axi_rresp``
   rose by 1.3 to 7.8 ps.
-- The setup time of ``s_axi_awaddr`` rose by 128.1 ps and its hold time fell
+- The setup time of ``s_axi_awaddr`` rose by 128.0 ps and its hold time fell
   by 32.6 ps, because the write response decode behind it now also
   recognizes ``CONTROL``, and the other AXI inputs moved by 12.2 ps at most.
 - The late end of the clock insertion delay rose by 1.2 ps on ``clk`` and
@@ -425,7 +451,7 @@ which rose by 5.7 ps at FF only.
      - ``clk`` rising
      -
      -
-     - 26.0
+     - 25.7
      - 222.4
    * - ``desc_data``
      - ``clk`` rising
@@ -437,7 +463,7 @@ which rose by 5.7 ps at FF only.
      - ``axi_clk`` rising
      -
      -
-     - 292.1 ([6])
+     - 291.9 ([6])
      - 149.6 ([4])
    * - ``s_axi_awvalid``
      - ``axi_clk`` rising
@@ -455,8 +481,8 @@ which rose by 5.7 ps at FF only.
      - ``axi_clk`` rising
      -
      -
-     - 169.6 ([3])
-     - 220.8 ([3])
+     - 169.3 ([3])
+     - 215.7 ([3])
    * - ``s_axi_wvalid``
      - ``axi_clk`` rising
      -
@@ -468,25 +494,25 @@ which rose by 5.7 ps at FF only.
      -
      -
      - -134.1
-     - 226.0
+     - 225.7
    * - ``s_axi_araddr``
      - ``axi_clk`` rising
      -
      -
      - 440.2 ([7])
-     - 248.6 ([3])
+     - 248.4 ([3])
    * - ``s_axi_arvalid``
      - ``axi_clk`` rising
      -
      -
-     - 112.5
+     - 112.2
      - 236.6
    * - ``s_axi_rready``
      - ``axi_clk`` rising
      -
      -
      - -118.1
-     - 203.5
+     - 203.2
 
 .. list-table:: TT, 0.70 V, 25 C
    :header-rows: 1
@@ -568,7 +594,7 @@ which rose by 5.7 ps at FF only.
      - ``clk`` rising
      -
      -
-     - 7.9
+     - 7.7
      - 167.9
    * - ``desc_data``
      - ``clk`` rising
@@ -580,7 +606,7 @@ which rose by 5.7 ps at FF only.
      - ``axi_clk`` rising
      -
      -
-     - 182.4 ([7])
+     - 182.3 ([7])
      - 116.7 ([4])
    * - ``s_axi_awvalid``
      - ``axi_clk`` rising
@@ -593,13 +619,13 @@ which rose by 5.7 ps at FF only.
      -
      -
      - 124.7 ([28])
-     - 188.7 ([29])
+     - 188.6 ([29])
    * - ``s_axi_wstrb``
      - ``axi_clk`` rising
      -
      -
      - 102.8 ([0])
-     - 168.8 ([3])
+     - 165.5 ([3])
    * - ``s_axi_wvalid``
      - ``axi_clk`` rising
      -
@@ -617,19 +643,19 @@ which rose by 5.7 ps at FF only.
      -
      -
      - 299.1 ([5])
-     - 187.2 ([3])
+     - 186.9 ([3])
    * - ``s_axi_arvalid``
      - ``axi_clk`` rising
      -
      -
-     - 71.1
+     - 70.9
      - 180.4
    * - ``s_axi_rready``
      - ``axi_clk`` rising
      -
      -
      - -96.2
-     - 158.1
+     - 157.9
 
 .. list-table:: FF, 0.77 V, 0 C
    :header-rows: 1
@@ -711,7 +737,7 @@ which rose by 5.7 ps at FF only.
      - ``clk`` rising
      -
      -
-     - 0.7
+     - 0.5
      - 136.0
    * - ``desc_data``
      - ``clk`` rising
@@ -723,7 +749,7 @@ which rose by 5.7 ps at FF only.
      - ``axi_clk`` rising
      -
      -
-     - 122.1 ([7])
+     - 122.0 ([7])
      - 98.7 ([4])
    * - ``s_axi_awvalid``
      - ``axi_clk`` rising
@@ -742,7 +768,7 @@ which rose by 5.7 ps at FF only.
      -
      -
      - 76.3 ([0])
-     - 138.9 ([3])
+     - 136.4 ([3])
    * - ``s_axi_wvalid``
      - ``axi_clk`` rising
      -
@@ -765,14 +791,14 @@ which rose by 5.7 ps at FF only.
      - ``axi_clk`` rising
      -
      -
-     - 52.8
+     - 52.6
      - 150.1
    * - ``s_axi_rready``
      - ``axi_clk`` rising
      -
      -
      - -82.2
-     - 133.9
+     - 133.8
 
 The clock insertion delay, from the minimum and maximum clock-tree-path arcs
 of the same views, is:
@@ -879,7 +905,8 @@ Chip integration should take the scan pins from these views and every other
 pin from the functional ones.
 
 The table was printed by ``scripts/port_timing.py`` from the shift views of
-the release 1.1 layout (final DEF sha256 b81da225..., run eco-analysis-1):
+the release 1.1 layout (final DEF sha256 b81da225..., run views-timer-1,
+commit to be filled in):
 
 ::
 
@@ -997,8 +1024,8 @@ every corner. The script fails on a view in which
 any scan bit or ``scan_en`` has no arc, which is the case for a view written
 with ``scan_en`` held constant.
 
-Against release 1.0 (commit fbd4c85, run trace-1), only the setup time of
-``scan_en`` against ``axi_clk`` moved by more than 1 ps, rising by 1.7 ps at
+Against the shift views of release 1.0 from the same run, only the setup time
+of ``scan_en`` against ``axi_clk`` moved by more than 1 ps, rising by 1.7 ps at
 SS, 1.4 ps at TT and 1.2 ps at FF.
 
 Power

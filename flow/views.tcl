@@ -6,6 +6,11 @@ set corner $::env(VIEW_CORNER)
 set corners [list $corner [string toupper $corner]]
 source $::env(FLOW_DIR)/open.tcl
 
+# SIGN-OFF TIMING
+# The tool layer gives the timer settings under which the router's timer reads gates as the sign-off
+# timer does, so that the port arcs are those that sign-off times.
+eval $::env(TIMER_SETTINGS)
+
 # EXTRACTED PARASITICS
 # The constraints are read again after the SPEF, so that the port budgets count from the mean
 # clock arrival of the routed tree.

@@ -196,6 +196,29 @@ something.
      - 54.6%
      - 11,344
 
+   * - joint-1 (`sign-off's input timing in every layout stage`_)
+     - 14aee28, 1.0 flow with each gate input timed alone in every stage
+     - Layout, views and margins, FAIL on the routing margin, sign-off slack
+       and electrical checks passed
+     - +28.6
+     - 0
+     - +5.3
+     - 0
+     - 0 (router's check)
+     - 54.5%
+     - 11,320
+
+   * - views-timer-1 (`Liberty views timed as sign-off`_)
+     - to be filled in, layouts of release-1 and release-3
+     - Views and GDS of 1.0 and 1.1 written again, no layout change
+     - +27.6 and +27.0 (layouts unchanged)
+     - 0
+     - +4.3 and +4.0
+     - 0
+     - 0
+     - 54.5% and 54.6%
+     - 11,321 and 11,344
+
 .. _placement trial: placement-trial.rst
 .. _release 1.0: release-1.rst
 .. _closure against the corrected limits: corrected-limits.rst
@@ -207,3 +230,5 @@ something.
 .. _sign-off slack trace: signoff-slack-trace.rst
 .. _both results on the release 1.1 layout: eco-analysis.rst
 .. _release 1.1: release-1.1.rst
+.. _sign-off's input timing in every layout stage: joint-inputs-trial.rst
+.. _Liberty views timed as sign-off: views-timer.rst

@@ -63,7 +63,13 @@ def main():
         drawn = merged.layer(info.layer, DRAWN_DATATYPE)
         merged_top.shapes(drawn).insert(merged_top.shapes(index))
 
-    merged.write(args.out)
+    # STREAM
+    # The writer stamps the library and every structure with the time of writing unless told not
+    # to. With the stamps off, all dates are zero and a rebuild from the same DEF gives the same file.
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"wrote {args.out}: {sum(1 for _ in merged.each_cell()) - 1} cells under {args.top}")
 
 
