@@ -11,8 +11,8 @@ those of release 1.0 by ``make views``.
 
 The GDS is written with every library and structure date set to zero, so a
 rebuild of the same layout gives a byte-identical file and its digest names
-the layout. In run views-timer-1 (commit to be filled in) two streams of each
-final DEF were identical: sha256 aa56f7ec...d50b for release 1.1 and
+the layout. In run views-timer-1 (landed in commit 8a52515) two streams of each final
+DEF were identical: sha256 aa56f7ec...d50b for release 1.1 and
 4ce01e83...a903 for release 1.0. Every release's stream is written by the same
 rule, so that two releases can be compared layer by layer.
 
@@ -306,7 +306,7 @@ registers, as in the block's constraints.
 The three tables that follow give the port timing of the Liberty views, one
 for each corner. They were printed by ``scripts/port_timing.py`` from the views
 of the release 1.1 layout (final DEF sha256 b81da225..., run views-timer-1,
-commit to be filled in):
+landed in commit 8a52515):
 
 ::
 
@@ -906,7 +906,7 @@ pin from the functional ones.
 
 The table was printed by ``scripts/port_timing.py`` from the shift views of
 the release 1.1 layout (final DEF sha256 b81da225..., run views-timer-1,
-commit to be filled in):
+landed in commit 8a52515):
 
 ::
 

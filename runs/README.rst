@@ -209,7 +209,7 @@ something.
      - 11,320
 
    * - views-timer-1 (`Liberty views timed as sign-off`_)
-     - to be filled in, layouts of release-1 and release-3
+     - 8a52515, layouts of release-1 and release-3
      - Views and GDS of 1.0 and 1.1 written again, no layout change
      - +27.6 and +27.0 (layouts unchanged)
      - 0

@@ -5,8 +5,8 @@ The hand-off Liberty views are written in the router's timer. That timer
 takes the inputs of a gate that carry one net as switching together unless
 told not to, and the sign-off timer times each input on its own (run record
 Sign-off slack trace). The RC correlation already turned this off, but the
-views were still written at the default. In run views-timer-1 (commit to be
-filled in) we compared the port arcs of the SS views with sign-off's timing
+views were still written at the default. In run views-timer-1 (landed in commit 8a52515) we
+compared the port arcs of the SS views with sign-off's timing
 on the layouts of release 1.0 (final DEF c2e90451...) and release 1.1
 (b81da225...), in both modes, and wrote the views of both releases again with
 each input timed alone. The same run made the GDS stream reproducible.
