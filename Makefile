@@ -173,7 +173,7 @@ signoff: layout views $(ANALYSIS)/extract/route.spef $(MARGIN_SLACKS) eco-views 
 # run again in a recursive make with BUILD pointing at the 1.1 folder.
 ECO_BUILD := build/$(TOP)-1.1
 ECO_SOURCE := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/1.1-*.patch))
 ECO_START := build/$(TOP)/final
 ECO_START_SYNTH := build/$(TOP)/synth
 ECO_START_DIGEST := c2e90451fc3c7289247cb840fde93cad688c33f6b2b153adec73fd8bfc9a5bad
@@ -193,26 +193,32 @@ ifeq ($(filter $(ECO_SOURCE)/%,$(RTL)),)
 $(ECO_BUILD)/synth/inputs.sha256: eco-guard
 endif
 eco-guard:
-	@echo "$(ECO_BUILD) is built by the functional ECO from the patched sources: run make eco-layout"; exit 1
+	@echo "the release folders are built by their ECO stages from the patched sources: run make eco-layout or make metal-layout"; exit 1
 
 # SOURCES
-eco-source: $(ECO_BUILD)/design.json
-
-$(ECO_BUILD)/source.sha256: FORCE
-	$(call stamp,$@,design.json $(sort $(wildcard rtl/* tb/* sim/*)) $(ECO_PATCHES),)
+# Each release has its own copy of the sources with its own patches, so that a later release's
+# patches change nothing in an earlier release's build. $1 release folder, $2 patches in order.
+define release_source
+$1/source.sha256: FORCE
+	$$(call stamp,$$@,design.json $(sort $(wildcard rtl/* tb/* sim/*)) $2,)
 
 # Paths into rtl/, tb/ and sim/ are rewritten to the copy, since sign-off resolves them from the
 # project root.
-$(ECO_BUILD)/design.json: $(ECO_BUILD)/source.sha256
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb sim design.json $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --batch --quiet < $$patch || exit 1; done
+$1/design.json: $1/source.sha256
+	rm -rf $1/src && mkdir -p $1/src
+	cp -r rtl tb sim design.json $1/src/
+	for patch in $2; do patch -d $1/src -p1 --batch --quiet < $$$$patch || exit 1; done
 	python3 -c 'import json, os, sys; \
 		moved = lambda value: os.path.join(sys.argv[2], value) if isinstance(value, str) and value.split("/")[0] in ("rtl", "tb", "sim") else walk(value); \
 		walk = lambda value: {key: moved(item) for key, item in value.items()} if isinstance(value, dict) else [moved(item) for item in value] if isinstance(value, list) else value; \
 		json.dump(walk(json.load(open(sys.argv[1]))), open(sys.argv[3], "w"), indent=2)' \
-		$(ECO_SOURCE)/design.json $(ECO_SOURCE) $@.new
-	mv $@.new $@
+		$1/src/design.json $1/src $$@.new
+	mv $$@.new $$@
+endef
+
+eco-source: $(ECO_BUILD)/design.json
+
+$(eval $(call release_source,$(ECO_BUILD),$(ECO_PATCHES)))
 
 # SYNTHESIS
 eco-synth: $(ECO_BUILD)/design.json
@@ -264,11 +270,12 @@ eco-check-final:
 
 # A copy of the final DEF with its first spare flop taken off its chain and an input of a spare gate
 # left open. eco-spare-fault writes it over the final DEF, for the planted fault of sign-off.
+# $1 bad DEF, $2 release folder (1.1 by default)
 define spare_off_chain
-	@mkdir -p $(ECO_BUILD)/check-floorplan
-	FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_STAGE)/$(TOP).def BAD_DEF=$1 \
-		openroad -no_init -exit tests/cases/spare_off_chain.tcl > $(ECO_BUILD)/check-floorplan/spare_off_chain.log 2>&1 \
-		|| (tail -20 $(ECO_BUILD)/check-floorplan/spare_off_chain.log; exit 1)
+	@mkdir -p $(or $2,$(ECO_BUILD))/check-floorplan
+	FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(or $2,$(ECO_BUILD))/final/$(TOP).def BAD_DEF=$1 \
+		openroad -no_init -exit tests/cases/spare_off_chain.tcl > $(or $2,$(ECO_BUILD))/check-floorplan/spare_off_chain.log 2>&1 \
+		|| (tail -20 $(or $2,$(ECO_BUILD))/check-floorplan/spare_off_chain.log; exit 1)
 endef
 
 eco-spare-fault:
@@ -321,3 +328,34 @@ ECO_KEEP ?=
 
 eco-rc-correlation eco-rc-correlation-case eco-margins eco-margins-case:
 	$(ECO_ANALYSIS_MAKE) $(foreach file,$(ECO_KEEP),-o $(file)) $(patsubst eco-%,%,$@)
+
+# RELEASE 1.2 METAL-ONLY ECO
+# Release 1.2 changes metal and vias only: the base layers of release 1.1 are held and the change
+# is made from the spare cells that 1.1 carries. Its sources are the 1.1 patches followed by the
+# 1.2 patches, in a copy and a build folder of their own.
+METAL_BUILD := build/$(TOP)-1.2
+METAL_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/1.2-*.patch))
+METAL_START := $(ECO_STAGE)
+METAL_START_SYNTH := $(ECO_BUILD)/synth
+METAL_STAGE := $(METAL_BUILD)/final
+METAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_BUILD)/design.json"))["files"]))')
+METAL_MAKE := $(MAKE) --no-print-directory BUILD=$(METAL_BUILD) -o $(METAL_STAGE)/$(TOP).odb
+
+.PHONY: metal-source metal-synth
+
+$(METAL_BUILD)/floorplan/inputs.sha256: eco-guard
+ifeq ($(filter $(METAL_BUILD)/src/%,$(RTL)),)
+$(METAL_BUILD)/synth/inputs.sha256: eco-guard
+endif
+
+metal-source: $(METAL_BUILD)/design.json
+
+$(eval $(call release_source,$(METAL_BUILD),$(METAL_PATCHES)))
+
+metal-synth: $(METAL_BUILD)/design.json
+	$(METAL_MAKE) RTL="$(METAL_RTL)" $(METAL_BUILD)/synth/$(TOP).v
+
+.PHONY: metal-reset-xcheck
+metal-reset-xcheck: $(METAL_BUILD)/design.json
+	$(MAKE) --no-print-directory RTL="$(METAL_RTL)" XCHECK_DIR=build/verif/xcheck-1.2 reset-xcheck
+

@@ -176,13 +176,17 @@ Verdict
        cleared; 0 when no level is flagged
    * - [34:32]
      - Level
-     - Tightest flagged level; 0 when no level is flagged
+     - Tightest flagged level; 7 when no level is flagged
    * - [41:35]
      - Flag vector
      - Bit 35 + k is set when level k is flagged
    * - [47:42]
      - DSCP
      - Descriptor bits [55:50]
+
+No level is flagged exactly when bit 35 is 0, because a level is flagged only
+when every coarser level is. Level 7 names no level at any ``LEVELS`` setting,
+so the policer can index its action table with the level field alone.
 
 Verdicts leave in the order of their descriptors. ``verdict_valid`` is high
 for exactly one cycle per accepted descriptor, and ``verdict_data`` is held
@@ -371,8 +375,8 @@ register is 32 bits wide at an address that is a multiple of 4.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4844_0200 + LEVELS
-     - Block identifier, version 2, ``LEVELS`` in bits [7:0]
+     - 0x4844_0300 + LEVELS
+     - Block identifier, version 3, ``LEVELS`` in bits [7:0]
    * - 0x0004
      - ``STATUS``
      - RO
@@ -601,6 +605,31 @@ reset, and each reset must be held for at least 16 cycles of its clock.
 Releases
 --------
 
-Release 1.1 adds the ``CONTROL`` register and its clear pass, and reads
-version 2 in ``ID``. Release 1.0 reads version 1 and answers SLVERR at
-0x000C, as at any unused address. Everything else is the same in both.
+This note describes release 1.2. Release 1.1 added the ``CONTROL`` register
+and its clear pass, and release 1.2 gives the level field its own code for a
+verdict with no level flagged. Release 1.0 answers SLVERR at 0x000C, as at
+any unused address. The releases differ only in these points and in ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+     - Level field [34:32] with no level flagged
+     - ``CONTROL`` at 0x000C
+   * - 1.0
+     - 0x4844_0100 + LEVELS (version 1)
+     - 0
+     - SLVERR
+   * - 1.1
+     - 0x4844_0200 + LEVELS (version 2)
+     - 0
+     - Clear pass
+   * - 1.2
+     - 0x4844_0300 + LEVELS (version 3)
+     - 7
+     - Clear pass
+
+With a level flagged, every release gives the tightest flagged level. In
+releases 1.0 and 1.1 a level field of 0 therefore stands for level 0 or for
+no level, and only flag bit 35 tells them apart.

@@ -16,6 +16,13 @@ eco-source`` applies both to a copy under ``build/hhd-1.1/src``, which
 ``signoff/hhd_1_1.toml`` judges. The runs and checks below are those of the
 1.1 bench, which keeps every check of the 1.0 runs.
 
+Release 1.2 is a metal-only ECO, and its bench and model changes are
+``eco/1.2-bench.patch``, with the RTL in ``eco/1.2-rtl.patch``. ``make
+metal-source`` applies the 1.1 patches and then the 1.2 patches to a copy
+under ``build/hhd-1.2/src``, which ``signoff/hhd_1_2.toml`` judges. The 1.1
+copy takes the 1.1 patches alone. The 1.2 bench keeps every run and check of
+the 1.1 bench and adds the checks in section Release 1.2.
+
 Reference model
 ---------------
 
@@ -229,6 +236,91 @@ With the response check as it was before the correction, which took either
 response time for a write that requests no clear, the first fault passed
 ``registers``, ``clear_traffic`` and both ``random`` runs.
 
+Release 1.2
+-----------
+
+In release 1.2 the level field reads 7 when no level is flagged, and ``ID``
+reads version 3. The model gives both. The bench checks them as follows:
+
+- Every verdict is compared whole against the model, as before, so the level
+  field is compared on every verdict of every run.
+- On every verdict the bench also checks the level field against the flag
+  vector, without the model. The flag vector must be a run of ones from bit
+  35, and the level field must name its last bit, or read 7 when bit 35 is 0.
+- ``collide`` starts with a directed case right after the clear pass. The
+  byte limit of level 0 is 5,000 and every other limit is at reset. A source
+  sends 24 packets of 1,000 bytes, and a partner in another /8 sends 24
+  packets of 64 bytes, in alternating slots. The run must see exactly 19
+  verdicts with level 0 flagged and 29 with no level flagged, so verdicts
+  with level 0 and with level 7 leave back to back.
+- The ``ID`` read at power-up and the ``registers`` run expect version 3.
+
+The first sign-off run of the 1.2 bench, in the same folder as the run
+below, caught 29 of 30 mutants. The survivor was bit 16 of level 2's byte
+limit stuck at 0 in the byte compare of lane 4. In the row minimum part of
+``collide`` the packet limits were still at 60 and below, so the packet
+compare raised every level and hid the byte compare. That part now sets the
+packet limits to all ones and restores them after it. The mutant is caught by
+``collide`` in the run below.
+
+Each new check was seen to fail on a bad input, in copies of the 1.2 sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - The 1.1 bench on the 1.2 RTL
+     - All 12 runs fail at the first ``ID`` read
+   * - The level field at 0 with no level flagged (the 1.1 rule), ``ID`` at
+       version 3
+     - All 12 runs fail
+   * - The level field at 7 with level 0 as the tightest flagged level
+     - All 12 runs fail
+   * - The level field at 0 with no level flagged, in the RTL and in the model
+     - All 12 runs fail on the bench's own level check
+   * - The byte compare at greater-or-equal, in the RTL and in the model
+     - ``collide`` fails on the directed case with 20 and 28 verdicts
+   * - Bit 16 of level 2's byte limit stuck at 0 in lane 4 only
+     - ``collide`` fails
+
+The figures below are from run bench-1.2 (``build/signoff/bench-1.2``),
+which is ``signoff run signoff/hhd_1_2.toml --only
+lock,design,bench,coverage,mutants`` with 4 cores, on the working tree
+before commit. It took 2 min 3 s, with the checks side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+   * - Runs passed
+     - 12 of 12
+   * - Workload rate, rate across floor-length epochs, rate at 298 Mpps
+     - 550.06, 545.76 and 298.02 Mpps
+   * - Longest counter read wait
+     - 32,882 cycles
+   * - Latency
+     - 8 cycles on every packet of every run
+   * - Line and branch coverage
+     - 100% (296 of 296), 98.2% (108 of 110)
+   * - Mutants caught
+     - 30 of 30 over all modules (one more proved equivalent, one set
+       aside), 20 of 20 in control logic
+   * - Gate-level runs
+     - not run
+
+The two branches not covered are the two of release 1.1 above. Run
+bench-1.1-check (``signoff run signoff/hhd_1_1.toml --only design,bench``)
+passed all 12 runs of the 1.1 bench with the 1.2 patches in place, and the
+four-state reset check of the 1.2 RTL (``make metal-reset-xcheck``) passed.
+
+The bench runs at the default ``LEVELS`` of 7 only, because it may not
+override a parameter. The model also expects 7 at the first ``ID`` read. We
+ran the 12 runs once on copies whose RTL default was 5 and 6, with the model
+started at that level count, and all passed. These runs are not part of
+sign-off or CI.
+
 Checks of the project's own
 ---------------------------
 
@@ -281,4 +373,5 @@ Not covered
   sweep pass. The interface note states that this cannot arise at the ports,
   because a sweep pass ends within 32,768 cycles and an epoch lasts at least
   65,536.
-- The gate-level runs of release 1.1.
+- The gate-level runs of releases 1.1 and 1.2.
+- The bench at ``LEVELS`` of 5 and 6 in sign-off.

@@ -35,6 +35,9 @@ step reset-xcheck-bad-input make reset-xcheck-case
 step sources-1.1 make eco-source
 step function-1.1 signoff run signoff/hhd_1_1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-1.1
 step reset-xcheck-1.1 make eco-reset-xcheck
+step sources-1.2 make metal-source
+step function-1.2 signoff run signoff/hhd_1_2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-1.2
+step reset-xcheck-1.2 make metal-reset-xcheck
 
 [ ${#missed[@]} -eq 0 ] || echo "failed: ${missed[*]}"
 echo "$passed passed, $failed failed"
