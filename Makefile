@@ -143,11 +143,13 @@ check-final: $(BUILD)/final/$(TOP).def
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command, then the project's own checks,
 # each run even when an earlier one fails. Release 1.0 is signed off first, then the functional ECO
-# of release 1.1 on it.
+# of release 1.1 on it, then the metal-only ECO of release 1.2 on that.
 OWN_CHECKS := check-floorplan check-floorplan-case check-final reset-xcheck reset-xcheck-case scan-shift scan-shift-case \
 	rc-correlation rc-correlation-case margins margins-case
 ECO_OWN_CHECKS := eco-frozen-list eco-check-final eco-spare-case eco-scan-shift eco-scan-shift-case eco-reset-xcheck \
 	eco-rc-correlation eco-rc-correlation-case eco-margins eco-margins-case
+METAL_OWN_CHECKS := metal-frozen-list metal-check-final metal-spare-case metal-scan-shift metal-scan-shift-case \
+	metal-reset-xcheck metal-rc-correlation metal-rc-correlation-case metal-margins metal-margins-case
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
@@ -160,10 +162,11 @@ endef
 
 # The extraction and slack files that the RC and margin checks read are built first, because the
 # sign-off command plants those checks' faults into copies of them.
-signoff: layout views $(ANALYSIS)/extract/route.spef $(MARGIN_SLACKS) eco-views eco-analysis
+signoff: layout views $(ANALYSIS)/extract/route.spef $(MARGIN_SLACKS) eco-views eco-analysis metal-views metal-analysis
 	@status=0; \
 	$(call signoff_level,signoff/$(TOP).toml,build/signoff/$(TOP),$(OWN_CHECKS)) \
 	$(call signoff_level,signoff/$(TOP)_1_1.toml,build/signoff/$(TOP)_1_1,$(ECO_OWN_CHECKS)) \
+	$(call signoff_level,signoff/$(TOP)_1_2.toml,build/signoff/$(TOP)_1_2,$(METAL_OWN_CHECKS)) \
 	exit $$status
 
 # RELEASE 1.1 ECO
@@ -359,3 +362,149 @@ metal-synth: $(METAL_BUILD)/design.json
 metal-reset-xcheck: $(METAL_BUILD)/design.json
 	$(MAKE) --no-print-directory RTL="$(METAL_RTL)" XCHECK_DIR=build/verif/xcheck-1.2 reset-xcheck
 
+# START
+# The start database must be release 1.1's, so the rebuilt final DEF is held to its digest before
+# anything is changed.
+METAL_START_DIGEST := b81da2250e8d4d7e44410cbbea1bd33c46d0183b1232829d2dec0266000d2d6f
+
+.PHONY: metal-start metal-eco metal-layout metal-masks
+metal-start: $(METAL_BUILD)/start.sha256
+
+$(METAL_BUILD)/start.sha256: functional-eco FORCE
+	@mkdir -p $(@D)
+	echo "$(METAL_START_DIGEST)  $(METAL_START)/$(TOP).def" > $@.new
+	sha256sum --check --strict $@.new || (echo "$(METAL_START)/$(TOP).def is not release 1.1's final DEF"; rm -f $@.new; exit 1)
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ECO STAGE
+# The comparison writes the patch, a scripted stage maps it onto spares and rewires them, a scratch
+# session routes the changed nets alone on the lowest layers that take them, and their routes are
+# spliced into the patched DEF, which must keep every other net as the start has it. A net that
+# only gained pins keeps its wiring and takes routed branches.
+METAL_SCRIPTS := scripts/metal_patch.py scripts/eco_diff.py scripts/splice_def.py flow/metal_eco.tcl flow/metal_route.tcl \
+	flow/metal_load.tcl flow/metal_final.tcl flow/eco_cells.tcl
+METAL_LAYERS := M3 M4 M5 M6 M7
+# Metal and via layers that the frozen check can hold, bottom up. Those that the change leaves alone
+# are written to the frozen settings of 1.2.
+METAL_FROZEN_LAYERS := V0 M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9
+
+metal-eco: $(METAL_STAGE)/changes.rpt
+
+$(METAL_STAGE)/eco_inputs.sha256: $(METAL_BUILD)/start.sha256 metal-synth FORCE
+	$(call stamp,$@,$(METAL_START)/$(TOP).odb $(METAL_START)/$(TOP).def $(METAL_START)/$(TOP).v \
+		$(METAL_START_SYNTH)/$(TOP).v $(METAL_START_SYNTH)/registers.tsv $(METAL_BUILD)/synth/$(TOP).v \
+		$(METAL_BUILD)/synth/registers.tsv $(FLOW_COMMON) $(ROUTER_SETUP) $(SDC_FUNC) flow/clocks.tcl $(METAL_SCRIPTS), \
+		$(ROUTER_VERSION) $(PLATFORM_DIR) $(METAL_LAYERS) $(METAL_FROZEN_LAYERS) $(METAL_TIMER_SETTINGS))
+
+define metal_step
+	@echo "$1 $$(( $$(date +%s%N) / 1000000 - $$(cat $(METAL_STAGE)/clock) ))" >> $(METAL_STAGE)/times.txt
+	@date +%s%N | awk '{ print int($$1 / 1000000) }' > $(METAL_STAGE)/clock
+endef
+
+$(METAL_STAGE)/changes.rpt: $(METAL_STAGE)/eco_inputs.sha256
+	@mkdir -p $(@D) && cd $(@D) && rm -f changes.rpt times.txt $(TOP).* routed*.def route_*.rpt branches*.txt spliced.* patched.def wiring.rpt
+	@date +%s%N | awk '{ print int($$1 / 1000000) }' > $(METAL_STAGE)/clock
+	python3 scripts/metal_patch.py --start-synth $(METAL_START_SYNTH) --synth $(METAL_BUILD)/synth \
+		--layout $(METAL_START)/$(TOP).v --def $(METAL_START)/$(TOP).def --platform $(PLATFORM_DIR) --out $(METAL_STAGE) \
+		> $(METAL_STAGE)/metal_patch.log 2>&1 || (tail -20 $(METAL_STAGE)/metal_patch.log; exit 1)
+	@cat $(METAL_STAGE)/endpoints.rpt
+	$(call metal_step,comparison)
+	$(call run_script,flow/metal_eco.tcl,$(METAL_STAGE),metal_eco,STAGE_INPUT=$(METAL_START)/$(TOP).odb)
+	@cat $(METAL_STAGE)/patch.rpt
+	$(call metal_step,patch)
+	@for layer in $(METAL_LAYERS); do \
+		$(call run_script,flow/metal_route.tcl,$(METAL_STAGE),metal_route_$$layer,PATCHED_DEF=$(METAL_STAGE)/patched.def \
+			CHANGED_NETS=$(METAL_STAGE)/changed_nets.txt EXTENDED_NETS=$(METAL_STAGE)/extended_nets.txt TOP_LAYER=$$layer) || exit 1; \
+		cat $(METAL_STAGE)/route_$$layer.rpt >> $(METAL_STAGE)/route_attempts.rpt; \
+		if grep -q "^unrouted 0" $(METAL_STAGE)/route_$$layer.rpt && grep -q "^violations 0" $(METAL_STAGE)/route_$$layer.rpt; then \
+			cp $(METAL_STAGE)/routed_$$layer.def $(METAL_STAGE)/routed.def; \
+			cp $(METAL_STAGE)/branches_$$layer.txt $(METAL_STAGE)/branches.txt; break; fi; \
+	done; test -s $(METAL_STAGE)/routed.def || (echo "the changed nets route cleanly on no layer range"; exit 1)
+	$(call metal_step,routing)
+	python3 scripts/splice_def.py --patched $(METAL_STAGE)/patched.def --routed $(METAL_STAGE)/routed.def \
+		--changed $(METAL_STAGE)/changed_nets.txt --branches $(METAL_STAGE)/branches.txt --start $(METAL_START)/$(TOP).def \
+		--out $(METAL_STAGE)/spliced.def
+	$(call run_script,flow/metal_load.tcl,$(METAL_STAGE),metal_load,SPLICED_DEF=$(METAL_STAGE)/spliced.def DONT_TOUCH=$(METAL_STAGE)/dont_touch.txt)
+	$(call metal_step,splice)
+	$(call run_script,flow/metal_final.tcl,$(METAL_STAGE),metal_final,STAGE_INPUT=$(METAL_STAGE)/spliced.odb TIMER_SETTINGS='$(METAL_TIMER_SETTINGS)')
+	$(call metal_step,reports)
+	python3 scripts/metal_changes.py --stage $(METAL_STAGE) --start $(METAL_START) --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		--layers "$(METAL_FROZEN_LAYERS)" --frozen $(METAL_STAGE)/frozen.toml > $@.new && mv $@.new $@
+	@cat $(METAL_STAGE)/summary.rpt $@
+
+# GDS AND PICTURE
+metal-layout: metal-eco
+	$(METAL_MAKE) $(METAL_STAGE)/wiring.rpt $(METAL_STAGE)/$(TOP).gds $(METAL_STAGE)/$(TOP).png
+
+# RELEASE 1.2 CHECKS
+# The project's own checks on the 1.2 layout, as for 1.1, each on the 1.2 folder.
+.PHONY: metal-check-final metal-spare-fault metal-spare-case metal-scan-shift metal-scan-shift-case metal-frozen-list
+
+metal-check-final:
+	$(METAL_MAKE) check-final
+
+METAL_SCAN := SCAN_CHAIN_STAGE=final SCAN_DIR=build/verif/scan-1.2
+
+metal-scan-shift:
+	$(METAL_MAKE) $(METAL_SCAN) scan-shift
+
+metal-scan-shift-case:
+	$(METAL_MAKE) $(METAL_SCAN) scan-shift-case
+
+# The sign-off configuration of 1.2 includes a committed copy of the frozen layers and the bound on
+# rerouted nets, which must be those that the stage wrote.
+metal-frozen-list:
+	@cmp -s signoff/hhd_1_2.frozen.toml $(METAL_STAGE)/frozen.toml \
+		|| { diff signoff/hhd_1_2.frozen.toml $(METAL_STAGE)/frozen.toml | head -20; \
+		echo "signoff/hhd_1_2.frozen.toml differs from the settings that the metal-only ECO stage wrote"; exit 1; }
+	@echo "signoff/hhd_1_2.frozen.toml equals the metal-only ECO stage's settings"
+
+metal-spare-fault:
+	$(call spare_off_chain,$(METAL_STAGE)/$(TOP).def,$(METAL_BUILD))
+
+metal-spare-case:
+	$(call spare_off_chain,$(METAL_BUILD)/check-floorplan/spare_off_chain.def,$(METAL_BUILD))
+	! STAGE=place DEF=$(METAL_BUILD)/check-floorplan/spare_off_chain.def $(CHECK_FLOORPLAN) > $(METAL_BUILD)/check-floorplan/spare_bad.log 2>&1
+	grep -m 1 "spare flops are on no chain" $(METAL_BUILD)/check-floorplan/spare_bad.log
+	grep -m 1 "has input B floating" $(METAL_BUILD)/check-floorplan/spare_bad.log
+
+# VIEWS AND FLOW RESULTS OF 1.2
+# The layout of 1.2 comes from DEF and has no global routes, which the RC check's estimates need,
+# so a copy of the final database without its wires is routed globally for it. The margins take placement and tree
+# from the 1.0 build, and the metal-only ECO stage is timed as that stage times.
+METAL_ANALYSIS_MAKE := $(METAL_MAKE) ROUTED=$(METAL_BUILD)/estimate MARGIN_START=build/$(TOP) \
+	ECO_MARGIN_SETTINGS=ROUTER_SETUP=tools/router_setup_joint_off.tcl
+
+.PHONY: metal-views metal-analysis metal-rc-correlation metal-rc-correlation-case metal-margins metal-margins-case
+
+metal-views: metal-layout
+	$(METAL_MAKE) views
+
+$(METAL_BUILD)/estimate/$(TOP).odb: $(METAL_STAGE)/$(TOP).odb flow/metal_estimate.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	$(call run_script,flow/metal_estimate.tcl,$(@D),metal_estimate,STAGE_INPUT=$<)
+
+$(METAL_BUILD)/estimate/$(TOP).def: $(METAL_STAGE)/$(TOP).def
+	@mkdir -p $(@D)
+	cp $< $@
+
+metal-analysis: metal-views $(METAL_BUILD)/estimate/$(TOP).odb $(METAL_BUILD)/estimate/$(TOP).def
+	$(METAL_ANALYSIS_MAKE) -o $(METAL_BUILD)/estimate/$(TOP).odb $(METAL_BUILD)/analysis/extract/route.spef \
+		$(foreach stage,place cts route eco start signoff,$(METAL_BUILD)/analysis/margins/$(stage).slack)
+
+# METAL_KEEP names further files that the recursive make must take as they stand (-o), as the
+# planted faults of sign-off need.
+METAL_KEEP ?=
+
+metal-rc-correlation metal-rc-correlation-case metal-margins metal-margins-case:
+	$(METAL_ANALYSIS_MAKE) -o $(METAL_BUILD)/estimate/$(TOP).odb $(foreach file,$(METAL_KEEP),-o $(file)) $(patsubst metal-%,%,$@)
+
+# MASKS
+# The layers whose shapes differ between the 1.1 and 1.2 streams, which are the masks that the
+# change needs.
+metal-masks: $(METAL_BUILD)/final/masks.rpt
+
+$(METAL_BUILD)/final/masks.rpt: $(ECO_STAGE)/$(TOP).gds $(METAL_STAGE)/$(TOP).gds scripts/gds_layer_diff.py
+	python3 scripts/gds_layer_diff.py $(ECO_STAGE)/$(TOP).gds $(METAL_STAGE)/$(TOP).gds --top $(TOP) \
+		--names $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@.new > /dev/null && mv $@.new $@
+	@tail -1 $@
