@@ -367,7 +367,7 @@ metal-reset-xcheck: $(METAL_BUILD)/design.json
 # anything is changed.
 METAL_START_DIGEST := b81da2250e8d4d7e44410cbbea1bd33c46d0183b1232829d2dec0266000d2d6f
 
-.PHONY: metal-start metal-eco metal-layout metal-masks
+.PHONY: metal-start metal-eco metal-layout metal-masks metal-change-image
 metal-start: $(METAL_BUILD)/start.sha256
 
 $(METAL_BUILD)/start.sha256: functional-eco FORCE
@@ -508,3 +508,23 @@ $(METAL_BUILD)/final/masks.rpt: $(ECO_STAGE)/$(TOP).gds $(METAL_STAGE)/$(TOP).gd
 	python3 scripts/gds_layer_diff.py $(ECO_STAGE)/$(TOP).gds $(METAL_STAGE)/$(TOP).gds --top $(TOP) \
 		--names $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@.new > /dev/null && mv $@.new $@
 	@tail -1 $@
+
+# PICTURE OF THE CHANGE
+# The changed nets and the used spares, highlighted on M1 to M3 over the front strip and channel 0.
+METAL_SPARES_USED = $(shell sed -n 's/^g[0-9]*  *\([^ ]*\) .*/\1/p' $(METAL_STAGE)/patch.rpt)
+
+metal-change-image: $(METAL_STAGE)/change.png
+
+$(METAL_STAGE)/change.png: $(METAL_STAGE)/changes.rpt scripts/change_image.tcl
+	{ cat scripts/change_image.tcl; echo exit; } > $(METAL_STAGE)/change_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(METAL_STAGE)/$(TOP).def LAYERS="M1 M2 M3 V1 V2" \
+	NETS=$(METAL_STAGE)/changed_nets.txt CELLS="$(METAL_SPARES_USED)" AREA="0 35 30 95" IMAGE=$(abspath $@) \
+	openroad -gui -no_init $(METAL_STAGE)/change_image.tcl > $(METAL_STAGE)/change_image.log 2>&1 || (tail -20 $(METAL_STAGE)/change_image.log; exit 1)
+	@test -s $@ || (echo "no $@ written"; exit 1)
+
+# DOCUMENT PICTURES
+# The README's pictures are small palette copies of the delivered release's pictures.
+.PHONY: doc-images
+doc-images: $(METAL_STAGE)/$(TOP).png $(METAL_STAGE)/change.png
+	convert $(METAL_STAGE)/$(TOP).png -resize 360x -colors 128 doc/images/hhd_layout.png
+	convert $(METAL_STAGE)/change.png -resize 400x -colors 128 doc/images/hhd_1_2_change.png
