@@ -187,3 +187,77 @@ specification before its RTL was written.
      - ``make signoff`` of release 1.1 from a clean checkout, with every
        function check on the 1.1 RTL; ``make eco-start`` and its planted
        fault ``start_not_release_1_0``
+
+Release 1.2 change
+------------------
+
+The section of the plan on the level code for no flag, made as a metal-only
+ECO on the spares of release 1.1, was reviewed against the requirements, the
+released design's specification and the 1.1 build before the change was
+made. The level rule itself held in every case worked: level 7 at every
+``LEVELS`` setting from 5 to 7, no level flagged taken from flag bit 35
+alone, the masked prefix and flag vector unchanged, and the verdict's latency,
+order and held value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The build applied every patch in ``eco/``, in name order, to the one
+       1.1 copy of the sources. With the 1.2 patches committed, the "1.1"
+       sources would read level 7 and version 3, the functional ECO would
+       patch those endpoints too, the rebuilt 1.1 final DEF would lose
+       release 1.1's digest and the 1.2 start check would stop. The 1.1
+       configuration and CI's 1.1 step would judge the 1.2 RTL as 1.1
+     - Serious
+     - Each release has its own source copy and build folder: 1.1 from the
+       1.1 patches alone (``build/hhd-1.1``), 1.2 from the 1.1 patches and
+       then the 1.2 patches (``build/hhd-1.2``)
+     - ``make signoff`` from a clean checkout: 1.1's final DEF keeps its
+       digest and 1.1 signs off on its own RTL; ``make metal-start`` holds the
+       1.2 start to that digest, with its planted fault
+       ``start_not_release_1_1``
+   * - Wiring that the change does not touch was neither held by the flow
+       nor judged. The router moved 203 nets that it was not asked to route
+       in the 1.1 ECO. With only M8, M9 and V8 frozen and the clock tree
+       judged by its cells and sinks, moved clock and signal wires would
+       pass, the mask list would take in every routing layer, and no repair
+       may recover the slack that they cost
+     - Serious
+     - Only the changed nets are routed, in a scratch session where every
+       other net is special wiring, and their routes are spliced into the
+       patched DEF, which must keep every other net as 1.1 has it. The
+       configuration freezes every layer that the change does not need, and
+       a goal bounds ``nets_rerouted`` by the nets that the stage changed
+     - Sign-off of 1.2 with 12 held layers and ``nets_rerouted`` at most
+       14 (``make metal-frozen-list`` and its planted fault
+       ``frozen_layers_stale``); the GDS layer comparison of 1.1 against 1.2
+       (``make metal-masks``)
+   * - Spare gates carry ``dont_touch``, so the first disconnect of a spare
+       input from its tie net stops, and so does the connect to its new net
+     - Minor
+     - The stage clears ``dont_touch`` on the spares that it uses and leaves
+       it on the rest. DEF carries no ``dont_touch``, so the stage sets it
+       again on the final database from its list
+     - The metal-only ECO stage from a clean checkout, which stops if an
+       unused spare lacks ``dont_touch`` in the 1.2 database
+   * - Routing on M1 conflicts with the flow's signal layers. Widening them
+       to M1 would change an input of every 1.0 stage and break release
+       1.0's final DEF digest
+     - Minor
+     - The change routes within M2 to M7, set in the 1.2 stage alone, from
+       M2 to M3 upwards until the changed nets route clean
+     - Release 1.0's digest check in the same clean build; the stage's
+       attempt record (M2 to M3 routed clean)
+   * - "Nothing else changes" does not hold for test patterns. A 1.1 capture
+       pattern with no level flagged expects 0 at ``verdict_data[32]``, and
+       a good 1.2 part captures 1 and fails on the tester
+     - Minor
+     - 1.2 has its own netlist and views, and the integration notes say that
+       patterns are generated from the 1.2 netlist
+     - Integration notes of 1.2; scan shift on the 1.2 final netlist
+       (``make metal-scan-shift`` and its planted fault ``scan_chain_cut``)
