@@ -35,3 +35,21 @@ hhd_1_1,setup_slack_ns,0.027006
 hhd_1_1,synth_cells,12073
 hhd_1_1,timed_endpoints,14836
 hhd_1_1,wire_length_um,175411
+hhd_1_2,bench_latency_cycles,8
+hhd_1_2,bench_mpps,550.06
+hhd_1_2,bench_mpps_298,298.02
+hhd_1_2,bench_mpps_floor_epochs,545.76
+hhd_1_2,bench_read_wait_cycles,32882
+hhd_1_2,cell_area_um2,2215.04
+hhd_1_2,core_area_um2,21029.3
+hhd_1_2,die_area_um2,21673.3
+hhd_1_2,excepted_endpoints,8
+hhd_1_2,exceptions,10
+hhd_1_2,hold_slack_ns,0.003997
+hhd_1_2,max_delays_ns,2.727
+hhd_1_2,period_ns,0.909
+hhd_1_2,power_mw,46.787
+hhd_1_2,setup_slack_ns,0.026668
+hhd_1_2,synth_cells,12072
+hhd_1_2,timed_endpoints,14836
+hhd_1_2,wire_length_um,175582
