@@ -364,7 +364,8 @@ metal-reset-xcheck: $(METAL_BUILD)/design.json
 
 # START
 # The start database must be release 1.1's, so the rebuilt final DEF is held to its digest before
-# anything is changed.
+# anything is changed. The check runs on every call, so its line is not echoed: its message must
+# appear only when the DEF differs.
 METAL_START_DIGEST := b81da2250e8d4d7e44410cbbea1bd33c46d0183b1232829d2dec0266000d2d6f
 
 .PHONY: metal-start metal-eco metal-layout metal-masks metal-change-image
@@ -373,7 +374,7 @@ metal-start: $(METAL_BUILD)/start.sha256
 $(METAL_BUILD)/start.sha256: functional-eco FORCE
 	@mkdir -p $(@D)
 	echo "$(METAL_START_DIGEST)  $(METAL_START)/$(TOP).def" > $@.new
-	sha256sum --check --strict $@.new || (echo "$(METAL_START)/$(TOP).def is not release 1.1's final DEF"; rm -f $@.new; exit 1)
+	@sha256sum --check --strict $@.new || (echo "$(METAL_START)/$(TOP).def is not release 1.1's final DEF"; rm -f $@.new; exit 1)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ECO STAGE
