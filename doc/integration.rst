@@ -5,44 +5,94 @@ Oboe-HHD integration notes
 120.528 um wide and 179.820 um tall. The scrubbing ASIC instantiates it once
 per 200GbE port. Every functional pin is on the west edge, beside the parser
 and the policer, in the order given in the plan, section West-edge pin order.
-The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the
-constraints of both modes) of release 1.1 are built by ``make eco-views``, and
-those of release 1.0 by ``make views``.
+
+The delivered block is release 1.2, which has its own netlist and views.
+``make metal-views`` writes them to ``build/hhd-1.2/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Netlist
+     - ``hhd.v``
+   * - Abstract
+     - ``hhd.lef``
+   * - Liberty, functional mode
+     - ``hhd_ss.lib``, ``hhd_tt.lib``, ``hhd_ff.lib``
+   * - Liberty, shift mode
+     - ``hhd_shift_ss.lib``, ``hhd_shift_tt.lib``, ``hhd_shift_ff.lib``
+   * - Parasitics
+     - ``hhd_ss.spef``, ``hhd_tt.spef``, ``hhd_ff.spef``
+   * - Constraints
+     - ``hhd_func.sdc``, ``hhd_shift.sdc``
+   * - Layout
+     - ``hhd.gds``
+
+In run views-1.2 they were written in the working tree of commit 9b0b63a from
+the release 1.2 layout, whose final DEF has sha256 8e39aca9...e6d8. Releases
+1.1 and 1.0 have the same files, written by ``make eco-views`` to
+``build/hhd-1.1/views`` and by ``make views`` to ``build/hhd/views``. Their
+logic differs from 1.2, so their views must not be used for the delivered
+block.
 
 The GDS is written with every library and structure date set to zero, so a
 rebuild of the same layout gives a byte-identical file and its digest names
-the layout. In run views-timer-1 (landed in commit 8a52515) two streams of each final
-DEF were identical: sha256 aa56f7ec...d50b for release 1.1 and
-4ce01e83...a903 for release 1.0. Every release's stream is written by the same
-rule, so that two releases can be compared layer by layer.
+the layout. The release 1.2 stream has sha256 1bee21a7...8213 (run
+views-1.2). In run views-timer-1 (landed in commit 8a52515) two streams of each
+final DEF were identical: aa56f7ec...d50b for release 1.1 and 4ce01e83...a903
+for release 1.0. Every release's stream is written by the same rule, so that
+two releases can be compared layer by layer. The 1.2 stream differs from the
+1.1 stream on M2, M3 and M4 and on the vias V1, V2 and V3 only, which are the
+masks that the change needs (run record Release 1.2).
 
-Release 1.1
------------
+Releases
+--------
 
-These notes describe release 1.1, which is the delivered block. It adds a
-clear of every counter that software starts with the core running, by a write
-of 1 to bit 0 of the ``CONTROL`` register (0x000C), and its ``ID`` register
-reads version 2. The register and its clear pass are specified in the
-Oboe-HHD interface note, sections Clear pass and Releases. Release 1.1 was
-made as a functional ECO on the routed layout of release 1.0, and for chip
-integration it differs from release 1.0 only as follows:
+These notes describe release 1.2, which is the delivered block. When no level
+is flagged (flag bit 35 is 0), its verdict carries 7 in the level field
+``verdict_data[34:32]``, where releases 1.0 and 1.1 carry 0, and its ``ID``
+register reads version 3. It keeps the clear that release 1.1 added, which
+software starts with the core running by a write of 1 to bit 0 of the
+``CONTROL`` register (0x000C). Both are specified in the Oboe-HHD interface
+note, sections Clear pass and Releases.
 
-- The ``CONTROL`` register and the clear pass are seen by software and need
-  nothing from the chip. At the pins the pass only holds ``desc_ready`` low
-  for 512 or 513 core cycles, as after a core reset, which the descriptor
-  handshake already allows. Descriptors accepted before it leave with their
-  verdicts at the normal latency.
-- The 8 scan chains are 395 to 399 flops long, against 394 to 395 in release
-  1.0, because they also hold the two new registers of the clear and 15 spare
-  flops. The spare flops are kept for later metal-only changes and have D tied
-  low. Test patterns must be generated from the release 1.1 netlist.
-- The Liberty figures moved by up to 22 ps at the outputs and 33 ps at the
-  inputs, except the setup time of ``s_axi_awaddr``, which rose by 128 ps
-  (see Port timing). The chip must be timed with the release 1.1 views.
+At the pins the level code changes only the value of ``verdict_data[34:32]``,
+with the same latency and order as before. The clear pass is seen by software
+and needs nothing from the chip. It only holds ``desc_ready`` low for 512 or
+513 core cycles, as after a core reset, which the descriptor handshake already
+allows, and descriptors accepted before it leave with their verdicts at the
+normal latency.
 
-Everything else is as in release 1.0: the pins with their order, layers and
-shapes, the outline, the supply straps on M8 and M9, the LEF view, the port
-budgets, the clocks and resets, and the scan pins and shift conditions.
+Release 1.2 was made as a metal-only ECO on the layout of release 1.1. Four of
+1.1's spare gates were wired in and 14 nets were routed again, and no cell was
+added, removed, moved or resized. For chip integration it differs from release
+1.1 only as follows:
+
+- Scan test patterns must be generated from the release 1.2 netlist. Patterns
+  made from the 1.1 netlist expect 0 at ``verdict_data[34:32]`` where no level
+  is flagged and version 2 at ``ID``, so a good 1.2 part would fail them.
+- In the Liberty views the setup times of ``s_axi_araddr`` and
+  ``s_axi_arvalid`` rose by up to 37.1 ps and 7.8 ps and the clock to output
+  of ``verdict_valid`` by up to 1.0 ps (see Port timing). The chip must be
+  timed with the release 1.2 views.
+
+Everything else is as in release 1.1: the scan chains with their flops and
+order, the pins with their order, layers and shapes, the outline, the supply
+straps on M8 and M9, the content of the LEF view, the port budgets, the clocks
+and resets, and the scan pins and shift conditions.
+
+At sign-off (run record-12, a clean checkout of commit 09fc232, SIGNOFF PASS)
+release 1.2 kept +26.7 ps of setup at SS and +4.0 ps of hold at FF, against
++27.0 ps and +4.0 ps for release 1.1 (run release-3). The release run
+of release 1.2 (run release-5, commit 7e37aa4) gave SIGNOFF PASS at every
+level with the release bars.
+
+Release 1.1 was made as a functional ECO on the routed layout of release 1.0.
+Against 1.0 it added the ``CONTROL`` register and its clear pass, put the
+clear's two new registers and 15 spare flops on the scan chains (which had been
+394 to 395 flops long) and moved the port timing by up to 128 ps, at the setup
+time of ``s_axi_awaddr``.
 
 Clocks
 ------
@@ -92,9 +142,10 @@ West-edge pin order. Bit 0 of every bus is northmost. The pins alternate
 between M4 and M6 down the whole column, so where a bus has two layers the
 first is that of bit 0. Every pin is 0.240 um deep from the die edge. The
 table below was printed by ``scripts/port_timing.py --def`` from the final DEF
-of the release 1.1 layout (sha256 b81da225..., run eco-analysis-1). It is the
-same table as that of release 1.0 (commit becae3c, run signoff-2), because the
-ECO kept every pin, and the PINS sections of the two final DEFs are identical.
+of the release 1.2 layout (run views-1.2). It is the same table as those of
+release 1.1 (final DEF sha256 b81da225..., run eco-analysis-1) and release 1.0
+(commit becae3c, run signoff-2), because neither ECO moved a pin, and the PINS
+sections of the three final DEFs are identical.
 The y figures are pin centres above the die's south edge.
 
 .. list-table:: West edge, north to south
@@ -305,12 +356,11 @@ registers, as in the block's constraints.
 
 The three tables that follow give the port timing of the Liberty views, one
 for each corner. They were printed by ``scripts/port_timing.py`` from the views
-of the release 1.1 layout (final DEF sha256 b81da225..., run views-timer-1,
-landed in commit 8a52515):
+of the release 1.2 layout (run views-1.2):
 
 ::
 
-    scripts/port_timing.py build/hhd-1.1/views/hhd_{ss,tt,ff}.lib --def build/hhd-1.1/final/hhd.def
+    scripts/port_timing.py build/hhd-1.2/views/hhd_{ss,tt,ff}.lib --def build/hhd-1.2/final/hhd.def
 
 Every figure is in ps from the rising edge at the clock pin named in the
 Clock edge column, so it includes the block's clock insertion delay. The
@@ -323,11 +373,12 @@ hold are the largest requirement over the bits and both data edges. For a
 bus, the bit that sets the figure is given in brackets.
 
 The views are timed as sign-off times the block, with each gate input timed
-on its own. At SS we read them in OpenSTA as a chip would, with propagated
-clocks, 4 fF on each output and the block's 5% OCV, and every port arc of both
-modes came within 1.0 ps of sign-off's timing of the block (run record Liberty
-views timed as sign-off). Two conventions of the views matter when the figures
-below are compared with the block's own reports:
+on its own. At SS we read the views of releases 1.0 and 1.1 in OpenSTA as a
+chip would, with propagated clocks, 4 fF on each output and the block's 5% OCV,
+and every port arc of both modes came within 1.0 ps of sign-off's timing of the
+block (run record Liberty views timed as sign-off). The 1.2 views are written
+the same way and were not compared again. Two conventions of the views matter
+when the figures below are compared with the block's own reports:
 
 - The clock-to-output arcs carry no OCV derate, so the chip's own derate
   applies to them. The setup and hold arcs include the block's derate and no
@@ -342,8 +393,9 @@ pin.
 
 Figures on paths through an SRAM rest on the macro's typical-only view and are
 estimates. None of the arcs below is such a path. A functional-mode timing
-query on the netlist view of the same layout found no path from an input port
-to an SRAM pin and none from an SRAM output to an output port.
+query on the netlist view of the release 1.1 layout found no path from an
+input port to an SRAM pin and none from an SRAM output to an output port. The
+1.2 change adds none, because each of its four gates drives a register.
 
 The inputs need a long hold time and some of them have negative setup,
 because the registers behind them receive the clock up to about 350 ps after
@@ -352,24 +404,23 @@ parser, the policer and the AXI master against the block's insertion delay
 (last table), and the chip's timing must check hold at these inputs at every
 corner.
 
-Against the views of release 1.0 from the same run, the figures below moved
-by more than 1 ps. They are given at SS, and at TT and FF the same figures
-moved less in the same direction, except the setup time of ``s_axi_wstrb``,
-which rose by 1.6 ps at TT and 5.7 ps at FF and by less than 1 ps at SS.
+Against the views of release 1.1 (run views-timer-1), only the following
+figures moved by more than 0.1 ps. Every other figure, the clock insertion
+delay included, is within 0.05 ps of 1.1 before the tables round it to 0.1 ps.
 
-- The clock to output of ``desc_ready`` rose by up to 22.0 ps, because its
-  register is one of the patched endpoints, and that of ``verdict_valid`` by
-  up to 11.5 ps.
-- The setup time of ``desc_valid`` fell by 31.5 ps, and its hold time rose by
-  1.3 ps.
-- The clock to output of the AXI ready and valid outputs fell by 8.4 to
-  20.2 ps, and that of ``s_axi_rdata``, ``s_axi_bresp`` and ``s_axi_rresp``
-  rose by 1.3 to 7.8 ps.
-- The setup time of ``s_axi_awaddr`` rose by 128.0 ps and its hold time fell
-  by 32.6 ps, because the write response decode behind it now also
-  recognizes ``CONTROL``, and the other AXI inputs moved by 12.2 ps at most.
-- The late end of the clock insertion delay rose by 1.2 ps on ``clk`` and
-  1.6 ps on ``axi_clk``.
+- The setup time of ``s_axi_araddr`` rose by 37.1 ps at SS, 28.5 ps at TT and
+  19.9 ps at FF, and that of ``s_axi_arvalid`` by 7.8, 5.5 and 4.0 ps. Bit 8 of
+  the read data, the bit of the ``ID`` version that changes from 2 to 3, now
+  passes a spare AO21 ahead of its register.
+- The clock to output of ``verdict_valid`` rose by up to 1.0 ps at SS, 0.7 ps
+  at TT and 0.5 ps at FF. A new wire runs beside a net on its path and adds
+  0.2 fF to it.
+
+From release 1.0 to 1.1 the largest moves had been the setup time of
+``s_axi_awaddr`` (up 128.0 ps at SS, and its hold time down 32.6 ps, because
+the write response decode behind it also recognizes ``CONTROL``), that of
+``desc_valid`` (down 31.5 ps) and the clock to output of ``desc_ready`` (up
+22.0 ps), with every other figure within 20.2 ps.
 
 .. list-table:: SS, 0.63 V, 100 C
    :header-rows: 1
@@ -389,8 +440,8 @@ which rose by 1.6 ps at TT and 5.7 ps at FF and by less than 1 ps at SS.
      -
    * - ``verdict_valid``
      - ``clk`` rising
-     - 503.2
-     - 512.6
+     - 503.9
+     - 513.7
      -
      -
    * - ``verdict_data``
@@ -414,7 +465,7 @@ which rose by 1.6 ps at TT and 5.7 ps at FF and by less than 1 ps at SS.
    * - ``s_axi_bresp``
      - ``axi_clk`` rising
      - 510.1 ([1])
-     - 505.7 ([1])
+     - 505.6 ([1])
      -
      -
    * - ``s_axi_bvalid``
@@ -425,7 +476,7 @@ which rose by 1.6 ps at TT and 5.7 ps at FF and by less than 1 ps at SS.
      -
    * - ``s_axi_arready``
      - ``axi_clk`` rising
-     - 541.0
+     - 540.9
      - 543.6
      -
      -
@@ -438,7 +489,7 @@ which rose by 1.6 ps at TT and 5.7 ps at FF and by less than 1 ps at SS.
    * - ``s_axi_rresp``
      - ``axi_clk`` rising
      - 469.0 ([1])
-     - 465.2 ([1])
+     - 465.3 ([1])
      -
      -
    * - ``s_axi_rvalid``
@@ -499,13 +550,13 @@ which rose by 1.6 ps at TT and 5.7 ps at FF and by less than 1 ps at SS.
      - ``axi_clk`` rising
      -
      -
-     - 440.2 ([7])
+     - 477.3 ([7])
      - 248.4 ([3])
    * - ``s_axi_arvalid``
      - ``axi_clk`` rising
      -
      -
-     - 112.2
+     - 120.0
      - 236.6
    * - ``s_axi_rready``
      - ``axi_clk`` rising
@@ -532,8 +583,8 @@ which rose by 1.6 ps at TT and 5.7 ps at FF and by less than 1 ps at SS.
      -
    * - ``verdict_valid``
      - ``clk`` rising
-     - 365.4
-     - 368.5
+     - 366.0
+     - 369.2
      -
      -
    * - ``verdict_data``
@@ -568,7 +619,7 @@ which rose by 1.6 ps at TT and 5.7 ps at FF and by less than 1 ps at SS.
      -
    * - ``s_axi_arready``
      - ``axi_clk`` rising
-     - 393.5
+     - 393.4
      - 396.3
      -
      -
@@ -586,7 +637,7 @@ which rose by 1.6 ps at TT and 5.7 ps at FF and by less than 1 ps at SS.
      -
    * - ``s_axi_rvalid``
      - ``axi_clk`` rising
-     - 402.8
+     - 402.7
      - 405.5
      -
      -
@@ -642,13 +693,13 @@ which rose by 1.6 ps at TT and 5.7 ps at FF and by less than 1 ps at SS.
      - ``axi_clk`` rising
      -
      -
-     - 299.1 ([5])
+     - 327.7 ([5])
      - 186.9 ([3])
    * - ``s_axi_arvalid``
      - ``axi_clk`` rising
      -
      -
-     - 70.9
+     - 76.4
      - 180.4
    * - ``s_axi_rready``
      - ``axi_clk`` rising
@@ -675,8 +726,8 @@ which rose by 1.6 ps at TT and 5.7 ps at FF and by less than 1 ps at SS.
      -
    * - ``verdict_valid``
      - ``clk`` rising
-     - 285.2
-     - 286.2
+     - 285.7
+     - 286.7
      -
      -
    * - ``verdict_data``
@@ -687,14 +738,14 @@ which rose by 1.6 ps at TT and 5.7 ps at FF and by less than 1 ps at SS.
      -
    * - ``s_axi_awready``
      - ``axi_clk`` rising
-     - 314.7
+     - 314.6
      - 318.1
      -
      -
    * - ``s_axi_wready``
      - ``axi_clk`` rising
      - 313.8
-     - 317.3
+     - 317.2
      -
      -
    * - ``s_axi_bresp``
@@ -785,13 +836,13 @@ which rose by 1.6 ps at TT and 5.7 ps at FF and by less than 1 ps at SS.
      - ``axi_clk`` rising
      -
      -
-     - 223.1 ([5])
+     - 243.0 ([5])
      - 154.2 ([3])
    * - ``s_axi_arvalid``
      - ``axi_clk`` rising
      -
      -
-     - 52.6
+     - 56.6
      - 150.1
    * - ``s_axi_rready``
      - ``axi_clk`` rising
@@ -801,7 +852,8 @@ which rose by 1.6 ps at TT and 5.7 ps at FF and by less than 1 ps at SS.
      - 133.8
 
 The clock insertion delay, from the minimum and maximum clock-tree-path arcs
-of the same views, is:
+of the same views, is as follows. It is the same as in the views of release
+1.1.
 
 .. list-table:: Clock insertion delay
    :header-rows: 1
@@ -840,6 +892,53 @@ Scan
 The block has 8 scan chains between ``scan_in[7:0]`` and ``scan_out[7:0]``,
 shifted with ``scan_en`` high and both clocks at 100 MHz. ``scan_en`` must be
 low in functional mode.
+
+The chains of release 1.2 are those of release 1.1, with the same flops in the
+same order, because the metal-only change touches no flop and no chain. All
+15 spare flops of release 1.1 are on the chains. They are kept for later
+metal-only changes and have D tied low. A shift simulation of the 1.2 final
+netlist passed 256 bits through every chain (``make metal-scan-shift``, run
+record-12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Spare flops among them
+     - Clock
+   * - 0
+     - 397
+     - 2
+     - ``clk``
+   * - 1
+     - 397
+     - 2
+     - ``clk``
+   * - 2
+     - 395
+     - 0
+     - ``clk``
+   * - 3
+     - 399
+     - 4
+     - ``clk``
+   * - 4
+     - 397
+     - 1
+     - ``clk``
+   * - 5
+     - 396
+     - 1
+     - ``clk``
+   * - 6
+     - 396
+     - 2
+     - ``clk``, then ``axi_clk`` after the lockup latch
+   * - 7
+     - 398
+     - 3
+     - ``axi_clk``
 
 In shift mode the chip must:
 
@@ -893,24 +992,24 @@ of input delay and 410 ps of output delay, with a BUFx4 driving each input and
 Shift-mode timing at the scan pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-views`` writes a shift-mode Liberty view for each corner
+``make metal-views`` writes a shift-mode Liberty view for each corner
 (``hhd_shift_ss.lib``, ``hhd_shift_tt.lib`` and ``hhd_shift_ff.lib``), one
 corner a session, from the shift constraints without their driving cells, as
 the functional views are written. The shift views also leave out the case
 analysis that holds ``scan_en`` high, so that ``scan_en`` keeps its setup and
 hold arcs to the scan flops and clock gates. The ``scan_in`` and ``scan_out``
 arcs come out the same with ``scan_en`` held high, which we compared at SS on
-both releases.
+releases 1.0 and 1.1.
 Chip integration should take the scan pins from these views and every other
 pin from the functional ones.
 
 The table was printed by ``scripts/port_timing.py`` from the shift views of
-the release 1.1 layout (final DEF sha256 b81da225..., run views-timer-1,
-landed in commit 8a52515):
+the release 1.2 layout (run views-1.2). It is the same table as that of
+release 1.1 (run views-timer-1), with no figure more than 0.01 ps apart.
 
 ::
 
-    scripts/port_timing.py --shift build/hhd-1.1/views/hhd_shift_{ss,tt,ff}.lib
+    scripts/port_timing.py --shift build/hhd-1.2/views/hhd_shift_{ss,tt,ff}.lib
 
 It is read as the functional tables are, at 20 ps of transition and 4 fF, in
 ps from the rising edge at the clock pin. Each port's bits are grouped by the
@@ -1024,9 +1123,9 @@ every corner. The script fails on a view in which
 any scan bit or ``scan_en`` has no arc, which is the case for a view written
 with ``scan_en`` held constant.
 
-Against the shift views of release 1.0 from the same run, only the setup time
-of ``scan_en`` against ``axi_clk`` moved by more than 1 ps, rising by 1.7 ps at
-SS, 1.4 ps at TT and 1.2 ps at FF.
+From release 1.0 to 1.1 only the setup time of ``scan_en`` against
+``axi_clk`` had moved by more than 1 ps, rising by 1.7 ps at SS, 1.4 ps at TT
+and 1.2 ps at FF.
 
 Power
 -----
@@ -1036,9 +1135,10 @@ grid must connect to them on M9.
 
 The specification's limit is 3% static drop on each rail, and the drops of
 the chip's grid and of the block's own grid add. The table gives release
-1.0's own drop at sign-off (run signoff-2, commit becae3c):
+1.2's own drop at sign-off (run record-12; run hhd_1_2-1 at commit 9b0b63a
+gave the same):
 
-.. list-table:: Release 1.0
+.. list-table:: Release 1.2
    :header-rows: 1
 
    * - Rail
@@ -1052,16 +1152,13 @@ the chip's grid and of the block's own grid add. The table gives release
      - 1.58%
 
 The drop was computed with ideal supplies at the six M9 pin shapes of each
-rail and with each SRAM at 3.10 mW from the workload, above the
-specification's 3 mW. The worst point of both rails is at lane 11's SRAM,
-near the north-east corner. The SRAM power comes from the macro's
+rail, with 46.79 mW on the workload and each SRAM at 3.10 to 3.11 mW from it,
+above the specification's 3 mW. The worst point of both rails is at lane 11's
+SRAM, near the north-east corner. The SRAM power comes from the macro's
 typical-only view, so these figures are estimates.
 
-Release 1.1 keeps the supply grid and pins of release 1.0. Its own drop in
-the release 1.1 sign-off run (run release-3, commit 0032414) is 1.55% on VDD
-and 1.42% on VSS (10.9 and 9.97 mV, at lane 11's SRAM as before), with 46.79 mW
-on the workload, which leaves 1.45% and 1.58% of the 3% to the chip, as for
-release 1.0.
+Releases 1.0 and 1.1 have the same supply grid and pins and gave the same
+drops (runs signoff-2 and release-3), release 1.1 with the same 46.79 mW.
 
 The chip must give the block its share. Its IR budget must reserve at least
 the block's figure on each rail, so that the drop of the chip's grid up to the

@@ -286,8 +286,8 @@ Each new check was seen to fail on a bad input, in copies of the 1.2 sources:
 
 The figures below are from run bench-1.2 (``build/signoff/bench-1.2``),
 which is ``signoff run signoff/hhd_1_2.toml --only
-lock,design,bench,coverage,mutants`` with 4 cores, on the working tree
-before commit. It took 2 min 3 s, with the checks side by side.
+lock,design,bench,coverage,mutants`` with 4 cores, on the sources that
+landed in commit 63ab267. It took 2 min 3 s, with the checks side by side.
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +308,8 @@ before commit. It took 2 min 3 s, with the checks side by side.
      - 30 of 30 over all modules (one more proved equivalent, one set
        aside), 20 of 20 in control logic
    * - Gate-level runs
-     - not run
+     - 24 of 24 on the 1.2 netlists, in run hhd_1_2-1 (the whole sign-off
+       of the 1.2 layout at commit 9b0b63a)
 
 The two branches not covered are the two of release 1.1 above. Run
 bench-1.1-check (``signoff run signoff/hhd_1_1.toml --only design,bench``)
@@ -353,6 +354,14 @@ Checks of the project's own
      - ``make margins``
      - Margins tighter than the losses measured
 
+The checks that apply to a layout run on release 1.1's and 1.2's as well
+(``make eco-check-final``, ``eco-scan-shift`` and the rest for 1.1, ``make
+metal-check-final``, ``metal-scan-shift`` and the rest for 1.2), each with its
+bad input. The ECO layouts add a check that the committed frozen settings equal
+those that their stage wrote (``make eco-frozen-list``, ``make
+metal-frozen-list``), which fails on a list with one entry dropped, and a
+floorplan check case with a spare flop taken off its chain.
+
 Each check also stands as a fault in the sign-off configuration, which the
 sign-off command plants in a copy of the project and shows the check failing
 on. The faults are a register without its reset (for the reset check), a cut
@@ -373,5 +382,4 @@ Not covered
   sweep pass. The interface note states that this cannot arise at the ports,
   because a sweep pass ends within 32,768 cycles and an epoch lasts at least
   65,536.
-- The gate-level runs of releases 1.1 and 1.2.
 - The bench at ``LEVELS`` of 5 and 6 in sign-off.

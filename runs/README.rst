@@ -219,6 +219,75 @@ something.
      - 54.5% and 54.6%
      - 11,321 and 11,344
 
+   * - metal-1 and hhd_1_2-1 (`release 1.2`_)
+     - 9b0b63a, project's build
+     - Metal-only ECO of 1.2, its views and flow results, then sign-off, all
+       checks passed but the record row
+     - +26.7
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 54.6%
+     - 11,344
+
+   * - views-1.2 (`release 1.2`_)
+     - 9b0b63a, project's build
+     - Hand-off views of 1.2 and the port tables of the integration notes
+     - +26.7 (layout of metal-1)
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 54.6%
+     - 11,344
+
+   * - record-12 (`release 1.2`_)
+     - 09fc232, clean checkout
+     - Sign-off of 1.0, the 1.1 ECO and the 1.2 metal-only ECO, SIGNOFF PASS at
+       all three, figures recorded
+     - +26.7
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 54.6%
+     - 11,344
+
+   * - drc12 (`release 1.2`_)
+     - 9b0b63a to 09fc232, project's build
+     - DRC of the 1.2 layout in 40 seeded draws, all PASS, 234 of 234 windows
+       with the default draw
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 54.6%
+     - 11,344
+
+   * - release-4 (`release 1.2`_)
+     - 86c923d, clean checkout
+     - Release sign-off, 1.0 and 1.1 PASS, 1.2 FAIL on one planted fault
+     - +26.7
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 54.6%
+     - 11,344
+
+   * - release-5 (`release 1.2`_)
+     - 7e37aa4, clean checkout
+     - Release sign-off of 1.0, 1.1 and 1.2, SIGNOFF PASS at all three
+     - +26.7
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 54.6%
+     - 11,344
+
 .. _placement trial: placement-trial.rst
 .. _release 1.0: release-1.rst
 .. _closure against the corrected limits: corrected-limits.rst
@@ -232,3 +301,4 @@ something.
 .. _release 1.1: release-1.1.rst
 .. _sign-off's input timing in every layout stage: joint-inputs-trial.rst
 .. _Liberty views timed as sign-off: views-timer.rst
+.. _release 1.2: release-1.2.rst
