@@ -84,8 +84,13 @@ $(SHIFT_VIEWS): $(VIEWS)/$(TOP)_shift_%.lib: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP)
 	$(VIEWS)/logs/timer.sha256
 	$(call write_view,liberty,$*,$(VIEWS)/logs/$(TOP)_shift_undriven.sdc,$@)
 
-$(VIEWS)/$(TOP)_%.sdc: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP)_ss.spef constraints/$(TOP)_%.sdc $(VIEW_COMMON)
-	$(call write_view,sdc,ss,constraints/$(TOP)_$*.sdc,$@)
+# Each mode's constraints, which a grade with its own clocks names on make's command line.
+MODE_SDC_func = $(SDC_FUNC)
+MODE_SDC_shift = $(SDC_SHIFT)
+
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc): $(VIEWS)/$(TOP)_%.sdc: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP)_ss.spef \
+	$(SDC_FUNC) $(SDC_SHIFT) $(VIEW_COMMON)
+	$(call write_view,sdc,ss,$(MODE_SDC_$*),$@)
 
 $(VIEWS)/$(TOP).lef: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP)_ss.spef $(VIEW_COMMON) $(SDC_FUNC)
 	$(call write_view,lef,ss,$(SDC_FUNC),$@)
@@ -208,10 +213,10 @@ sram_hold_run = $(call analysis,flow/sram_hold.tcl,$(SRAM_HOLD_DB),$(basename $1
 
 # $1 mode, $2 corner, $3 derate
 define sram_hold_case
-$(SRAM_HOLD)/$1_$2_$3.rpt: flow/sram_hold.tcl $(FLOW_COMMON) constraints/$(TOP)_$1.sdc
+$(SRAM_HOLD)/$1_$2_$3.rpt: flow/sram_hold.tcl $(FLOW_COMMON) $(MODE_SDC_$1)
 	$$(sram_hold_inputs)
 	@mkdir -p $$(@D) && rm -f $$@
-	$$(call sram_hold_run,$$@,constraints/$(TOP)_$1.sdc,$2,$3) || (tail -30 $$(basename $$@).log; exit 1)
+	$$(call sram_hold_run,$$@,$(MODE_SDC_$1),$2,$3) || (tail -30 $$(basename $$@).log; exit 1)
 	@test -s $$@ || (echo "no $$@ written"; exit 1)
 endef
 
