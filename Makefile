@@ -59,7 +59,8 @@ endef
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth/$(TOP).v))
 $(eval $(call layout_stage,scan,$(BUILD)/floorplan/$(TOP).odb))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan/$(TOP).odb))
-$(eval $(call layout_stage,place,$(BUILD)/pdn/$(TOP).odb,flow/chains.tcl))
+# The 400G grade adds its spare cells in the placement stage (PLACE_SPARES names the script).
+$(eval $(call layout_stage,place,$(BUILD)/pdn/$(TOP).odb,flow/chains.tcl $(if $(PLACE_SPARES),$(PLACE_SPARES) flow/spares.tcl flow/eco_cells.tcl)))
 $(eval $(call layout_stage,cts,$(BUILD)/place/$(TOP).odb,flow/clocks.tcl))
 $(eval $(call layout_stage,route,$(BUILD)/cts/$(TOP).odb,flow/clocks.tcl))
 $(eval $(call layout_stage,eco,$(BUILD)/route/$(TOP).odb,flow/clocks.tcl))
@@ -104,8 +105,11 @@ $(BUILD)/checks/checks.rpt: $(BUILD)/checks/inputs.sha256
 equiv: ci-flow
 	$(call run_equiv,$(abspath $(realpath $(dir $(BUILD))))/$(notdir $(BUILD))/equiv,$(abspath $(BUILD)/place/$(TOP).v),$(abspath $(BUILD)/synth/stages))
 
+EARLY_CONFIG ?= signoff/$(TOP).toml
+EARLY_OUT ?= build/signoff/early
+
 early: $(BUILD)/place/$(TOP).def
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $< --out build/signoff/early
+	signoff run $(EARLY_CONFIG) -j $(THREADS) --early $< --out $(EARLY_OUT)
 
 # FLOORPLAN AND SCAN TARGETS
 CHECK_FLOORPLAN = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEVELS=$(LEVELS) openroad -no_init -exit scripts/check_floorplan.tcl
@@ -143,7 +147,7 @@ check-final: $(BUILD)/final/$(TOP).def
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command, then the project's own checks,
 # each run even when an earlier one fails. Release 1.0 is signed off first, then the functional ECO
-# of release 1.1 on it, then the metal-only ECO of release 1.2 on that.
+# of release 1.1 on it, then the metal-only ECO of release 1.2 on that, then the 400G grade.
 OWN_CHECKS := check-floorplan check-floorplan-case check-final reset-xcheck reset-xcheck-case scan-shift scan-shift-case \
 	rc-correlation rc-correlation-case margins margins-case
 ECO_OWN_CHECKS := eco-frozen-list eco-check-final eco-spare-case eco-scan-shift eco-scan-shift-case eco-reset-xcheck \
@@ -162,11 +166,13 @@ endef
 
 # The extraction and slack files that the RC and margin checks read are built first, because the
 # sign-off command plants those checks' faults into copies of them.
-signoff: layout views $(ANALYSIS)/extract/route.spef $(MARGIN_SLACKS) eco-views eco-analysis metal-views metal-analysis
+signoff: layout views $(ANALYSIS)/extract/route.spef $(MARGIN_SLACKS) eco-views eco-analysis metal-views metal-analysis \
+	grade-views grade-analysis grade-trial-analysis
 	@status=0; \
 	$(call signoff_level,signoff/$(TOP).toml,build/signoff/$(TOP),$(OWN_CHECKS)) \
 	$(call signoff_level,signoff/$(TOP)_1_1.toml,build/signoff/$(TOP)_1_1,$(ECO_OWN_CHECKS)) \
 	$(call signoff_level,signoff/$(TOP)_1_2.toml,build/signoff/$(TOP)_1_2,$(METAL_OWN_CHECKS)) \
+	$(call signoff_level,$(GRADE_CONFIG),build/signoff/$(TOP)_400g,$(GRADE_OWN_CHECKS)) \
 	exit $$status
 
 # RELEASE 1.1 ECO
@@ -200,7 +206,8 @@ eco-guard:
 
 # SOURCES
 # Each release has its own copy of the sources with its own patches, so that a later release's
-# patches change nothing in an earlier release's build. $1 release folder, $2 patches in order.
+# patches change nothing in an earlier release's build. $1 release folder, $2 patches in order,
+# $3 a command that edits the new design.json ($$@.new), if any.
 define release_source
 $1/source.sha256: FORCE
 	$$(call stamp,$$@,design.json $(sort $(wildcard rtl/* tb/* sim/*)) $2,)
@@ -216,6 +223,7 @@ $1/design.json: $1/source.sha256
 		walk = lambda value: {key: moved(item) for key, item in value.items()} if isinstance(value, dict) else [moved(item) for item in value] if isinstance(value, list) else value; \
 		json.dump(walk(json.load(open(sys.argv[1]))), open(sys.argv[3], "w"), indent=2)' \
 		$1/src/design.json $1/src $$@.new
+	$3
 	mv $$@.new $$@
 endef
 
@@ -529,3 +537,96 @@ $(METAL_STAGE)/change.png: $(METAL_STAGE)/changes.rpt scripts/change_image.tcl
 doc-images: $(METAL_STAGE)/$(TOP).png $(METAL_STAGE)/change.png
 	convert $(METAL_STAGE)/$(TOP).png -resize 360x -colors 128 doc/images/hhd_layout.png
 	convert $(METAL_STAGE)/change.png -resize 400x -colors 128 doc/images/hhd_1_2_change.png
+
+# RELEASE 2.0, THE 400G GRADE
+# The 400G grade is release 1.2's function laid out anew for a 0.826 ns core clock. Its sources are
+# the 1.1 and 1.2 patches followed by the grade's own timing patches, if any, in a copy and a build
+# folder of their own. Its design.json is release 1.2's with the clock periods of the grade's
+# limits. The full flow runs in the grade's folder with the grade's constraints, each gate input
+# timed alone in every stage, and spare cells added in the placement stage.
+GRADE_BUILD := build/$(TOP)-400g
+GRADE_PATCHES := $(METAL_PATCHES) $(sort $(wildcard eco/2.0-*.patch))
+GRADE_CONFIG := signoff/$(TOP)_400g.toml
+GRADE_LIMITS := signoff/$(TOP)_400g.limits.toml
+GRADE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_BUILD)/design.json"))["files"]))')
+GRADE_SETTINGS := SDC_FUNC=constraints/$(TOP)_400g_func.sdc SDC_SHIFT=constraints/$(TOP)_400g_shift.sdc \
+	ROUTER_SETUP=tools/router_setup_joint_off.tcl PLACE_SPARES=flow/place_spares.tcl \
+	SETUP_MARGINS=flow/setup_margins_400g.tcl EARLY_CONFIG=$(GRADE_CONFIG) EARLY_OUT=build/signoff/early-400g \
+	SCAN_DIR=build/verif/scan-400g
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL="$(GRADE_RTL)" $(GRADE_SETTINGS)
+
+# The grade's margins come from two routed layouts of its own flow: the delivered one and a trial
+# without spare cells, which its own folder rebuilds from the same sources.
+GRADE_TRIAL := build/$(TOP)-400g-trial
+GRADE_TRIAL_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_TRIAL) RTL="$(GRADE_RTL)" $(GRADE_SETTINGS) PLACE_SPARES=
+
+ifeq ($(filter $(GRADE_BUILD)/src/%,$(RTL)),)
+$(GRADE_BUILD)/synth/inputs.sha256 $(GRADE_TRIAL)/synth/inputs.sha256: grade-guard
+endif
+.PHONY: grade-guard
+grade-guard:
+	@echo "the 400G grade is built from its patched sources: run make grade-layout"; exit 1
+
+# SOURCES
+.PHONY: grade-source grade-synth grade-ci-flow grade-equiv grade-early grade-layout grade-views grade-analysis \
+	grade-trial grade-trial-analysis
+grade-source: $(GRADE_BUILD)/design.json
+
+$(eval $(call release_source,$(GRADE_BUILD),$(GRADE_PATCHES),python3 scripts/grade_design.py $(GRADE_LIMITS) $$@.new))
+
+grade-synth: $(GRADE_BUILD)/design.json
+	$(GRADE_MAKE) $(GRADE_BUILD)/synth/$(TOP).v
+
+# CONTINUOUS INTEGRATION
+grade-ci-flow grade-equiv grade-early: $(GRADE_BUILD)/design.json
+	$(GRADE_MAKE) $(patsubst grade-%,%,$@)
+
+# LAYOUT, VIEWS AND FLOW RESULTS
+grade-layout: $(GRADE_BUILD)/design.json
+	$(GRADE_MAKE) layout
+
+grade-views: grade-layout
+	$(GRADE_MAKE) views
+
+grade-analysis: grade-views
+	$(GRADE_MAKE) $(GRADE_BUILD)/analysis/extract/route.spef \
+		$(foreach stage,place cts route signoff,$(GRADE_BUILD)/analysis/margins/$(stage).slack)
+
+grade-trial: $(GRADE_BUILD)/design.json
+	$(GRADE_TRIAL_MAKE) layout
+
+grade-trial-analysis: grade-trial
+	$(GRADE_TRIAL_MAKE) $(GRADE_TRIAL)/views/$(TOP)_ss.spef \
+		$(foreach stage,place cts route signoff,$(GRADE_TRIAL)/analysis/margins/$(stage).slack)
+
+# THE GRADE'S OWN CHECKS
+# Each runs the 1.0 target of the same name on the grade's folder. They do not remake the layout,
+# so that a planted fault stays in the copy that sign-off checks. GRADE_KEEP names further files
+# that the recursive make must take as they stand (-o), as the planted faults of sign-off need.
+GRADE_KEEP ?=
+GRADE_CHECK_MAKE = $(GRADE_MAKE) $(foreach stage,synth/$(TOP).v floorplan/$(TOP).odb place/$(TOP).odb final/$(TOP).odb \
+	route/$(TOP).odb,-o $(GRADE_BUILD)/$(stage)) $(foreach file,$(GRADE_KEEP),-o $(file))
+GRADE_OWN_CHECKS := grade-check-floorplan grade-check-floorplan-case grade-check-final grade-spare-case grade-scan-shift \
+	grade-scan-shift-case grade-reset-xcheck grade-line-rate grade-line-rate-case \
+	grade-rc-correlation grade-rc-correlation-case grade-margins grade-margins-case
+
+.PHONY: $(GRADE_OWN_CHECKS) grade-spare-fault
+
+grade-check-floorplan grade-check-floorplan-case grade-check-final grade-scan-shift grade-scan-shift-case \
+	grade-rc-correlation grade-rc-correlation-case grade-margins grade-margins-case: $(GRADE_BUILD)/design.json
+	$(GRADE_CHECK_MAKE) $(patsubst grade-%,%,$@)
+
+grade-spare-fault:
+	$(call spare_off_chain,$(GRADE_BUILD)/final/$(TOP).def,$(GRADE_BUILD))
+
+grade-spare-case:
+	$(call spare_off_chain,$(GRADE_BUILD)/check-floorplan/spare_off_chain.def,$(GRADE_BUILD))
+	! STAGE=place DEF=$(GRADE_BUILD)/check-floorplan/spare_off_chain.def $(CHECK_FLOORPLAN) > $(GRADE_BUILD)/check-floorplan/spare_bad.log 2>&1
+	grep -m 1 "spare flops are on no chain" $(GRADE_BUILD)/check-floorplan/spare_bad.log
+	grep -m 1 "has input B floating" $(GRADE_BUILD)/check-floorplan/spare_bad.log
+
+grade-reset-xcheck: $(GRADE_BUILD)/design.json
+	$(MAKE) --no-print-directory RTL="$(GRADE_RTL)" XCHECK_DIR=build/verif/xcheck-400g $(patsubst grade-%,%,$@)
+
+grade-line-rate grade-line-rate-case: $(GRADE_BUILD)/design.json
+	$(MAKE) --no-print-directory RTL="$(GRADE_RTL)" $(patsubst grade-%,%,$@)
