@@ -56,3 +56,46 @@ $(BENCH_DIR)/poppy.f: $(BENCH_SOURCES) design.json
 
 bench-poppy: $(BENCH_DIR)/poppy.f
 	$(call run_bench,poppy sim -f $(BENCH_DIR)/poppy.f --top $(BENCH_TOP) --threads $(BENCH_THREADS),$(BENCH_DIR)/poppy-runs)
+
+# LINE RATE
+# The 400G grade's own run at a 400GbE port's minimum-frame rate, on the RTL that RTL names (the
+# grade's, from the Makefile). The period is the first clock's of the grade's design.json unless
+# LINE_RATE_PERIOD is given, and axi_clk runs at twice it. A run passes when Poppy exits 0 and its
+# last line is LINE RATE PASS.
+LINE_RATE_DIR ?= build/verif/line-rate
+LINE_RATE_DESIGN ?= build/$(TOP)-400g/design.json
+LINE_RATE_PERIOD ?= $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(LINE_RATE_DESIGN))
+LINE_RATE_SOURCES = $(RTL) sim/fakeram_256x64.sv $(BENCH_CELLS) tests/line_rate_tb.sv
+
+.PHONY: line-rate line-rate-case
+
+# The run is for the grade alone, so RTL must list the grade's own copy of the sources.
+check_line_rate_rtl = [ -n "$(filter $(dir $(LINE_RATE_DESIGN))src/%,$(RTL))" ] || \
+	{ echo "RTL must list the 400G grade's sources, $(dir $(LINE_RATE_DESIGN))src"; exit 1; }
+
+# $1 folder
+define prepare_line_rate
+	@mkdir -p $1
+	@printf '%s\n' $(LINE_RATE_SOURCES) > $1/files.f
+endef
+
+# $1 folder, $2 clk period in ns
+run_line_rate = poppy sim -f $1/files.f --top line_rate_tb --threads $(BENCH_THREADS) +period_ns=$2 > $1/line_rate.log 2>&1
+
+line-rate:
+	@$(check_line_rate_rtl)
+	@[ -n "$(LINE_RATE_PERIOD)" ] || { echo "no clock period in $(LINE_RATE_DESIGN)"; exit 1; }
+	$(call prepare_line_rate,$(LINE_RATE_DIR))
+	$(call run_line_rate,$(LINE_RATE_DIR),$(LINE_RATE_PERIOD)) || (grep -e 'LINE RATE FAIL' -e '^failure' $(LINE_RATE_DIR)/line_rate.log; exit 1)
+	@grep -v -e 'warning' $(LINE_RATE_DIR)/line_rate.log
+	@[ "$$(grep -v -e 'warning' $(LINE_RATE_DIR)/line_rate.log | tail -n 1)" = "LINE RATE PASS" ]
+
+# At 0.833 ns, the period first planned for the grade, forced slots leave 590.86 Mpps while a read
+# waits, so the parser's queue grows and the run must fail on the wait bound alone.
+line-rate-case:
+	@$(check_line_rate_rtl)
+	$(call prepare_line_rate,$(LINE_RATE_DIR)/case)
+	! $(call run_line_rate,$(LINE_RATE_DIR)/case,0.833)
+	grep -m 1 'LINE RATE FAIL [0-9]* descriptors waited longer than 5 cycles' $(LINE_RATE_DIR)/case/line_rate.log
+	@grep -e '^accepted' -e '^largest wait' $(LINE_RATE_DIR)/case/line_rate.log
+	! grep -q -e 'LINE RATE PASS' -e '^failure' $(LINE_RATE_DIR)/case/line_rate.log
