@@ -358,6 +358,57 @@ the input saturated across epoch changes the rate is 550 x (1 - 512 / E) Mpps
 for an epoch of E cycles (545.7 Mpps at the floor), and lower while counters
 are polled.
 
+400G grade
+~~~~~~~~~~
+
+The 400G grade has exactly this function with ``clk`` at 0.826 ns and
+``axi_clk`` at 1.652 ns. Its rates follow from one issue cycle in two, the
+forced slot and the epoch formula above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input at 0.826 ns
+     - Rate
+     - From
+   * - Saturated, no pass unfinished and no counter read waiting
+     - 605.33 Mpps
+     - 1 / (2 x 0.826 ns)
+   * - Saturated across floor-length epochs
+     - 600.6 Mpps
+     - 605.33 x (1 - 512 / 65,537)
+   * - Saturated with a counter read always waiting
+     - 595.87 Mpps
+     - 605.33 x 63 / 64
+   * - 400GbE port at minimum frame size
+     - 595.24 Mpps
+     - one descriptor every 2.0339 cycles
+
+The port's rate is below the lowest of the block's, so the parser's queue
+stays short even while software polls counters. We count a descriptor's wait
+from its arrival at the parser to the edge that accepts it. The parser
+presents its queue head on ``desc_valid`` from the first rising edge of
+``clk`` at or after the head's arrival and holds it until it is accepted.
+At 595.24 Mpps every descriptor is then accepted within 5 cycles (4.13 ns) of
+its arrival:
+
+- Without a forced slot a descriptor waits less than 3 cycles. That is less
+  than one cycle to the edge that presents it, one to the next edge, and one
+  more when that edge does not end an issue cycle. Arrivals are more than 2
+  cycles apart, so no two of them compete for one slot.
+- A forced slot delays the descriptor that meets it, and every one queued
+  behind it, by one slot (2 cycles).
+- Forced slots are at least 64 slots apart, because each needs 63 packet
+  slots before it. The 63 packet slots take 126 cycles and 63 arrivals take
+  128.14, so the queue recovers 2.14 cycles between two forced slots, more
+  than the 2 cycles that one of them costs. Delays therefore never add up.
+
+While the parser keeps up, the input itself leaves an idle slot after about
+59 packets, which clears the run count, so no slot is forced and waits stay
+below 3 cycles. At 0.833 ns the descriptors arrive every 2.0168 cycles, and
+each forced slot adds 0.94 cycles to the wait, so the bound is passed within a
+few hundred cycles and the queue grows without limit.
+
 Registers
 ---------
 

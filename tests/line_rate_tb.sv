@@ -1,0 +1,292 @@
+`timescale 1ns/1ps
+
+module line_rate_tb;
+
+  // RUN SETTINGS
+  localparam real LINE_MPPS = 595.24;       // 400GbE at 672 bits a frame
+  localparam real WAIT_BOUND = 5.0;         // cycles from arrival to acceptance
+  localparam int EPOCH_CHANGES = 5;
+  localparam logic [31:0] EPOCH_FLOOR = 32'h0001_0000;
+  localparam logic [7:0] COUNTED_TOP = 8'hC0;  // source bits [31:24], the lane 0 index
+  localparam logic [15:0] COUNTED_ADDRESS = {1'b1, 4'd0, COUNTED_TOP, 3'b000};
+
+  // CLOCKS
+  // axi_clk is clk divided by two, toggled in the same time step as every
+  // rising edge of clk. The two phases of clk are whole picoseconds that add
+  // up to the period, because halves such as 0.4165 ns would be rounded.
+  real period_ns;
+  int high_ps;
+  int low_ps;
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  int core_edges = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $error("LINE RATE FAIL no +period_ns given");
+      $finish;
+    end
+    low_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
+    high_ps = $rtoi(period_ns * 1000.0 + 0.5) - low_ps;
+    forever begin
+      #(low_ps / 1000.0);
+      core_edges++;
+      axi_clk = !axi_clk;
+      clk = 1'b1;
+      #(high_ps / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  // PORTS
+  logic        rst_n = 1'b0;
+  logic        axi_rst_n = 1'b0;
+  logic        desc_valid = 1'b0;
+  logic [63:0] desc_data = '0;
+  logic        desc_ready;
+  logic        verdict_valid;
+  logic [47:0] verdict_data;
+  logic [15:0] s_axi_awaddr = '0;
+  logic        s_axi_awvalid = 1'b0;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0]  s_axi_wstrb = '0;
+  logic        s_axi_wvalid = 1'b0;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready = 1'b1;
+  logic [15:0] s_axi_araddr = '0;
+  logic        s_axi_arvalid = 1'b0;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready = 1'b1;
+  logic [7:0]  scan_out;
+
+  hhd dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .desc_valid    (desc_valid),
+    .desc_data     (desc_data),
+    .desc_ready    (desc_ready),
+    .verdict_valid (verdict_valid),
+    .verdict_data  (verdict_data),
+    .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .scan_en       (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  // FAILURES
+  int failures = 0;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 10) $display("failure at core edge %0d: %s", core_edges, message);
+  endfunction
+
+  // PARSER QUEUE
+  // Descriptor i arrives at start_ns + i x 1000 / LINE_MPPS ns. From the
+  // first rising edge at or after its arrival the queue head is on
+  // desc_valid, and it is held there until it is accepted. Inputs change just
+  // after a rising edge, and ports are sampled at the falling edge.
+  bit offering = 0;
+  real start_ns;
+  real stop_ns;
+  real interval_ns;
+  longint offered = 0;
+  longint accepted = 0;
+  longint accepted_offering = 0;
+  longint misses = 0;
+  real arrivals [$];
+  real longest_wait = 0.0;
+  int deepest_queue = 0;
+  bit taking = 0;
+
+  function automatic logic [63:0] descriptor(longint number);
+    logic [23:0] host;
+    host = 24'(number * 64'h9E37_79B9);
+    return {8'h00, 8'h00, 16'd64, COUNTED_TOP, host};
+  endfunction
+
+  always @(posedge clk) begin
+    real wait_cycles;
+
+    // acceptance at this edge
+    if (taking) begin
+      wait_cycles = ($realtime - arrivals.pop_front()) / period_ns;
+      accepted++;
+      if (offering) accepted_offering = accepted;
+      if (wait_cycles > longest_wait) longest_wait = wait_cycles;
+      if (wait_cycles > WAIT_BOUND) begin
+        misses++;
+        if (misses == 1)
+          $display("descriptor %0d waited %0.2f cycles from its arrival to core edge %0d, above %0.0f", accepted - 1,
+                   wait_cycles, core_edges, WAIT_BOUND);
+      end
+    end
+
+    // arrivals up to this edge
+    while (offering && start_ns + offered * interval_ns <= $realtime) begin
+      arrivals.push_back(start_ns + offered * interval_ns);
+      offered++;
+    end
+    if (arrivals.size() > deepest_queue) deepest_queue = arrivals.size();
+
+    // queue head
+    #(period_ns / 8.0);
+    desc_valid = arrivals.size() > 0;
+    desc_data = descriptor(accepted);
+  end
+
+  // PORT SAMPLES
+  // A slot is counted as forced when the head waits in an issue cycle and
+  // desc_ready is low. Issue cycles alternate from the first desc_ready seen,
+  // and no clear pass runs while descriptors are offered.
+  longint verdicts = 0;
+  longint forced_slots = 0;
+  int issue_parity = -1;
+
+  always @(negedge clk) begin
+    taking = desc_valid && desc_ready === 1'b1;
+    if (desc_ready === 1'b1 && issue_parity < 0) issue_parity = core_edges % 2;
+    if (offering && desc_valid && desc_ready !== 1'b1 && core_edges % 2 == issue_parity) forced_slots++;
+    if (verdict_valid === 1'b1) verdicts++;
+  end
+
+  // AXI MASTER
+  // Requests change just after a rising edge of axi_clk, and ready and valid
+  // are sampled at its falling edge. bready and rready stay high, and a
+  // handshake that never comes is left to the watchdog.
+  task automatic axi_step();
+    @(posedge axi_clk);
+    #(period_ns / 8.0);
+  endtask
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data);
+    axi_step();
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    do @(negedge axi_clk); while (s_axi_awready !== 1'b1);
+    axi_step();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    do @(negedge axi_clk); while (s_axi_bvalid !== 1'b1);
+    if (s_axi_bresp !== 2'b00) fail($sformatf("write of 0x%08h to 0x%04h answered %b", data, address, s_axi_bresp));
+  endtask
+
+  // The next request is raised just after the edge at which rvalid is taken.
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data);
+    axi_step();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    do @(negedge axi_clk); while (s_axi_arready !== 1'b1);
+    axi_step();
+    s_axi_arvalid = 1'b0;
+    do @(negedge axi_clk); while (s_axi_rvalid !== 1'b1);
+    data = s_axi_rdata;
+    if (s_axi_rresp !== 2'b00) fail($sformatf("read of 0x%04h answered %b", address, s_axi_rresp));
+  endtask
+
+  // COUNTER READS
+  // Every source falls on one lane 0 word, so its packet count falls at each
+  // epoch change, once the sweep pass has let the waiting read through.
+  int counter_reads = 0;
+  int epoch_changes = 0;
+
+  task automatic poll_counter();
+    logic [31:0] data;
+    logic [25:0] packets;
+    logic [25:0] last_packets;
+    last_packets = '0;
+    while (epoch_changes < EPOCH_CHANGES) begin
+      axi_read(COUNTED_ADDRESS, data);
+      counter_reads++;
+      packets = data[25:0];
+      if (packets < last_packets) begin
+        epoch_changes++;
+        $display("epoch change %0d seen at core edge %0d, queue depth %0d", epoch_changes, core_edges, arrivals.size());
+      end
+      last_packets = packets;
+    end
+  endtask
+
+  // WATCHDOG
+  always @(posedge clk) begin
+    if (core_edges > 450000) begin
+      fail("watchdog: run still going at core edge 450000");
+      $error("LINE RATE FAIL watchdog");
+      $finish;
+    end
+  end
+
+  // RUN
+  initial begin
+    logic [31:0] data;
+    real accepted_mpps;
+
+    // resets, epoch length and the clear pass
+    repeat (20) axi_step();
+    axi_rst_n = 1'b1;
+    axi_write(16'h0008, EPOCH_FLOOR);
+    axi_read(16'h0008, data);
+    if (data !== EPOCH_FLOOR) fail($sformatf("EPOCH_LENGTH reads 0x%08h after a write of the floor", data));
+    axi_step();
+    rst_n = 1'b1;
+    do axi_read(16'h0004, data); while (data[3] !== 1'b0);
+
+    // traffic at line rate with a counter read always waiting
+    @(negedge clk);
+    interval_ns = 1000.0 / LINE_MPPS;
+    start_ns = $realtime;
+    offering = 1;
+    poll_counter();
+    @(negedge clk);
+    offering = 0;
+    stop_ns = $realtime;
+
+    // drain
+    while (arrivals.size() > 0) @(posedge clk);
+    repeat (16) @(posedge clk);
+
+    accepted_mpps = accepted_offering * 1000.0 / (stop_ns - start_ns);
+    $display("period %0.3f ns: %0d descriptors offered at %0.2f Mpps, %0d epoch changes, %0d counter reads",
+             period_ns, offered, LINE_MPPS, epoch_changes, counter_reads);
+    $display("accepted %0.2f Mpps while offered, %0d forced slots, deepest queue %0d", accepted_mpps, forced_slots,
+             deepest_queue);
+    $display("largest wait %0.3f cycles (%0.3f ns), bound %0.0f cycles", longest_wait, longest_wait * period_ns,
+             WAIT_BOUND);
+    if (verdicts != accepted) fail($sformatf("%0d verdicts for %0d accepted descriptors", verdicts, accepted));
+    if (accepted != offered) fail($sformatf("%0d descriptors accepted of %0d offered", accepted, offered));
+    if (misses > 0)
+      $error("LINE RATE FAIL %0d descriptors waited longer than %0.0f cycles, the longest %0.2f", misses, WAIT_BOUND,
+             longest_wait);
+    else if (failures > 0) $error("LINE RATE FAIL %0d failed checks", failures);
+    else $display("LINE RATE PASS");
+    $finish;
+  end
+
+endmodule
