@@ -28,6 +28,11 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# SPARE CELLS
+if {[info exists ::env(PLACE_SPARES)] && $::env(PLACE_SPARES) ne ""} {
+    source $::env(PLACE_SPARES)
+}
+
 # REPORTS
 stage_reports $out
 save_stage $out
