@@ -207,10 +207,10 @@ eco-guard:
 # SOURCES
 # Each release has its own copy of the sources with its own patches, so that a later release's
 # patches change nothing in an earlier release's build. $1 release folder, $2 patches in order,
-# $3 a command that edits the new design.json ($$@.new), if any.
+# $3 a command that edits the new design.json ($$@.new), if any, $4 the files that command reads.
 define release_source
 $1/source.sha256: FORCE
-	$$(call stamp,$$@,design.json $(sort $(wildcard rtl/* tb/* sim/*)) $2,)
+	$$(call stamp,$$@,design.json $(sort $(wildcard rtl/* tb/* sim/*)) $2 $4,)
 
 # Paths into rtl/, tb/ and sim/ are rewritten to the copy, since sign-off resolves them from the
 # project root.
@@ -572,7 +572,7 @@ grade-guard:
 	grade-trial grade-trial-analysis
 grade-source: $(GRADE_BUILD)/design.json
 
-$(eval $(call release_source,$(GRADE_BUILD),$(GRADE_PATCHES),python3 scripts/grade_design.py $(GRADE_LIMITS) $$@.new))
+$(eval $(call release_source,$(GRADE_BUILD),$(GRADE_PATCHES),python3 scripts/grade_design.py $(GRADE_LIMITS) $$@.new,scripts/grade_design.py $(GRADE_LIMITS)))
 
 grade-synth: $(GRADE_BUILD)/design.json
 	$(GRADE_MAKE) $(GRADE_BUILD)/synth/$(TOP).v

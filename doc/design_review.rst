@@ -261,3 +261,61 @@ order and held value.
        patterns are generated from the 1.2 netlist
      - Integration notes of 1.2; scan shift on the 1.2 final netlist
        (``make metal-scan-shift`` and its planted fault ``scan_chain_cut``)
+
+Release 2.0, the 400G grade
+---------------------------
+
+The section of the plan on the 400G grade, with its draft limits, was
+reviewed against the requirements, the released design's specification and
+release 1.0's sign-off timing at SS before the grade was laid out. The rate
+arithmetic, the port budget sums at 0.826 ns (468, 426 and 770 ps), the SRAM
+address budget, power and IR drop with each SRAM near 3.4 mW, hold at FF, the
+SLVT share and each limit's clock and mode held on reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - At the first planned period of 0.833 ns the block falls behind a
+       line-rate 400GbE port. With a counter read always waiting, the forced
+       slot after 63 packet slots leaves 600.24 x 63/64 = 590.86 Mpps
+       against the port's 595.24 Mpps, so the parser's queue grows without
+       bound. The locked testbench's rate runs offer release 1.2's rates and
+       would not show it
+     - Serious
+     - The core clock is 0.826 ns (1,210.7 MHz, from 595.24 x 2 x 64/63 =
+       1,209.4 MHz) and the AXI clock 1.652 ns, which give 595.87 Mpps with
+       a read always waiting. The specification states the grade's rates
+       and a bound on each descriptor's wait from arrival to acceptance
+     - The line-rate run of the project's own at 595.24 Mpps with a counter
+       read always waiting across floor-length epochs (``make
+       grade-line-rate``), in CI and in ``make signoff``, and the same run
+       at 0.833 ns, which must fail (``make grade-line-rate-case``)
+   * - The budget named the wrong second group and missed the epoch unit. Of
+       the 686 endpoints of release 1.0 with less than the 83 ps that the
+       grade removes, 36 are in the epoch timer and tag, the sweeper and
+       ``u_ingress.ready`` (``timer[0]`` to ``timer[31]`` at +36.6 ps). These
+       are seen at the ports cycle for cycle, so a register moved there
+       fails the locked testbench
+     - Serious
+     - The plan lists these paths with their figures. They close by logic
+       and threshold voltage, or by a compare precomputed one cycle early
+       that also covers a length written in the same cycle, so that every
+       port keeps its timing
+     - Sign-off timing of the grade at SS with these endpoints reported by
+       group (run record Release 2.0); the locked testbench's epoch and
+       register runs on the grade's RTL
+   * - Stage margins mixed in a layout from the old flow. Release 1.0 timed
+       the inputs of a gate that share a net together, and its losses
+       (292.0, 86.6 and 10.2 ps) exceed those of the same netlist timed with
+       each input alone (265.2, 73.1 and 7.6 ps, run joint-1), so 1.0 would
+       set all three margins 35, 15 and 5 ps looser
+     - Moderate
+     - The grade's margins come from two routed layouts of its own flow at
+       0.826 ns, the delivered one and a trial without spare cells
+     - ``make grade-margins`` on the delivered layout and the grade's margin
+       table in the flow note, section Stage margins, with both runs named

@@ -38,6 +38,15 @@ step reset-xcheck-1.1 make eco-reset-xcheck
 step sources-1.2 make metal-source
 step function-1.2 signoff run signoff/hhd_1_2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-1.2
 step reset-xcheck-1.2 make metal-reset-xcheck
+step sources-400g make grade-source
+step function-400g signoff run signoff/hhd_400g.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-400g
+step reset-xcheck-400g make grade-reset-xcheck
+step line-rate-400g make grade-line-rate
+step line-rate-400g-bad-input make grade-line-rate-case
+step flow-400g make grade-ci-flow
+step equivalence-400g make grade-equiv
+step early-400g make grade-early
+step floorplan-400g make grade-check-floorplan
 
 [ ${#missed[@]} -eq 0 ] || echo "failed: ${missed[*]}"
 echo "$passed passed, $failed failed"

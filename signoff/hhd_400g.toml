@@ -72,3 +72,76 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 # POWER
 [power]
 workload = "test=workload"
+
+# FAULTS
+# Each command runs the grade's own check on its folder with the databases taken as they stand, so
+# that only the check runs on the copied layout.
+[[fault]]
+name = "pin_off_west_edge"
+build = "tclsh tests/faults/pin_to_east_edge.tcl build/hhd-400g/place/hhd.def desc_valid"
+command = "make grade-check-floorplan"
+says = "port desc_valid is not on the west edge"
+needs = ["build/hhd-400g/floorplan/hhd.def", "build/hhd-400g/place/hhd.def"]
+release = true
+
+[[fault]]
+name = "die_not_frozen"
+build = "tclsh tests/faults/die_wider.tcl build/hhd-400g/final/hhd.def"
+command = "make grade-check-final"
+says = "not the 120.528 x 179.820 um fixed at RTL freeze"
+needs = ["build/hhd-400g/final/hhd.def"]
+release = true
+
+[[fault]]
+name = "slvt_over_cap"
+build = "tclsh tests/faults/swap_to_slvt.tcl build/hhd-400g/final/hhd.def"
+command = "make grade-check-final"
+says = "above 28%"
+needs = ["build/hhd-400g/final/hhd.def"]
+release = true
+
+[[fault]]
+name = "spare_flop_off_chain"
+build = "make grade-spare-fault"
+command = "make grade-check-final"
+says = "spare flops are on no chain"
+needs = ["build/hhd-400g/final/hhd.def"]
+release = true
+
+[[fault]]
+name = "scan_chain_cut"
+build = "tclsh tests/cases/scan_cut_chain.tcl build/hhd-400g/final/hhd.v build/hhd-400g/place/chains.rpt 3 200 build/hhd-400g/final/hhd.cut.v && mv build/hhd-400g/final/hhd.cut.v build/hhd-400g/final/hhd.v"
+command = "make grade-scan-shift CHECK_THREADS=1"
+says = "SCAN FAIL chain 3"
+needs = ["build/hhd-400g/final/hhd.v"]
+release = true
+
+[[fault]]
+name = "verdict_valid_no_reset"
+patch = "tests/faults/verdict_valid_no_reset.patch"
+command = "make grade-reset-xcheck CHECK_THREADS=1"
+says = "XCHECK FAIL verdict_valid is X"
+
+# The grade's clock at the first planned period of 0.833 ns, where a 400GbE port outruns the block
+# while a counter read waits.
+[[fault]]
+name = "core_clock_0833"
+build = "sed -i 's/^period_ns = 0.826$/period_ns = 0.833/' signoff/hhd_400g.limits.toml"
+command = "make grade-line-rate"
+says = "LINE RATE FAIL"
+release = true
+
+[[fault]]
+name = "rc_table_m3_ohms"
+build = "cp --remove-destination tests/cases/rc_table_m3_ohms.tcl flow/rc_table.tcl"
+command = "make grade-rc-correlation GRADE_KEEP=build/hhd-400g/analysis/extract/route.spef ANALYSIS_THREADS=1"
+says = "paths are estimated more than 10% off extracted delay"
+needs = ["build/hhd-400g/route/hhd.odb", "build/hhd-400g/analysis/extract/route.spef"]
+release = true
+
+[[fault]]
+name = "signoff_slack_lost"
+build = "tclsh tests/faults/lose_signoff_slack.tcl build/hhd-400g/analysis/margins/signoff.slack 30"
+command = "make grade-margins GRADE_KEEP='build/hhd-400g/analysis/margins/place.slack build/hhd-400g/analysis/margins/cts.slack build/hhd-400g/analysis/margins/route.slack build/hhd-400g/analysis/margins/signoff.slack'"
+says = "lose more slack than their stage's margin"
+release = true
