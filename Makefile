@@ -42,12 +42,12 @@ synth-units: $(BUILD)/synth/$(TOP).v
 	@grep -E "^=== |cells$$" $(BUILD)/synth-units/cells.rpt
 
 # LAYOUT STAGES
-# $1 stage, $2 input, $3 further inputs
+# $1 stage, $2 input, $3 further inputs, $4 further settings
 define layout_stage
 $1: $(BUILD)/$1/$(TOP).odb
 
 $(BUILD)/$1/inputs.sha256: $2 FORCE
-	$$(call stamp,$$@,$2 $(FLOW_COMMON) $(ROUTER_SETUP) $(SDC_FUNC) flow/$1.tcl $3,$(ROUTER_VERSION) $(PLATFORM_DIR))
+	$$(call stamp,$$@,$2 $(FLOW_COMMON) $(ROUTER_SETUP) $(SDC_FUNC) flow/$1.tcl $3,$(ROUTER_VERSION) $(PLATFORM_DIR)$4)
 
 $(BUILD)/$1/$(TOP).odb: $(BUILD)/$1/inputs.sha256
 	$$(call run_stage,flow/$1.tcl,$2,$(BUILD)/$1)
@@ -63,7 +63,8 @@ $(eval $(call layout_stage,pdn,$(BUILD)/scan/$(TOP).odb))
 $(eval $(call layout_stage,place,$(BUILD)/pdn/$(TOP).odb,flow/chains.tcl $(if $(PLACE_SPARES),$(PLACE_SPARES) flow/spares.tcl flow/eco_cells.tcl)))
 $(eval $(call layout_stage,cts,$(BUILD)/place/$(TOP).odb,flow/clocks.tcl))
 $(eval $(call layout_stage,route,$(BUILD)/cts/$(TOP).odb,flow/clocks.tcl))
-$(eval $(call layout_stage,eco,$(BUILD)/route/$(TOP).odb,flow/clocks.tcl))
+# A grade's ECO_HOLD_MARGIN (ps) is a setting of the ECO stage.
+$(eval $(call layout_stage,eco,$(BUILD)/route/$(TOP).odb,flow/clocks.tcl,$(if $(ECO_HOLD_MARGIN), ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))))
 $(eval $(call layout_stage,final,$(BUILD)/eco/$(TOP).odb,flow/clocks.tcl))
 
 # ROUTED CHECKS
@@ -550,7 +551,7 @@ GRADE_CONFIG := signoff/$(TOP)_400g.toml
 GRADE_LIMITS := signoff/$(TOP)_400g.limits.toml
 GRADE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_BUILD)/design.json"))["files"]))')
 GRADE_SETTINGS := SDC_FUNC=constraints/$(TOP)_400g_func.sdc SDC_SHIFT=constraints/$(TOP)_400g_shift.sdc \
-	ROUTER_SETUP=tools/router_setup_joint_off.tcl PLACE_SPARES=flow/place_spares.tcl \
+	ROUTER_SETUP=tools/router_setup_joint_off.tcl PLACE_SPARES=flow/place_spares.tcl ECO_HOLD_MARGIN=10 \
 	SETUP_MARGINS=flow/setup_margins_400g.tcl EARLY_CONFIG=$(GRADE_CONFIG) EARLY_OUT=build/signoff/early-400g \
 	SCAN_DIR=build/verif/scan-400g
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL="$(GRADE_RTL)" $(GRADE_SETTINGS)

@@ -18,7 +18,12 @@ set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violat
 set notes [open $out/eco.rpt w]
 puts $notes [format "routed: setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold $limits]
 
-if {$setup < 0 || $hold < 0 || $limits} {
+# A grade can ask for hold slack in hand on the routed database (ECO_HOLD_MARGIN, ps). Sign-off
+# picks the reference register of the port budgets in its own session, and on the scan inputs that
+# read hold at FF up to 6.6 ps below this timer on the 400G grade.
+set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+
+if {$setup < 0 || $hold < $eco_hold_margin || $limits} {
     # REPAIR
     remove_fillers
     set before {}
@@ -31,7 +36,7 @@ if {$setup < 0 || $hold < 0 || $limits} {
     # Setup repair here only sizes up, buffers and swaps. Left free it also sizes down cells on paths
     # with slack, which lets a port buffer become a delay cell that drives a 90 um net too slowly.
     repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,buffer,swap,vt_swap"
-    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+    repair_timing -hold -hold_margin [expr {max($hold_margin, $eco_hold_margin)}] {*}$hold_repair_options
 
     # Cells that kept their place and size are locked, so that only new and resized cells move.
     set locked {}
