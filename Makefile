@@ -154,7 +154,8 @@ OWN_CHECKS := check-floorplan check-floorplan-case check-final reset-xcheck rese
 ECO_OWN_CHECKS := eco-frozen-list eco-check-final eco-spare-case eco-scan-shift eco-scan-shift-case eco-reset-xcheck \
 	eco-rc-correlation eco-rc-correlation-case eco-margins eco-margins-case
 METAL_OWN_CHECKS := metal-frozen-list metal-check-final metal-spare-case metal-scan-shift metal-scan-shift-case \
-	metal-reset-xcheck metal-rc-correlation metal-rc-correlation-case metal-margins metal-margins-case
+	metal-reset-xcheck metal-rc-correlation metal-rc-correlation-case metal-margins metal-margins-case \
+	metal-clock-spacing metal-clock-spacing-case
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
@@ -477,6 +478,81 @@ metal-spare-case:
 	! STAGE=place DEF=$(METAL_BUILD)/check-floorplan/spare_off_chain.def $(CHECK_FLOORPLAN) > $(METAL_BUILD)/check-floorplan/spare_bad.log 2>&1
 	grep -m 1 "spare flops are on no chain" $(METAL_BUILD)/check-floorplan/spare_bad.log
 	grep -m 1 "has input B floating" $(METAL_BUILD)/check-floorplan/spare_bad.log
+
+# CLOCK SPACING OF THE 1.2 CHANGES
+# The changed nets were routed in a scratch session that held the clock tree's wider spacing only as
+# wider copies of its wires, and sign-off holds every net to the LEF's spacing. This check measures
+# every shape of the changed nets against every shape of the nets with a non-default rule on the
+# same layer, at that rule's spacing. The case moves one changed wire 0.027 um from a clock wire on
+# M3, between the LEF's 0.018 um and the rule's 0.036 um. Both read the final DEF as it stands.
+METAL_CLOCK_SPACING ?= $(METAL_BUILD)/check-floorplan
+METAL_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+.PHONY: metal-clock-spacing metal-clock-spacing-case
+
+# $1 DEF, $2 report
+metal_clock_spacing = python3 scripts/clock_spacing.py --def $1 --lef $(METAL_TECH_LEF) --nets $(METAL_STAGE)/changed_nets.txt > $2
+
+metal-clock-spacing:
+	@test -s $(METAL_STAGE)/$(TOP).def -a -s $(METAL_STAGE)/changed_nets.txt || (echo "no 1.2 final DEF or changed net list to check"; exit 1)
+	@mkdir -p $(METAL_CLOCK_SPACING)
+	$(call metal_clock_spacing,$(METAL_STAGE)/$(TOP).def,$(METAL_CLOCK_SPACING)/clock_spacing.rpt) \
+		|| (cat $(METAL_CLOCK_SPACING)/clock_spacing.rpt; exit 1)
+	@cat $(METAL_CLOCK_SPACING)/clock_spacing.rpt
+
+metal-clock-spacing-case:
+	@test -s $(METAL_STAGE)/$(TOP).def -a -s $(METAL_STAGE)/changed_nets.txt || (echo "no 1.2 final DEF or changed net list to check"; exit 1)
+	@mkdir -p $(METAL_CLOCK_SPACING)
+	python3 tests/cases/clock_spacing_near.py --def $(METAL_STAGE)/$(TOP).def --nets $(METAL_STAGE)/changed_nets.txt \
+		--out $(METAL_CLOCK_SPACING)/clock_spacing_near.def
+	! $(call metal_clock_spacing,$(METAL_CLOCK_SPACING)/clock_spacing_near.def,$(METAL_CLOCK_SPACING)/clock_spacing_near.rpt)
+	grep -q "closer to a clock net than the clock rule's spacing" $(METAL_CLOCK_SPACING)/clock_spacing_near.rpt
+	@grep "^violation\|^FAIL" $(METAL_CLOCK_SPACING)/clock_spacing_near.rpt
+
+# VIEWS AGAINST SIGN-OFF
+# The port arcs of a release's SS views, read at a top level in OpenSTA, against sign-off's timing
+# of the final netlist on the views' SPEF, in both modes (run record Liberty views timed as
+# sign-off). Port budgets are 0 against their own clock and the clock uncertainty is removed,
+# because a timing model carries neither. The views and the layout are read as they stand and never
+# rebuilt from here, so every call runs the whole comparison. VIEW_SIGNOFF_BUILD names the release.
+VIEW_SIGNOFF_BUILD ?= $(METAL_BUILD)
+VIEW_SIGNOFF ?= $(VIEW_SIGNOFF_BUILD)/analysis/view-signoff
+VIEW_SIGNOFF_PERIOD_func ?= 909
+VIEW_SIGNOFF_PERIOD_shift := 10000
+VIEW_SIGNOFF_LIB_func := $(VIEW_SIGNOFF_BUILD)/views/$(TOP)_ss.lib
+VIEW_SIGNOFF_LIB_shift := $(VIEW_SIGNOFF_BUILD)/views/$(TOP)_shift_ss.lib
+
+# Shift mode leaves scan_en free, so it also gets a 0 budget against both clocks.
+# $1 mode
+define view_signoff_mode
+	sed -e '/^set_clock_uncertainty/d' \
+		-e 's/^set_\(input\|output\)_delay {\*}\$$core -\(max\|min\) [0-9.]*/set_\1_delay -clock clk -\2 0/' \
+		-e 's/^set_\(input\|output\)_delay {\*}\$$axi -\(max\|min\) [0-9.]*/set_\1_delay -clock axi_clk -\2 0/' \
+		$(VIEW_SIGNOFF_BUILD)/views/logs/$(TOP)_$1_undriven.sdc > $(VIEW_SIGNOFF)/zero_$1.sdc
+	$(if $(filter shift,$1),printf 'set_input_delay 0 -clock clk [get_ports scan_en]\nset_input_delay 0 -clock axi_clk -add_delay [get_ports scan_en]\n' >> $(VIEW_SIGNOFF)/zero_$1.sdc)
+	@! grep -q 'set_clock_uncertainty\|{\*}\$$' $(VIEW_SIGNOFF)/zero_$1.sdc || (echo "zero_$1.sdc still holds a budget or an uncertainty"; exit 1)
+	FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) STAGE_INPUT=$(VIEW_SIGNOFF_BUILD)/final/$(TOP).v STAGE_DIR=$(VIEW_SIGNOFF) \
+		SDC=$(VIEW_SIGNOFF)/zero_$1.sdc SPEF=$(VIEW_SIGNOFF_BUILD)/views/$(TOP)_ss.spef PATHS=$(VIEW_SIGNOFF)/block_$1.paths \
+		openroad -no_init -exit -threads $(ANALYSIS_THREADS) scripts/view_signoff_block.tcl > $(VIEW_SIGNOFF)/block_$1.log 2>&1 \
+		|| (tail -20 $(VIEW_SIGNOFF)/block_$1.log; exit 1)
+	@mkdir -p $(VIEW_SIGNOFF)/chip_$1
+	VIEW_LIB=$(VIEW_SIGNOFF_LIB_$1) VIEW_NETLIST=$(VIEW_SIGNOFF_BUILD)/views/$(TOP).v VIEW_CELL=$(TOP) OUT_DIR=$(VIEW_SIGNOFF)/chip_$1 \
+		MACRO_LIB=$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib SDC=$(VIEW_SIGNOFF)/zero_$1.sdc PATHS=$(VIEW_SIGNOFF)/chip_$1.paths \
+		sta -no_init -no_splash -exit scripts/view_signoff_chip.tcl > $(VIEW_SIGNOFF)/chip_$1.log 2>&1 \
+		|| (tail -20 $(VIEW_SIGNOFF)/chip_$1.log; exit 1)
+	python3 scripts/view_signoff_compare.py $(VIEW_SIGNOFF)/chip_$1.paths $(VIEW_SIGNOFF)/block_$1.paths \
+		--period $(VIEW_SIGNOFF_PERIOD_$1) > $(VIEW_SIGNOFF)/compare_$1.rpt 2>&1 || (cat $(VIEW_SIGNOFF)/compare_$1.rpt; exit 1)
+	@cat $(VIEW_SIGNOFF)/compare_$1.rpt
+endef
+
+.PHONY: view-signoff
+view-signoff:
+	@for file in final/$(TOP).v views/$(TOP)_ss.spef views/$(TOP).v views/$(TOP)_ss.lib views/$(TOP)_shift_ss.lib \
+		views/logs/$(TOP)_func_undriven.sdc views/logs/$(TOP)_shift_undriven.sdc; do \
+		test -s $(VIEW_SIGNOFF_BUILD)/$$file || { echo "no $(VIEW_SIGNOFF_BUILD)/$$file to compare"; exit 1; }; done
+	@mkdir -p $(VIEW_SIGNOFF)
+	$(call view_signoff_mode,func)
+	$(call view_signoff_mode,shift)
 
 # VIEWS AND FLOW RESULTS OF 1.2
 # The layout of 1.2 comes from DEF and has no global routes, which the RC check's estimates need,

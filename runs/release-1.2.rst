@@ -285,6 +285,70 @@ while they read the GDS, after an edit to a comment in a stage script, and
 took the GDS away for two minutes. Those 37 failed for a missing file and were
 run again once the same GDS (same digest) was back.
 
+Clock spacing of the changed nets
+---------------------------------
+
+The upper clock tree (27 nets: both clock inputs, their delay chains, the
+upper levels of both trees and seven leaf nets of ``axi_clk``) carries the
+non-default rule ``CTS_NDR_0``, which doubles the LEF spacing on every layer:
+0.036 um on M1 to M3, 0.048 um on M4 and M5 and 0.064 um on M6 and M7. The scratch session kept
+that spacing only as wider copies of the clock wires, and sign-off's routing
+check holds every net to the LEF's spacing, so the rule had not been judged
+on the changed nets. ``scripts/clock_spacing.py`` now judges it (``make
+metal-clock-spacing``). It builds every wire, via and patch of the 14 changed
+nets and of the nets with a rule from the final DEF and the technology LEF,
+and measures each changed shape against every clock shape on its layer, corner
+to corner where the two overlap in neither axis. Pieces of a clock net marked
+``TAPER`` take the default rule at their pins and are left out. The other 301
+clock nets (the remaining leaf nets, the gated clocks and the macros' clock
+nets) have no rule.
+
+Run clock-spacing-1, on commit 9e60fd1 with the script added, passed on the
+final DEF of run record-12:
+
+.. code-block:: text
+
+   clock nets with a non-default rule 27 (CTS_NDR_0), clock nets without one 301
+   clock shapes judged 652, tapered or outside the rule 496
+   changed nets 14, shapes 1390 (patch 56, via 908, wire 426)
+   layer    rule    lef  changed  clock  smallest  changed net, clock net
+   M1      0.036  0.018      135      0         -
+   M2      0.036  0.018      549     42    0.2526  _05633_, clknet_leaf_1_axi_clk
+   M3      0.036  0.018      389    119    0.0900  _05418_, clknet_leaf_2_axi_clk
+   M4      0.048  0.024      121    171    0.2160  _05633_, axi_clk_delay_net1113
+   M5      0.048  0.024      119    136    0.1200  _05418_, clknet_0_axi_clk
+   M6      0.064  0.032       63    120    0.0820  _05633_, axi_clk
+   M7      0.064  0.032       14     64    1.6960  _05418_, axi_clk
+   violations 0
+   PASS no shape of the changed nets is closer to a clock net than the clock rule's spacing
+
+The smallest spacing is at least 1.28 times the rule on every layer, the
+closest being M6 (0.082 against 0.064 um). Of the 1,390 shapes, 438 are new in
+1.2, all on M1 to M3, and the nearest of them lies 0.198 um from a clock wire
+on M3 and 0.701 um on M2. The closer figures in the table belong to the 952
+shapes that the changed nets keep from release 1.1, where the router held the
+rule. The clock shapes are the same in 1.1 and 1.2.
+
+For the 41 nets, every wire and via rectangle that the script builds equals
+the one that OpenROAD reads from the same DEF (2,390 shapes). OpenROAD's walk
+of the wires leaves out the 148 patches, one of which was compared with its DEF
+statement.
+
+The check was seen to fail once. ``make metal-clock-spacing-case`` writes a
+copy of the DEF with one M3 wire of ``_05418_`` moved 0.027 um from the clock
+wire of ``axi_clk_delay_net1111``, between the LEF's 0.018 um and the rule's
+0.036 um (``tests/cases/clock_spacing_near.py``), and expects the failure:
+
+.. code-block:: text
+
+   violation M3 0.0270 < 0.036 um: _05418_ wire (24.6690 87.5240 24.6870 87.7420) to axi_clk_delay_net1111 wire (24.6240 87.3900 24.6420 87.8760)
+   violations 1
+   FAIL shapes of the changed nets closer to a clock net than the clock rule's spacing: 1
+
+The check judges the rule's spacing alone. The cut layers have no rule
+spacing, and the tapered pieces and the clock nets without a rule are held to
+the LEF by sign-off. The sign-off command was not run.
+
 Not checked
 -----------
 
@@ -292,8 +356,7 @@ Not checked
   typical-only view and are estimates.
 - The rectification tries only forms of one spare gate and an inverter; a
   change that needs more is stopped, not mapped.
-- The nets that changed were routed against held wiring that carries the
-  clock tree's wider spacing only as wider copies; sign-off's routing check
-  holds nets with a non-default rule to the LEF's spacing, so the rule itself
-  is not judged.
+- Sign-off's routing check holds nets with a non-default rule to the LEF's
+  spacing. The rule's spacing to the changed nets is judged only by the
+  project's own check (section Clock spacing of the changed nets).
 - No scan patterns were generated, for 1.1 or 1.2.

@@ -209,3 +209,99 @@ Not run or not checked
   compared.
 - The sign-off command and CI were not run. Nothing here changes a layout.
 - The scripts that made the comparison are not part of the flow.
+
+Release 1.2
+-----------
+
+The views of release 1.2 (final DEF 8e39aca9...e6d8) were written with each
+input timed alone but had not been compared with sign-off. In run
+views-timer-2, on commit 9e60fd1 with the scripts below added, we compared
+them by the method above, on ``build/hhd-1.2/views`` as ``make metal-views``
+had left them. Their SS SPEF equals a fresh extraction of the final DEF apart
+from its date line.
+
+The comparison is now kept in ``scripts/`` and run by ``make view-signoff``:
+
+- ``view_signoff_block.tcl`` times the final netlist in OpenROAD on the views'
+  SS SPEF, with the constraints that the views are written from, every port
+  budget at 0 against its own clock and no clock uncertainty.
+- ``view_signoff_chip.tcl`` reads the view in OpenSTA as one instance in a top
+  level, with the same constraints. The macro's Liberty is read only because
+  the constraints derate its library cell.
+- ``view_port_paths.tcl``, sourced by both, writes the worst path of every
+  port bit, data edge and check.
+- ``view_signoff_compare.py`` takes the arcs from both sets of paths as
+  described above, groups them and fails when an arc differs by more than
+  1.0 ps or is timed on one side only.
+
+Run views-timer-1 wrote its top-level constraints by hand, and the new top
+level reads the block's constraints instead. On the 1.1 layout both sessions
+wrote the same reports as run views-timer-1, apart from white space, so the
+figures below compare directly with the table above. On the paths that run
+views-timer-1 wrote for 1.0 at the router's default, the script fails on 28
+arcs, which are the 27 AXI hold arcs and the ``desc_valid`` setup named above.
+
+.. list-table:: SS, view read in OpenSTA minus sign-off, worst / median (ps)
+   :header-rows: 1
+
+   * - Group
+     - Arcs
+     - 1.1 (views-timer-1)
+     - 1.2 (views-timer-2)
+   * - ``desc_valid``, ``desc_data`` setup
+     - 110
+     - +0.2 / 0.04
+     - +0.2 / 0.04
+   * - ``desc_valid``, ``desc_data`` hold
+     - 110
+     - +0.1 / 0.05
+     - +0.1 / 0.05
+   * - AXI inputs, setup
+     - 146
+     - +0.4 / 0.12
+     - +0.4 / 0.13
+   * - AXI inputs, hold
+     - 146
+     - -0.2 / 0.06
+     - -0.2 / 0.06
+   * - ``desc_ready``, ``verdict_*``, clock to output, late
+     - 100
+     - +0.9 / 0.60
+     - +0.9 / 0.55
+   * - Same, early
+     - 100
+     - -0.2 / 0.10
+     - -0.2 / 0.10
+   * - AXI outputs, clock to output, late
+     - 78
+     - +0.6 / 0.20
+     - +0.6 / 0.20
+   * - Same, early
+     - 78
+     - -0.5 / 0.15
+     - -0.4 / 0.20
+   * - Shift mode, ``scan_in`` setup / hold
+     - 16 / 16
+     - +0.2 / -0.2
+     - +0.2 / -0.2
+   * - Shift mode, ``scan_en`` setup / hold
+     - 4 / 4
+     - +0.3 / -0.2
+     - +0.3 / -0.2
+   * - Shift mode, ``scan_out`` late / early
+     - 16 / 16
+     - +1.0 / -0.4
+     - +1.0 / -0.4
+
+Every port arc of 1.2 is within 1.0 ps of sign-off in both modes. The largest
+difference is +1.0 ps, on the rising clock to output of ``scan_out[0]``, which
+is the same arc and figure as on 1.0 and 1.1. The reports give arrivals to
+0.1 ps. No group's worst figure moved by more than 0.1 ps from 1.1. The ports
+behind the four changed endpoints (``s_axi_rdata[8]`` and ``verdict_data[32]``
+to ``verdict_data[34]``) are within 0.7 ps. The shift views read the
+descriptor and AXI arcs exactly as the functional views do.
+
+TT and FF were not compared, and neither were the reset arcs or other input
+transitions, as for 1.0 and 1.1. The views were read as they stood. ``make
+metal-views`` was not run again, because its dry run lists every layout stage
+once the input stamps are remade, and the SPEF check above stands in for it.
