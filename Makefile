@@ -629,13 +629,15 @@ GRADE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GR
 GRADE_SETTINGS := SDC_FUNC=constraints/$(TOP)_400g_func.sdc SDC_SHIFT=constraints/$(TOP)_400g_shift.sdc \
 	ROUTER_SETUP=tools/router_setup_joint_off.tcl PLACE_SPARES=flow/place_spares.tcl ECO_HOLD_MARGIN=10 \
 	SETUP_MARGINS=flow/setup_margins_400g.tcl EARLY_CONFIG=$(GRADE_CONFIG) EARLY_OUT=build/signoff/early-400g \
-	SCAN_DIR=build/verif/scan-400g
+	SCAN_DIR=build/verif/scan-400g ROUTED=$(GRADE_BUILD)/eco
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL="$(GRADE_RTL)" $(GRADE_SETTINGS)
 
 # The grade's margins come from two routed layouts of its own flow: the delivered one and a trial
-# without spare cells, which its own folder rebuilds from the same sources.
+# without spare cells, which its own folder rebuilds from the same sources. The routing margin and
+# the RC correlation are taken on the ECO stage's database, which carries the hold repair.
 GRADE_TRIAL := build/$(TOP)-400g-trial
-GRADE_TRIAL_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_TRIAL) RTL="$(GRADE_RTL)" $(GRADE_SETTINGS) PLACE_SPARES=
+GRADE_TRIAL_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_TRIAL) RTL="$(GRADE_RTL)" $(GRADE_SETTINGS) PLACE_SPARES= \
+	ROUTED=$(GRADE_TRIAL)/eco
 
 ifeq ($(filter $(GRADE_BUILD)/src/%,$(RTL)),)
 $(GRADE_BUILD)/synth/inputs.sha256 $(GRADE_TRIAL)/synth/inputs.sha256: grade-guard
