@@ -61,7 +61,8 @@ bench-poppy: $(BENCH_DIR)/poppy.f
 # The 400G grade's own run at a 400GbE port's minimum-frame rate, on the RTL that RTL names (the
 # grade's, from the Makefile). The period is the first clock's of the grade's design.json unless
 # LINE_RATE_PERIOD is given, and axi_clk runs at twice it. A run passes when Poppy exits 0 and its
-# last line is LINE RATE PASS.
+# last line is LINE RATE PASS. The run's line is not echoed, because a planted fault of sign-off
+# looks for the failure message in make's output.
 LINE_RATE_DIR ?= build/verif/line-rate
 LINE_RATE_DESIGN ?= build/$(TOP)-400g/design.json
 LINE_RATE_PERIOD ?= $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(LINE_RATE_DESIGN))
@@ -86,7 +87,8 @@ line-rate:
 	@$(check_line_rate_rtl)
 	@[ -n "$(LINE_RATE_PERIOD)" ] || { echo "no clock period in $(LINE_RATE_DESIGN)"; exit 1; }
 	$(call prepare_line_rate,$(LINE_RATE_DIR))
-	$(call run_line_rate,$(LINE_RATE_DIR),$(LINE_RATE_PERIOD)) || (grep -e 'LINE RATE FAIL' -e '^failure' $(LINE_RATE_DIR)/line_rate.log; exit 1)
+	@echo "line-rate run at $(LINE_RATE_PERIOD) ns, log $(LINE_RATE_DIR)/line_rate.log"
+	@$(call run_line_rate,$(LINE_RATE_DIR),$(LINE_RATE_PERIOD)) || (grep -e '^failure' -e 'RATE FAIL' $(LINE_RATE_DIR)/line_rate.log; exit 1)
 	@grep -v -e 'warning' $(LINE_RATE_DIR)/line_rate.log
 	@[ "$$(grep -v -e 'warning' $(LINE_RATE_DIR)/line_rate.log | tail -n 1)" = "LINE RATE PASS" ]
 
