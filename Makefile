@@ -155,7 +155,7 @@ ECO_OWN_CHECKS := eco-frozen-list eco-check-final eco-spare-case eco-scan-shift 
 	eco-rc-correlation eco-rc-correlation-case eco-margins eco-margins-case
 METAL_OWN_CHECKS := metal-frozen-list metal-check-final metal-spare-case metal-scan-shift metal-scan-shift-case \
 	metal-reset-xcheck metal-rc-correlation metal-rc-correlation-case metal-margins metal-margins-case \
-	metal-clock-spacing metal-clock-spacing-case
+	metal-clock-spacing metal-clock-spacing-case view-signoff
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
@@ -687,7 +687,7 @@ GRADE_CHECK_MAKE = $(GRADE_MAKE) $(foreach stage,synth/$(TOP).v floorplan/$(TOP)
 	route/$(TOP).odb,-o $(GRADE_BUILD)/$(stage)) $(foreach file,$(GRADE_KEEP),-o $(file))
 GRADE_OWN_CHECKS := grade-check-floorplan grade-check-floorplan-case grade-check-final grade-spare-case grade-scan-shift \
 	grade-scan-shift-case grade-reset-xcheck grade-line-rate grade-line-rate-case \
-	grade-rc-correlation grade-rc-correlation-case grade-margins grade-margins-case
+	grade-rc-correlation grade-rc-correlation-case grade-margins grade-margins-case grade-view-signoff
 
 .PHONY: $(GRADE_OWN_CHECKS) grade-spare-fault
 
@@ -709,3 +709,8 @@ grade-reset-xcheck: $(GRADE_BUILD)/design.json
 
 grade-line-rate grade-line-rate-case: $(GRADE_BUILD)/design.json
 	$(MAKE) --no-print-directory RTL="$(GRADE_RTL)" $(patsubst grade-%,%,$@)
+
+# The grade's views against sign-off's timing, as for release 1.2.
+.PHONY: grade-view-signoff
+grade-view-signoff:
+	$(MAKE) --no-print-directory VIEW_SIGNOFF_BUILD=$(GRADE_BUILD) VIEW_SIGNOFF_PERIOD_func=826 view-signoff
