@@ -54,6 +54,10 @@ again only when the digest of its inputs changes.
 for release 1.0, then for the functional ECO of release 1.1 and then for the
 metal-only ECO of release 1.2 (below).
 
+The 400G grade runs the same stages on its own copy of release 1.2's sources,
+with a faster clock and a few settings of its own, in ``build/hhd-400g``
+(section 400G grade). ``make signoff`` signs it off after release 1.2.
+
 The GDS merge (``scripts/stream_gds.py``) streams the final DEF with the kit's
 cell layouts and writes every library and structure date as zero, so that a
 rebuild of the same DEF gives a byte-identical GDS. Every release is streamed
@@ -343,6 +347,43 @@ stand-in. On it the table gave 1.43% at most and 0.23% on average, and the
 bad table still failed on all 500 paths (run record Both results on the
 release 1.1 layout).
 
+The 400G grade uses the same table, not fitted again. Its check runs on the
+database of the ECO stage (``ROUTED=build/hhd-400g/eco``), which carries the
+grade's hold repair and keeps a global route for every net. On the delivered
+layout (run grade-3) ``make grade-rc-correlation`` took 500 paths with 18.9 to
+52.6 ps of slack at SS. They end in lane result registers (456), the epoch
+timer and tag (23) and the limit compares (21).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate on the 400G grade
+     - Largest error
+     - Mean error
+     - Paths outside 10%
+   * - Global-route wires with the table
+     - 4.21%
+     - 0.34%
+     - 0 of 500
+   * - Global-route wires with the kit's values (reported only)
+     - 3.89%
+     - 1.61%
+     - 0 of 500
+   * - Placement estimate with the table (reported only)
+     - 5.21%
+     - 0.81%
+     - 0 of 500
+
+The largest error belongs to one path, to
+``u_lane_gen[11].u_lane.over_packets``, which the table estimates at 651.9 ps
+against 680.6 ps extracted. Its net delay is estimated 38% low. Every other
+path is within 0.96%. We have not traced why that one net is estimated so
+short. The wire part is 6.36% of the extracted delay on average, and the
+table puts it 5.46% off on average with 72 paths outside 10%, against 4.5%
+and 55 paths on release 1.0. By layer the table is within 4% on every layer
+that these paths use, with M3 at +0.3%. The table with M3 resistance in ohms
+fails on all 500 paths (``make grade-rc-correlation-case``).
+
 Stage margins
 -------------
 
@@ -472,6 +513,74 @@ added after routing. Timed after the ECO stage, no endpoint lost more than
 7.6 ps. From this one layout the margins would be 305, 85 and 10 ps. Note
 that the tree's near-failing loss rose from 49.0 to 73.1 ps (run record
 Sign-off's input timing in every layout stage).
+
+Margins of the 400G grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 400G grade follows that recommendation. Its margins come from two routed
+layouts of its own flow at 0.826 ns, each timed with every gate input alone in
+every stage:
+
+- the delivered layout, run grade-3 (``build/hhd-400g``, 7,418 endpoints)
+- a trial layout by the same flow without spare cells (``make grade-trial``,
+  ``build/hhd-400g-trial``, 7,403 endpoints), whose ECO stage repaired 297
+  cells
+
+Sign-off slacks are timed in OpenROAD as for release 1.0. The near-failing
+loss still counts the endpoints within 91 ps of failing, which is 11% of the
+grade's period. Losses are in ps, grade-3 / trial, from ``make
+grade-analysis`` and ``make grade-trial-analysis``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst loss
+     - Margin
+     - Derivation
+     - Near-failing loss
+   * - Placement
+     - 287.3 / 277.8
+     - 335
+     - 287.3 + 15% = 330.4
+     - 173.5 / 116.8
+   * - Clock tree
+     - 78.7 / 68.6
+     - 95
+     - 78.7 + 15% = 90.5
+     - 31.4 / 21.0
+   * - Routing, on the ECO stage's database
+     - 10.6 / 6.4
+     - 15
+     - 10.6 + 15% = 12.2
+     - -2.4 / -2.3
+
+The routing margin is taken on the database after the ECO stage. The grade's
+ECO stage repairs hold to 10 ps (section 400G grade), and the hold buffers
+that it adds on the scan inputs (SI) of flops slow the scan paths after
+routing. Timed on the routing stage's own database, the worst routing loss
+is 47.7 ps on grade-3 (``u_axi.u_limit_gen[3].packet_limit[25]``, SI) and
+39.4 ps on the trial (``u_lane_gen[5].u_lane.read_packets[20]``, SI), and 296
+and 314 endpoints lose more than 15 ps. These losses come from the repair
+and not from the router's estimate, and the ECO stage's database is the last
+one that a repair target can act on.
+
+The placement and tree margins are 10 and 25 ps below release 1.0's, and the
+routing margin is the same. The worst losses have the causes given above for
+release 1.0:
+
+- The worst placement loss is on the SRAM inputs, which placement times on
+  ideal clocks. ``addr_in[2]`` of lane 4 goes from +500.6 ps to +213.3 ps.
+- The tree's worst loss is on ``u_axi.response_word[39]`` (202.7 ps to
+  124.0 ps).
+- The near-failing loss after placement is 173.5 ps, against 113.1 ps on
+  release 1.0. An endpoint of the grade that keeps less than about 175 ps
+  after placement or 35 ps after the tree can fail at sign-off under this
+  flow.
+
+``flow/setup_margins_400g.tcl`` holds the grade's margins, and ``make
+grade-margins`` holds the delivered layout to them. With the routing margin
+at 3 ps (``make grade-margins-case``) it fails on 269 endpoints.
 
 Clock structure
 ---------------
@@ -722,12 +831,186 @@ routed globally, because a database read from DEF has no global routes. Its
 stage margins take placement and tree from the 1.0 build, and the metal-only
 ECO stage takes the routing margin.
 
+400G grade
+----------
+
+The 400G grade is release 1.2's function laid out again for a core clock of
+0.826 ns and an AXI clock of 1.652 ns, so that the block keeps up with a
+400GbE port (see the Oboe-HHD interface note, section 400G grade). It is a new
+layout from synthesis onward, made by the 1.0 stages in a folder of its own.
+``make grade-source`` copies the sources to ``build/hhd-400g/src`` and
+applies the 1.1 and 1.2 patches and then any ``eco/2.0-*.patch``. There is
+no such patch, because the grade met timing without an RTL change.
+``scripts/grade_design.py`` gives the copy's ``design.json`` the two clock
+periods of the grade's limits.
+
+The grade has its own constraints (``constraints/hhd_400g_func.sdc`` and
+``constraints/hhd_400g_shift.sdc``) with port budgets of 331, 373 and 827 ps,
+and its own sign-off configuration (``signoff/hhd_400g.toml``). The outline,
+pins, macro placement, supply grid, cell lists and RC table are those of
+release 1.0. ``make grade-layout``, ``grade-views`` and ``grade-analysis``
+build the layout, the views and the flow results.
+
+Settings
+~~~~~~~~
+
+The grade applies what the flow has learned since release 1.0, through make
+variables that the Makefile sets for the grade alone. Without them the stages
+run as before. The placement stage still gives release 1.0's DEF, database
+and chain report byte for byte, and the ECO stage release 1.0's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - 400G grade
+     - Releases 1.0 to 1.2
+   * - Router setup (``ROUTER_SETUP``)
+     - ``tools/router_setup_joint_off.tcl``, each gate input timed alone in
+       every layout stage and in the margin stages
+     - Inputs on one net timed together in the 1.0 stages
+   * - Spare cells (``PLACE_SPARES``)
+     - ``flow/place_spares.tcl`` in the placement stage
+     - None in 1.0, added by the functional ECO in 1.1
+   * - ECO hold margin (``ECO_HOLD_MARGIN``)
+     - 10 ps
+     - Repair only on a hold miss, to the flow's 5 ps
+   * - Stage margins (``SETUP_MARGINS``)
+     - ``flow/setup_margins_400g.tcl``, 335, 95 and 15 ps
+     - ``flow/setup_margins.tcl``, 345, 120 and 15 ps
+   * - SLVT bar (technology setup)
+     - 26% of the cells
+     - 26% of the cells
+
+With each gate input timed alone, every stage repairs the slack that
+sign-off reads (section Timing of gate inputs on one net). The first layout
+of the grade, run grade-1, was the 1.0 flow with this setting alone, with no
+spares and no ECO hold margin (``build/hhd-400g-nospares``). It met setup and
+hold at sign-off (section ECO hold margin below).
+
+The SLVT bar of the technology setup stays at 26%. The grade reaches 8.75% of
+13,253 cells after placement and ends at 3.86% of 14,155 cells, against 3.10%
+on release 1.0, so the bar never acts.
+
+Spare cells
+~~~~~~~~~~~
+
+The placement stage adds the spares after legalization, so that they are in
+place before the tree is built. ``flow/place_spares.tcl`` finds its regions
+from the macro placement: the front strip, the channel west of every macro
+column and the open middles of columns 0 and 3, halo to halo. Release 1.1
+left those middles without a cluster. Each region gets at least one of release
+1.1's clusters, and the rest go by the largest remainder of the region's share
+of the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+   * - Front strip
+     - 2
+   * - Channel 0
+     - 3
+   * - Middle of column 0
+     - 2
+   * - Channel 1
+     - 3
+   * - Channel 2
+     - 3
+   * - Channel 3
+     - 1
+   * - Middle of column 3
+     - 1
+
+The 15 clusters hold 135 cells, 1.03% of the 13,118 logic cells. Each spare
+flop joins the clock net of its domain before the tree (12 on ``clk``, 3 on
+``axi_clk``) and is stitched into a chain of that domain, which leaves chains
+of 395 to 399 flops.
+
+ECO hold margin
+~~~~~~~~~~~~~~~
+
+Run grade-2 added the spares. It routed at +7.5 ps of setup and +2.7 ps of
+hold in the router's timer, and sign-off gave +16.3 ps of setup at SS but
+-3.3 ps of hold at FF, from ``scan_in[2]`` to
+``u_lane_gen[5].u_lane.read_packets[20]`` (SI). The constraints count each
+port budget from the clock arrival at a register near the mean
+(``at_mean_arrival``), and every session picks that register for itself.
+Sign-off picked another register than the router, so the two read different
+hold on the scan inputs, which carry the descriptor budgets in functional
+mode. The tree of ``clk`` also came out with 26.3 ps of skew against 9.9 ps
+without spares (tree stage logs of grade-3 and grade-1), because the spare
+flops hang on the clock net ungated.
+
+The grade therefore sets ``ECO_HOLD_MARGIN`` to 10 ps. The ECO stage then
+repairs whenever the routed database reads less than 10 ps of hold, and
+repairs hold to 10 ps. Sign-off read hold on the scan inputs up to 6.6 ps
+below the router, which 10 ps covers with some room. In run grade-3 the
+stage changed 311 cells and routed 645 nets again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Router, setup / hold (ps)
+     - Sign-off, setup at SS / hold at FF (ps)
+   * - grade-1
+     - No spares, no ECO hold margin
+     - +20.8 / +2.4 routed, no ECO change
+     - +26.3 / +1.6
+   * - grade-2
+     - Spares, no ECO hold margin
+     - +7.5 / +2.7 routed
+     - +16.3 / -3.3
+   * - grade-3
+     - Spares, ECO hold margin 10 ps
+     - +11.8 / +10.0 final
+     - +19.0 / +6.8
+
+Run grade-3 is the delivered layout, with sign-off in run grade-full1. It has
+14,155 placed cells at 54.8% utilization, 51.61 mW, 1.71% static IR drop and
+no DRC violation. Its worst setup path at SS runs from
+``u_axi.u_limit_gen[0].byte_limit[1]`` to ``u_lane_gen[0].u_lane.over_bytes``.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+The tree stage put three BUFx12 stages ahead of the register tree and left
+the least SRAM lead at 47.8 ps at FF and 80.9 ps at SS on global routes, which
+meets the 40 ps target and its 5 ps reserve. On the final database the least
+lead is 49.7 ps at FF and 82.7 ps at SS, both at lane 2's macro, against 52.6
+and 92.5 ps on release 1.0's final database.
+
+Sign-off of grade-3 (run grade-full1) gives the following hold. Timing at
+the SRAM pins rests on the macro's typical-only view, so the SRAM figure is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst hold (ps)
+     - Endpoint
+     - Release 1.0
+   * - FF
+     - +6.8
+     - ``desc_data[34]`` to ``u_ingress.op_length[2]``
+     - +4.3
+   * - SS, SRAM outputs
+     - +18.3
+     - ``rd_out[38]`` of lane 9 to ``u_lane_gen[9].u_lane.read_bytes[12]``
+     - +13.1
+
 Known limits
 ------------
 
 - The SRAM has a typical view only. Its clock-to-output does not grow at SS,
   while the lead roughly doubles, so hold on the SRAM outputs at SS shrinks as
   the lead grows (+13.1 ps in the SIGNOFF PASS run, see SRAM output hold).
+- ``make sram-hold`` was not run on the 400G grade, so its SRAM output hold
+  under a faster macro is not known.
 - The router's crosstalk buffering is off, because no limit of this block asks
   for it.
 - All runs pin the thread count; placement at 6 and at 8 threads gave the same

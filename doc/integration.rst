@@ -3,11 +3,18 @@ Oboe-HHD integration notes
 
 ``hhd`` is a flat hard block with thirteen ``fakeram_256x64`` macros inside,
 120.528 um wide and 179.820 um tall. The scrubbing ASIC instantiates it once
-per 200GbE port. Every functional pin is on the west edge, beside the parser
-and the policer, in the order given in the plan, section West-edge pin order.
+per 200GbE port, and a line card with 400GbE ports takes the 400G grade once
+per port. Every functional pin is on the west edge, beside the parser and the
+policer, in the order given in the plan, section West-edge pin order.
 
-The delivered block is release 1.2, which has its own netlist and views.
-``make metal-views`` writes them to ``build/hhd-1.2/views``:
+The block is delivered in two grades, each with its own netlist and views:
+
+- Release 1.2, with ``clk`` at 1.1 GHz for a 200GbE port.
+  ``make metal-views`` writes its views to ``build/hhd-1.2/views``.
+- The 400G grade (release 2.0), with ``clk`` at 1.21 GHz for a 400GbE port.
+  ``make grade-views`` writes its views to ``build/hhd-400g/views``.
+
+Both folders hold the same files:
 
 .. list-table::
    :header-rows: 1
@@ -30,16 +37,18 @@ The delivered block is release 1.2, which has its own netlist and views.
      - ``hhd.gds``
 
 In run views-1.2 they were written in the working tree of commit 9b0b63a from
-the release 1.2 layout, whose final DEF has sha256 8e39aca9...e6d8. Releases
-1.1 and 1.0 have the same files, written by ``make eco-views`` to
-``build/hhd-1.1/views`` and by ``make views`` to ``build/hhd/views``. Their
-logic differs from 1.2, so their views must not be used for the delivered
-block.
+the release 1.2 layout, whose final DEF has sha256 8e39aca9...e6d8. The
+grade's views were written from the final layout that sign-off checked in run
+grade-full1, whose DEF has sha256 44741b58...c756. Releases 1.1 and 1.0 have
+the same files, written by ``make eco-views`` to ``build/hhd-1.1/views`` and
+by ``make views`` to ``build/hhd/views``. Their logic differs from 1.2, so
+their views must not be used for either grade.
 
 The GDS is written with every library and structure date set to zero, so a
 rebuild of the same layout gives a byte-identical file and its digest names
 the layout. The release 1.2 stream has sha256 1bee21a7...8213 (run
-views-1.2). In run views-timer-1 (landed in commit 8a52515) two streams of each
+views-1.2) and the grade's stream 2c77bd29...aeeb (run grade-full1). In run
+views-timer-1 (landed in commit 8a52515) two streams of each
 final DEF were identical: aa56f7ec...d50b for release 1.1 and 4ce01e83...a903
 for release 1.0. Every release's stream is written by the same rule, so that
 two releases can be compared layer by layer. The 1.2 stream differs from the
@@ -49,13 +58,14 @@ masks that the change needs (run record Release 1.2).
 Releases
 --------
 
-These notes describe release 1.2, which is the delivered block. When no level
-is flagged (flag bit 35 is 0), its verdict carries 7 in the level field
-``verdict_data[34:32]``, where releases 1.0 and 1.1 carry 0, and its ``ID``
-register reads version 3. It keeps the clear that release 1.1 added, which
-software starts with the core running by a write of 1 to bit 0 of the
-``CONTROL`` register (0x000C). Both are specified in the Oboe-HHD interface
-note, sections Clear pass and Releases.
+These notes describe release 1.2 and the 400G grade, which has the same
+function. When no level is flagged (flag bit 35 is 0), the verdict of both
+carries 7 in the level field ``verdict_data[34:32]``, where releases 1.0 and
+1.1 carry 0, and their ``ID`` register reads version 3. Both keep the clear
+that release 1.1 added, which software starts with the core running by a write
+of 1 to bit 0 of the ``CONTROL`` register (0x000C). The level code and the
+clear are specified in the Oboe-HHD interface note, sections Clear pass and
+Releases.
 
 At the pins the level code changes only the value of ``verdict_data[34:32]``,
 with the same latency and order as before. The clear pass is seen by software
@@ -88,6 +98,31 @@ release 1.2 kept +26.7 ps of setup at SS and +4.0 ps of hold at FF, against
 of release 1.2 (run release-5, commit 7e37aa4) gave SIGNOFF PASS at every
 level with the release bars.
 
+The 400G grade (release 2.0) has the function of release 1.2, cycle for cycle
+at every port, with ``clk`` at 0.826 ns and ``axi_clk`` at 1.652 ns. Its RTL
+is that of release 1.2, because no change was needed for timing. It was laid
+out anew from synthesis onward on release 1.0's outline, pins, macro placement
+rules and supply grid, and its placement stage added 135 spare cells, 15 scan
+flops among them, for later metal-only changes. For chip integration it
+differs from release 1.2 as follows:
+
+- The clocks are faster, and the port budgets and the rates scale with them
+  (see Clocks, Port timing and Interfaces).
+- The netlist, the Liberty views, the parasitics and the GDS are the grade's
+  own. The chip must be timed with the grade's views.
+- The scan chains hold other flops in another order (see Scan). Scan test
+  patterns must be generated from the grade's own netlist, because patterns
+  made from the release 1.2 netlist do not fit its chains.
+- The block draws more power and its IR drop is larger (see Power).
+
+The outline, the pins with their order, layers and shapes, the supply straps
+on M8 and M9, the resets, the scan pins and the shift conditions are those of
+release 1.2. The LEF view has the same content as release 1.2's and differs
+only in where it lists the two supply pins.
+
+At sign-off (run grade-full1) the grade kept +19.0 ps of setup at SS and
++6.8 ps of hold at FF.
+
 Release 1.1 was made as a functional ECO on the routed layout of release 1.0.
 Against 1.0 it added the ``CONTROL`` register and its clear pass, put the
 clear's two new registers and 15 spare flops on the scan chains (which had been
@@ -97,7 +132,23 @@ time of ``s_axi_awaddr``.
 Clocks
 ------
 
-- ``clk`` runs at 1.1 GHz. ``axi_clk`` must be ``clk`` divided by two, with
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.2
+     - 400G grade
+   * - ``clk``, functional mode
+     - 909 ps (1.1 GHz)
+     - 826 ps (1,210.7 MHz)
+   * - ``axi_clk``, functional mode
+     - 1,818 ps
+     - 1,652 ps
+   * - Both, shift mode
+     - 10 ns
+     - 10 ns
+
+- ``axi_clk`` must be ``clk`` divided by two, with
   rising edges aligned with rising edges of ``clk`` at the block's pins.
 - The block has no synchronizer between the two clocks. Its own timing
   carries 20 ps of extra uncertainty on every path between them, for the skew
@@ -105,7 +156,7 @@ Clocks
 - Both clocks must run during either reset.
 
 The skew between the ``clk`` and ``axi_clk`` pins of every instance must stay
-within 20 ps, in both modes and at every corner. The chip must check this in
+within 20 ps, in both modes, at every corner and in both grades. The chip must check this in
 its own timing, with propagated clocks, because the paths between the two
 clocks lie inside the block and are not in its Liberty views. At each corner,
 the late arrival of a rising edge at either pin, less the early arrival of the
@@ -134,6 +185,18 @@ Interfaces
 - The register port is AXI4-Lite with a 16-bit address and 32-bit data, on
   ``axi_clk``. Protection bits are not used.
 
+The block accepts at most one descriptor in every two cycles of ``clk``, which
+is 550 Mpps in release 1.2 and 605.33 Mpps in the 400G grade. The grade keeps
+up with a 400GbE port at minimum frame size (595.24 Mpps) across epoch changes
+and while software polls counters. It then accepts every descriptor within 5
+cycles (4.13 ns) of its arrival at the parser, provided that the parser
+presents its queue head on ``desc_valid`` from the first rising edge of
+``clk`` after the head arrives. The rates and the bound are derived in the
+Oboe-HHD interface note, section Throughput, subsection 400G grade. The
+grade's line-rate run (``make grade-line-rate``) offered 595.24 Mpps across 5
+epoch changes and 1,707 counter reads, and no descriptor waited more than 3
+cycles.
+
 Pins
 ----
 
@@ -145,7 +208,9 @@ table below was printed by ``scripts/port_timing.py --def`` from the final DEF
 of the release 1.2 layout (run views-1.2). It is the same table as those of
 release 1.1 (final DEF sha256 b81da225..., run eco-analysis-1) and release 1.0
 (commit becae3c, run signoff-2), because neither ECO moved a pin, and the PINS
-sections of the three final DEFs are identical.
+sections of the three final DEFs are identical. The 400G grade's final DEF
+(run grade-full1) has the same PINS section, and the script prints the same
+table from it.
 The y figures are pin centres above the die's south edge.
 
 .. list-table:: West edge, north to south
@@ -336,23 +401,33 @@ The y figures are pin centres above the die's south edge.
 Port timing
 -----------
 
-The budgets below are counted from the mean clock arrival at the block's
-registers, as in the block's constraints.
+The budgets outside the block are given below. They are counted from the
+mean clock arrival at the block's registers, as in the block's constraints.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget outside the block
+     - Release 1.2
+     - 400G grade
    * - ``desc_valid``, ``desc_data``
      - Input delay 364 ps after ``clk``
+     - Input delay 331 ps after ``clk``
    * - ``desc_ready``, ``verdict_valid``, ``verdict_data``
      - Output delay 410 ps before ``clk``
+     - Output delay 373 ps before ``clk``
    * - ``s_axi_*``
      - Input and output delay 910 ps against ``axi_clk``
+     - Input and output delay 827 ps against ``axi_clk``
    * - ``scan_*``
      - The descriptor and verdict budgets in functional mode. Shift mode is
        given under Scan
+     - The grade's descriptor and verdict budgets in functional mode. Shift
+       mode is given under Scan
+
+The parser, the policer and the AXI master keep the same shares of the cycle
+in both grades (about 40%, 45% and 50%). The grade's budgets are therefore
+release 1.2's scaled by 826/909 and rounded up.
 
 The three tables that follow give the port timing of the Liberty views, one
 for each corner. They were printed by ``scripts/port_timing.py`` from the views
@@ -376,8 +451,8 @@ The views are timed as sign-off times the block, with each gate input timed
 on its own. At SS we read the views of releases 1.0 and 1.1 in OpenSTA as a
 chip would, with propagated clocks, 4 fF on each output and the block's 5% OCV,
 and every port arc of both modes came within 1.0 ps of sign-off's timing of the
-block (run record Liberty views timed as sign-off). The 1.2 views are written
-the same way and were not compared again. Two conventions of the views matter
+block (run record Liberty views timed as sign-off). The 1.2 views compared the
+same way in run views-timer-2 of that record. Two conventions of the views matter
 when the figures below are compared with the block's own reports:
 
 - The clock-to-output arcs carry no OCV derate, so the chip's own derate
@@ -398,11 +473,11 @@ input port to an SRAM pin and none from an SRAM output to an output port. The
 1.2 change adds none, because each of its four gates drives a register.
 
 The inputs need a long hold time and some of them have negative setup,
-because the registers behind them receive the clock up to about 350 ps after
-the pin edge at SS. The chip's clock tree must balance the registers of the
+because in both grades the registers behind them receive the clock up to
+about 350 ps after the pin edge at SS. The chip's clock tree must balance the registers of the
 parser, the policer and the AXI master against the block's insertion delay
-(last table), and the chip's timing must check hold at these inputs at every
-corner.
+(the tables of clock insertion delay below), and the chip's timing must check
+hold at these inputs at every corner.
 
 Against the views of release 1.1 (run views-timer-1), only the following
 figures moved by more than 0.1 ps. Every other figure, the clock insertion
@@ -422,7 +497,7 @@ the write response decode behind it also recognizes ``CONTROL``), that of
 ``desc_valid`` (down 31.5 ps) and the clock to output of ``desc_ready`` (up
 22.0 ps), with every other figure within 20.2 ps.
 
-.. list-table:: SS, 0.63 V, 100 C
+.. list-table:: Release 1.2, SS, 0.63 V, 100 C
    :header-rows: 1
    :widths: 20 16 16 16 14 14
 
@@ -565,7 +640,7 @@ the write response decode behind it also recognizes ``CONTROL``), that of
      - -118.1
      - 203.2
 
-.. list-table:: TT, 0.70 V, 25 C
+.. list-table:: Release 1.2, TT, 0.70 V, 25 C
    :header-rows: 1
    :widths: 20 16 16 16 14 14
 
@@ -708,7 +783,7 @@ the write response decode behind it also recognizes ``CONTROL``), that of
      - -96.2
      - 157.9
 
-.. list-table:: FF, 0.77 V, 0 C
+.. list-table:: Release 1.2, FF, 0.77 V, 0 C
    :header-rows: 1
    :widths: 20 16 16 16 14 14
 
@@ -855,7 +930,7 @@ The clock insertion delay, from the minimum and maximum clock-tree-path arcs
 of the same views, is as follows. It is the same as in the views of release
 1.1.
 
-.. list-table:: Clock insertion delay
+.. list-table:: Clock insertion delay, release 1.2
    :header-rows: 1
    :widths: 20 40 40
 
@@ -886,6 +961,509 @@ other bit of the tabled ports without its arcs:
 checked at the synchronizers. These views are written with the functional
 constraints. Shift mode has Liberty views of its own, given under Scan.
 
+400G grade
+~~~~~~~~~~
+
+The grade's tables were printed by the same script from its own views in
+``build/hhd-400g/views``, which ``make grade-views`` wrote from the layout of
+run grade-full1:
+
+::
+
+    scripts/port_timing.py build/hhd-400g/views/hhd_{ss,tt,ff}.lib --def build/hhd-400g/final/hhd.def
+
+They are read as release 1.2's tables above, at the same transition and load
+and with the same conventions, and the same pins have no arc.
+
+``make grade-view-signoff`` compared the grade's SS views with sign-off's
+timing of the block by the method of the run record Liberty views timed as
+sign-off. Every port arc of both modes came within 1.0 ps, and the largest
+difference is +0.77 ps, at the setup time of ``s_axi_wdata[29]`` (reports
+``compare_func.rpt`` and ``compare_shift.rpt`` in
+``build/hhd-400g/analysis/view-signoff``). None of the worst port paths of
+that comparison passes an SRAM.
+
+The grade is a new layout, so its figures differ from release 1.2's in both
+directions. At SS the largest moves are at the AXI ports. The clock to output
+of ``s_axi_bvalid`` rose by 141.8 ps and the setup time of ``s_axi_arvalid``
+by 138.4 ps, while the setup times of ``s_axi_awaddr`` and ``s_axi_araddr``
+fell by 127.7 and 125.4 ps. Every descriptor and verdict figure is within
+34.5 ps of release 1.2's, the largest move being the clock to output of
+``verdict_valid``.
+
+.. list-table:: 400G grade, SS, 0.63 V, 100 C
+   :header-rows: 1
+   :widths: 20 16 16 16 14 14
+
+   * - Port
+     - Clock edge
+     - Clock to output, rise (ps)
+     - Clock to output, fall (ps)
+     - Setup (ps)
+     - Hold (ps)
+   * - ``desc_ready``
+     - ``clk`` rising
+     - 430.0
+     - 431.5
+     -
+     -
+   * - ``verdict_valid``
+     - ``clk`` rising
+     - 538.4
+     - 534.1
+     -
+     -
+   * - ``verdict_data``
+     - ``clk`` rising
+     - 438.2 ([38])
+     - 436.5 ([38])
+     -
+     -
+   * - ``s_axi_awready``
+     - ``axi_clk`` rising
+     - 592.9
+     - 585.4
+     -
+     -
+   * - ``s_axi_wready``
+     - ``axi_clk`` rising
+     - 591.6
+     - 584.5
+     -
+     -
+   * - ``s_axi_bresp``
+     - ``axi_clk`` rising
+     - 451.7 ([1])
+     - 448.0 ([1])
+     -
+     -
+   * - ``s_axi_bvalid``
+     - ``axi_clk`` rising
+     - 621.6
+     - 614.6
+     -
+     -
+   * - ``s_axi_arready``
+     - ``axi_clk`` rising
+     - 514.8
+     - 514.8
+     -
+     -
+   * - ``s_axi_rdata``
+     - ``axi_clk`` rising
+     - 547.7 ([14])
+     - 543.4 ([14])
+     -
+     -
+   * - ``s_axi_rresp``
+     - ``axi_clk`` rising
+     - 492.1 ([1])
+     - 490.6 ([1])
+     -
+     -
+   * - ``s_axi_rvalid``
+     - ``axi_clk`` rising
+     - 613.2
+     - 607.3
+     -
+     -
+   * - ``desc_valid``
+     - ``clk`` rising
+     -
+     -
+     - 38.6
+     - 207.4
+   * - ``desc_data``
+     - ``clk`` rising
+     -
+     -
+     - -111.2 ([19])
+     - 222.2 ([10])
+   * - ``s_axi_awaddr``
+     - ``axi_clk`` rising
+     -
+     -
+     - 164.2 ([13])
+     - 160.1 ([5])
+   * - ``s_axi_awvalid``
+     - ``axi_clk`` rising
+     -
+     -
+     - 44.1
+     - 211.9
+   * - ``s_axi_wdata``
+     - ``axi_clk`` rising
+     -
+     -
+     - 130.4 ([28])
+     - 241.6 ([30])
+   * - ``s_axi_wstrb``
+     - ``axi_clk`` rising
+     -
+     -
+     - 265.9 ([2])
+     - 217.2 ([3])
+   * - ``s_axi_wvalid``
+     - ``axi_clk`` rising
+     -
+     -
+     - 37.8
+     - 220.9
+   * - ``s_axi_bready``
+     - ``axi_clk`` rising
+     -
+     -
+     - -139.8
+     - 221.6
+   * - ``s_axi_araddr``
+     - ``axi_clk`` rising
+     -
+     -
+     - 351.9 ([13])
+     - 239.7 ([7])
+   * - ``s_axi_arvalid``
+     - ``axi_clk`` rising
+     -
+     -
+     - 258.4
+     - 223.7
+   * - ``s_axi_rready``
+     - ``axi_clk`` rising
+     -
+     -
+     - -111.0
+     - 207.1
+
+.. list-table:: 400G grade, TT, 0.70 V, 25 C
+   :header-rows: 1
+   :widths: 20 16 16 16 14 14
+
+   * - Port
+     - Clock edge
+     - Clock to output, rise (ps)
+     - Clock to output, fall (ps)
+     - Setup (ps)
+     - Hold (ps)
+   * - ``desc_ready``
+     - ``clk`` rising
+     - 310.8
+     - 313.5
+     -
+     -
+   * - ``verdict_valid``
+     - ``clk`` rising
+     - 388.8
+     - 388.9
+     -
+     -
+   * - ``verdict_data``
+     - ``clk`` rising
+     - 319.9 ([38])
+     - 319.7 ([38])
+     -
+     -
+   * - ``s_axi_awready``
+     - ``axi_clk`` rising
+     - 431.2
+     - 430.3
+     -
+     -
+   * - ``s_axi_wready``
+     - ``axi_clk`` rising
+     - 429.9
+     - 429.4
+     -
+     -
+   * - ``s_axi_bresp``
+     - ``axi_clk`` rising
+     - 329.9 ([1])
+     - 329.8 ([1])
+     -
+     -
+   * - ``s_axi_bvalid``
+     - ``axi_clk`` rising
+     - 450.3
+     - 448.8
+     -
+     -
+   * - ``s_axi_arready``
+     - ``axi_clk`` rising
+     - 377.4
+     - 378.3
+     -
+     -
+   * - ``s_axi_rdata``
+     - ``axi_clk`` rising
+     - 392.4 ([14])
+     - 392.2 ([14])
+     -
+     -
+   * - ``s_axi_rresp``
+     - ``axi_clk`` rising
+     - 356.5 ([1])
+     - 356.2 ([1])
+     -
+     -
+   * - ``s_axi_rvalid``
+     - ``axi_clk`` rising
+     - 443.7
+     - 442.6
+     -
+     -
+   * - ``desc_valid``
+     - ``clk`` rising
+     -
+     -
+     - 17.9
+     - 156.3
+   * - ``desc_data``
+     - ``clk`` rising
+     -
+     -
+     - -90.5 ([19])
+     - 166.0 ([10])
+   * - ``s_axi_awaddr``
+     - ``axi_clk`` rising
+     -
+     -
+     - 99.1 ([13])
+     - 126.1 ([5])
+   * - ``s_axi_awvalid``
+     - ``axi_clk`` rising
+     -
+     -
+     - 23.7
+     - 162.3
+   * - ``s_axi_wdata``
+     - ``axi_clk`` rising
+     -
+     -
+     - 86.9 ([28])
+     - 184.7 ([30])
+   * - ``s_axi_wstrb``
+     - ``axi_clk`` rising
+     -
+     -
+     - 167.6 ([2])
+     - 166.0 ([3])
+   * - ``s_axi_wvalid``
+     - ``axi_clk`` rising
+     -
+     -
+     - 15.2
+     - 171.2
+   * - ``s_axi_bready``
+     - ``axi_clk`` rising
+     -
+     -
+     - -113.6
+     - 170.6
+   * - ``s_axi_araddr``
+     - ``axi_clk`` rising
+     -
+     -
+     - 230.1 ([13])
+     - 183.3 ([7])
+   * - ``s_axi_arvalid``
+     - ``axi_clk`` rising
+     -
+     -
+     - 167.2
+     - 172.1
+   * - ``s_axi_rready``
+     - ``axi_clk`` rising
+     -
+     -
+     - -92.0
+     - 162.4
+
+.. list-table:: 400G grade, FF, 0.77 V, 0 C
+   :header-rows: 1
+   :widths: 20 16 16 16 14 14
+
+   * - Port
+     - Clock edge
+     - Clock to output, rise (ps)
+     - Clock to output, fall (ps)
+     - Setup (ps)
+     - Hold (ps)
+   * - ``desc_ready``
+     - ``clk`` rising
+     - 242.2
+     - 245.4
+     -
+     -
+   * - ``verdict_valid``
+     - ``clk`` rising
+     - 302.7
+     - 304.5
+     -
+     -
+   * - ``verdict_data``
+     - ``clk`` rising
+     - 251.4 ([38])
+     - 251.6 ([38])
+     -
+     -
+   * - ``s_axi_awready``
+     - ``axi_clk`` rising
+     - 339.3
+     - 341.8
+     -
+     -
+   * - ``s_axi_wready``
+     - ``axi_clk`` rising
+     - 338.1
+     - 340.8
+     -
+     -
+   * - ``s_axi_bresp``
+     - ``axi_clk`` rising
+     - 260.3 ([1])
+     - 261.4 ([1])
+     -
+     -
+   * - ``s_axi_bvalid``
+     - ``axi_clk`` rising
+     - 352.4
+     - 353.6
+     -
+     -
+   * - ``s_axi_arready``
+     - ``axi_clk`` rising
+     - 298.5
+     - 300.8
+     -
+     -
+   * - ``s_axi_rdata``
+     - ``axi_clk`` rising
+     - 302.7 ([14])
+     - 304.2 ([14])
+     -
+     -
+   * - ``s_axi_rresp``
+     - ``axi_clk`` rising
+     - 279.1 ([1])
+     - 279.2 ([1])
+     -
+     -
+   * - ``s_axi_rvalid``
+     - ``axi_clk`` rising
+     - 346.7
+     - 348.0
+     -
+     -
+   * - ``desc_valid``
+     - ``clk`` rising
+     -
+     -
+     - 8.5
+     - 128.4
+   * - ``desc_data``
+     - ``clk`` rising
+     -
+     -
+     - -76.2 ([19])
+     - 137.5 ([10])
+   * - ``s_axi_awaddr``
+     - ``axi_clk`` rising
+     -
+     -
+     - 65.7 ([13])
+     - 109.2 ([5])
+   * - ``s_axi_awvalid``
+     - ``axi_clk`` rising
+     -
+     -
+     - 14.5
+     - 136.2
+   * - ``s_axi_wdata``
+     - ``axi_clk`` rising
+     -
+     -
+     - 63.9 ([28])
+     - 152.8 ([29])
+   * - ``s_axi_wstrb``
+     - ``axi_clk`` rising
+     -
+     -
+     - 117.8 ([2])
+     - 137.6 ([3])
+   * - ``s_axi_wvalid``
+     - ``axi_clk`` rising
+     -
+     -
+     - 6.6
+     - 144.3
+   * - ``s_axi_bready``
+     - ``axi_clk`` rising
+     -
+     -
+     - -95.9
+     - 144.1
+   * - ``s_axi_araddr``
+     - ``axi_clk`` rising
+     -
+     -
+     - 165.1 ([13])
+     - 152.3 ([7])
+   * - ``s_axi_arvalid``
+     - ``axi_clk`` rising
+     -
+     -
+     - 117.5
+     - 143.7
+   * - ``s_axi_rready``
+     - ``axi_clk`` rising
+     -
+     -
+     - -78.9
+     - 137.7
+
+.. list-table:: Clock insertion delay, 400G grade
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - ``clk`` insertion (ps)
+     - ``axi_clk`` insertion (ps)
+   * - SS
+     - 139.9 to 315.4
+     - 288.9 to 354.0
+   * - TT
+     - 105.7 to 233.9
+     - 216.7 to 251.4
+   * - FF
+     - 85.2 to 188.2
+     - 175.1 to 196.6
+
+At sign-off (run grade-full1) the mean clock arrival at the block's
+registers, from which the port budgets count, was as follows. Shift mode gave
+the same figures.
+
+.. list-table:: Mean clock arrival, 400G grade
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - ``clk`` (ps)
+     - ``axi_clk`` (ps)
+   * - SS
+     - 298.4
+     - 307.0
+   * - TT
+     - 219.0
+     - 228.0
+   * - FF
+     - 174.4
+     - 183.2
+
+The skew of the grade's clock tree is 35.6 ps, against 35.0 ps in release 1.2
+(run record-12). At SS the registers behind the ports receive ``clk`` within
+20.9 ps of the mean and ``axi_clk`` within 6.2 ps, inside sign-off's bound of
+5% of each period (41.3 and 82.6 ps). The earliest of them is a sweeper
+register that ``desc_valid`` reaches, clocked at 277.5 ps.
+
 Scan
 ----
 
@@ -900,42 +1478,68 @@ metal-only changes and have D tied low. A shift simulation of the 1.2 final
 netlist passed 256 bits through every chain (``make metal-scan-shift``, run
 record-12).
 
+The 400G grade has chains of its own, stitched in its own layout with the 15
+spare flops that its placement stage added. They have the same ends and the
+same clocks as in release 1.2 but hold other flops in another order, so scan
+test patterns must be generated from the grade's own netlist. A shift
+simulation of the grade's final netlist passed 256 bits through every chain
+(``make grade-scan-shift``).
+
 .. list-table::
    :header-rows: 1
+   :widths: 10 14 14 14 14 34
 
    * - Chain
-     - Flops
-     - Spare flops among them
+     - Flops, 1.2
+     - Spare flops, 1.2
+     - Flops, 400G grade
+     - Spare flops, 400G grade
      - Clock
    * - 0
      - 397
      - 2
+     - 396
+     - 1
      - ``clk``
    * - 1
+     - 397
+     - 2
      - 397
      - 2
      - ``clk``
    * - 2
      - 395
      - 0
+     - 396
+     - 1
      - ``clk``
    * - 3
      - 399
      - 4
+     - 398
+     - 3
      - ``clk``
    * - 4
      - 397
+     - 1
+     - 396
      - 1
      - ``clk``
    * - 5
      - 396
      - 1
+     - 399
+     - 4
      - ``clk``
    * - 6
      - 396
      - 2
+     - 395
+     - 0
      - ``clk``, then ``axi_clk`` after the lockup latch
    * - 7
+     - 398
+     - 3
      - 398
      - 3
      - ``axi_clk``
@@ -985,14 +1589,19 @@ the mean clock arrival at the registers:
      - 0 to 910
      - 0 to 910
 
-The sign-off configuration holds every port in shift mode to at least 364 ps
-of input delay and 410 ps of output delay, with a BUFx4 driving each input and
-4 fF on each output.
+The table gives release 1.2's budgets. The 400G grade's shift constraints
+have the same clocks, uncertainty and scan budgets, and the descriptor,
+verdict and AXI ports keep the grade's functional budgets (331, 373 and
+827 ps). The sign-off configuration holds every port in shift mode to at
+least 364 ps of input delay and 410 ps of output delay in release 1.2, and to
+331 and 373 ps in the grade, with a BUFx4 driving each input and 4 fF on each
+output.
 
 Shift-mode timing at the scan pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make metal-views`` writes a shift-mode Liberty view for each corner
+``make metal-views`` and ``make grade-views`` write a shift-mode Liberty view
+for each corner
 (``hhd_shift_ss.lib``, ``hhd_shift_tt.lib`` and ``hhd_shift_ff.lib``), one
 corner a session, from the shift constraints without their driving cells, as
 the functional views are written. The shift views also leave out the case
@@ -1019,7 +1628,7 @@ Chain 6 passes from ``clk`` to ``axi_clk`` through the lockup latch and chain
 against ``axi_clk``. ``scan_en`` reaches scan flops in both domains and has a
 setup and a hold against each clock. No arc passes an SRAM.
 
-.. list-table:: Scan ports in shift mode
+.. list-table:: Scan ports in shift mode, release 1.2
    :header-rows: 1
    :widths: 14 18 16 22 10 10 10
 
@@ -1127,6 +1736,116 @@ From release 1.0 to 1.1 only the setup time of ``scan_en`` against
 ``axi_clk`` had moved by more than 1 ps, rising by 1.7 ps at SS, 1.4 ps at TT
 and 1.2 ps at FF.
 
+The grade's table was printed from its own shift views. In those views
+``scan_out[7]`` carries 4.25 fF on its own net, more than the 4 fF at which
+the other tables are read, and its arc tables start at that load. The
+grade's table is therefore read at 4.2504 fF:
+
+::
+
+    scripts/port_timing.py --shift --load 4.2504 build/hhd-400g/views/hhd_shift_{ss,tt,ff}.lib
+
+Read at that load, release 1.2's shift views give clock-to-output figures
+up to 1.9 ps above its table, and no other figure moves. The
+grade's shift-mode arcs came within 1.0 ps of sign-off in the comparison
+given under Port timing, and none of them passes an SRAM.
+
+.. list-table:: Scan ports in shift mode, 400G grade
+   :header-rows: 1
+   :widths: 14 18 16 22 10 10 10
+
+   * - Port
+     - Bits
+     - Clock edge
+     - Figure
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``scan_in``
+     - [0] to [6]
+     - ``clk`` rising
+     - Setup
+     - -89.9 ([3])
+     - -80.7 ([3])
+     - -69.5 ([3])
+   * - ``scan_in``
+     - [0] to [6]
+     - ``clk`` rising
+     - Hold
+     - 216.1 ([4])
+     - 163.0 ([4])
+     - 131.1 ([4])
+   * - ``scan_in``
+     - [7]
+     - ``axi_clk`` rising
+     - Setup
+     - -88.2
+     - -72.9
+     - -62.8
+   * - ``scan_in``
+     - [7]
+     - ``axi_clk`` rising
+     - Hold
+     - 188.1
+     - 142.7
+     - 116.4
+   * - ``scan_out``
+     - [0] to [5]
+     - ``clk`` rising
+     - Clock to output, rise
+     - 559.0 ([4])
+     - 402.6 ([4])
+     - 313.8 ([4])
+   * - ``scan_out``
+     - [0] to [5]
+     - ``clk`` rising
+     - Clock to output, fall
+     - 544.6 ([4])
+     - 400.5 ([4])
+     - 315.9 ([4])
+   * - ``scan_out``
+     - [6], [7]
+     - ``axi_clk`` rising
+     - Clock to output, rise
+     - 516.2 ([6])
+     - 377.5 ([6])
+     - 296.8 ([6])
+   * - ``scan_out``
+     - [6], [7]
+     - ``axi_clk`` rising
+     - Clock to output, fall
+     - 518.9 ([6])
+     - 377.4 ([6])
+     - 295.9 ([6])
+   * - ``scan_en``
+     -
+     - ``clk`` rising
+     - Setup
+     - 274.7
+     - 184.9
+     - 148.0
+   * - ``scan_en``
+     -
+     - ``clk`` rising
+     - Hold
+     - 215.5
+     - 155.0
+     - 124.9
+   * - ``scan_en``
+     -
+     - ``axi_clk`` rising
+     - Setup
+     - 149.6
+     - 114.6
+     - 97.2
+   * - ``scan_en``
+     -
+     - ``axi_clk`` rising
+     - Hold
+     - 226.2
+     - 160.5
+     - 126.7
+
 Power
 -----
 
@@ -1134,27 +1853,37 @@ The block's supply pins are the VDD and VSS straps on M8 and M9. The chip's
 grid must connect to them on M9.
 
 The specification's limit is 3% static drop on each rail, and the drops of
-the chip's grid and of the block's own grid add. The table gives release
-1.2's own drop at sign-off (run record-12; run hhd_1_2-1 at commit 9b0b63a
-gave the same):
+the chip's grid and of the block's own grid add. The table gives each grade's
+own drop at sign-off, release 1.2's from run record-12 (run hhd_1_2-1 at
+commit 9b0b63a gave the same) and the 400G grade's from run grade-full1:
 
-.. list-table:: Release 1.2
+.. list-table:: Static IR drop
    :header-rows: 1
 
    * - Rail
-     - Worst static drop
+     - Release 1.2
+     - Share of the 3% left to the chip
+     - 400G grade
      - Share of the 3% left to the chip
    * - VDD
      - 1.55% (10.9 mV of 0.70 V)
      - 1.45%
+     - 1.71% (11.9 mV)
+     - 1.29%
    * - VSS
      - 1.42% (9.97 mV)
      - 1.58%
+     - 1.62% (11.3 mV)
+     - 1.38%
 
 The drop was computed with ideal supplies at the six M9 pin shapes of each
-rail, with 46.79 mW on the workload and each SRAM at 3.10 to 3.11 mW from it,
-above the specification's 3 mW. The worst point of both rails is at lane 11's
-SRAM, near the north-east corner. The SRAM power comes from the macro's
+rail, from the power on the workload at TT. Release 1.2 draws 46.79 mW, with
+each SRAM at 3.10 to 3.11 mW. The grade runs the workload at its own clocks
+and draws 51.61 mW, with each SRAM at 3.41 to 3.42 mW. Both are above the
+specification's 3 mW per SRAM. The worst point of VDD is at lane 11's SRAM,
+near the north-east corner, in both grades. The worst point of VSS is there
+too in release 1.2, and in the grade it is at a standard cell in lane channel
+0, 22.2 um from the west edge. The SRAM power comes from the macro's
 typical-only view, so these figures are estimates.
 
 Releases 1.0 and 1.1 have the same supply grid and pins and gave the same

@@ -6,7 +6,8 @@ hitters to the neighbouring policer. It is one flat block, ``hhd``, built on
 ASAP7 for 1.1 GHz at the slow corner (SS, 0.63 V, 100 C) with thirteen
 ``fakeram_256x64`` macros. The ports, registers and the behaviour seen at them
 are specified in the Oboe-HHD interface note. This note derives the pipeline,
-the clocking, the floorplan and the main sizes and margins.
+the clocking, the floorplan and the main sizes and margins. A faster grade of
+the same block serves one 400GbE port at 1.21 GHz (section 400G grade).
 
 We harden the block flat. A partition boundary would only add budgets to the
 paths that cross the whole outline within the 8-cycle verdict latency.
@@ -309,3 +310,94 @@ an M8 and M9 mesh that carries the block's supply pins. Signals stop at M7.
 The SRAMs' M4 supply stripes are reached by M5 straps over each macro. Static
 IR drop is within 3% of the supply on each rail, the whole budget at this
 single level. Each SRAM is taken at 3 mW at least.
+
+400G grade
+----------
+
+A line card with 400GbE ports needs the block at a faster clock. At minimum
+frame size a 400GbE port carries 595.24 Mpps. The block issues one slot in
+every two cycles, and after 63 packet slots in a row it forces a slot whenever
+a sweep pass is unfinished or a counter read waits, so in the worst case it
+takes 63 packets in every 64 slots. The core clock must therefore reach
+595.24 x 2 x 64/63 = 1,209.4 MHz. We run ``clk`` at 0.826 ns (1,210.7 MHz)
+and ``axi_clk`` at 1.652 ns. At 0.833 ns the block would take only
+590.86 Mpps while reads wait, and the parser's queue would grow without
+bound. The grade's rates and the bound on a descriptor's wait are specified
+in the Oboe-HHD interface note, section Throughput, subsection 400G grade.
+
+The grade has the function and the RTL of release 1.2, laid out again from
+synthesis onward in a build folder of its own. No RTL change was needed for
+timing.
+
+Timing budget of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parser, the policer and the AXI master keep their shares of the cycle
+(about 40%, 45% and 50%), so the port delays are those of release 1.2 scaled
+by 826/909 and rounded up: 331 ps in, 373 ps out and 827 ps on the AXI ports.
+The uncertainties and the derates are unchanged. At SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Descriptor input to ingress register
+     - 826 - 331 - 27 = 468 ps
+   * - Verdict and ``desc_ready`` output
+     - 826 - 373 - 27 = 426 ps from the clock
+   * - AXI ports
+     - 1652 - 827 - 55 = 770 ps
+   * - Between ``clk`` and ``axi_clk``
+     - 826 - 27 - 20 = 779 ps
+   * - SRAM address wire
+     - 826 - 27 - 55 - 106 = 638 ps, with the grade's largest SRAM clock
+       lead at SS
+
+Every endpoint loses 83 ps of period. In release 1.0's sign-off timing at SS,
+686 endpoints had less slack than that: 633 lane result registers (read word,
+stale check, bypass select and saturating add), 17 limit compares, and 36 in
+the epoch timer and tag, the sweeper and ``u_ingress.ready``. The last group
+is seen at the ports cycle for cycle, so it may close only by logic and
+threshold voltage or by a compare precomputed one cycle early, not by moving
+a register. The new layout closed all of them without an RTL change,
+with 3.86% of its cells SLVT in the final stage. Sign-off (run grade-full1)
+keeps +19.0 ps of setup at SS, on a limit compare from a byte limit register
+to lane 0's ``over_bytes``.
+
+Floorplan of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, the core, the west-edge pins and their order, the macro
+placement rules and the supply grid are those of release 1.0, as given above.
+The grade's cells and macros fill 54.8% of the core (run grade-full1).
+
+The placement stage adds spare cells for later metal-only changes. It places
+135 spare cells in 15 clusters of nine: a tie-low cell, two INVx2, a BUFx4, a
+NAND2x1, a NOR2x1, an AO21x1, an AO22x1 and a scan flop. The clusters are
+spread over the front strip, every lane channel and the open middles of macro
+columns 0 and 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+   * - Front strip
+     - 2
+   * - Lane channels of columns 0, 1, 2 and 3
+     - 3, 3, 3 and 1
+   * - Open middle of macro column 0
+     - 2
+   * - Open middle of macro column 3
+     - 1
+
+The spare cells are 1.03% of the logic cells. The 15 spare flops are on the
+scan chains, which are 395 to 399 flops long.
+
+The SRAM clock lead is built by the same script as in release 1.0. In the
+final stage's timing of the grade it is 49.7 to 63.0 ps at FF, above the
+40 ps that the SRAM inputs' hold needs, and 82.7 to 105.8 ps at SS. Sign-off
+(run grade-full1) keeps at least +6.8 ps of hold at FF at every endpoint, the
+SRAM inputs included, and the worst is at a descriptor input. The grade's
+power and IR drop are given in the integration notes, section Power.

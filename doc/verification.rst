@@ -23,6 +23,10 @@ under ``build/hhd-1.2/src``, which ``signoff/hhd_1_2.toml`` judges. The 1.1
 copy takes the 1.1 patches alone. The 1.2 bench keeps every run and check of
 the 1.1 bench and adds the checks in section Release 1.2.
 
+The 400G grade is release 1.2's function at a faster clock. The 1.2 bench
+judges it unchanged, and a run of the project's own checks it at a 400GbE
+port's rate (section 400G grade).
+
 Reference model
 ---------------
 
@@ -322,6 +326,168 @@ ran the 12 runs once on copies whose RTL default was 5 and 6, with the model
 started at that level count, and all passed. These runs are not part of
 sign-off or CI.
 
+400G grade
+----------
+
+The 400G grade has release 1.2's function with ``clk`` at 0.826 ns and
+``axi_clk`` at 1.652 ns, so the locked 1.2 testbench and model judge it as
+they stand. ``signoff/hhd_400g.toml`` reads the grade's ``design.json``,
+which differs from release 1.2's only in its two clock periods, and the
+sign-off command runs every bench run with ``+period_ns=0.826`` from it. The
+grade's sources carry no RTL change of their own.
+
+The bench's rate runs scale with the period. The workload and floor-length
+epoch bounds are 550 and 545.7 Mpps times 0.909 ns over the period, and the
+298 Mpps run offers 298 of every 550 issue slots, which is 327.97 Mpps at
+0.826 ns. None of them offers a 400GbE port's rate, which is the job of the
+line-rate run below.
+
+The figures below are from run grade-full1, the whole sign-off of the
+grade's delivered layout (run grade-3) without the release bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 400G grade
+   * - Runs passed
+     - 12 of 12 at 0.826 and 1.652 ns
+   * - Workload rate
+     - 605.33 Mpps
+   * - Rate across floor-length epochs
+     - 600.6 Mpps
+   * - Rate with 298 of 550 issue slots offered
+     - 327.97 Mpps
+   * - Longest counter read wait
+     - 32,882 cycles
+   * - Latency
+     - 8 cycles on every packet of every run
+   * - Line and branch coverage
+     - 100% (296 of 296), 98.2% (108 of 110)
+   * - Mutants caught
+     - 30 of 30 over all modules (one more proved equivalent, one set
+       aside), 20 of 20 in control logic
+   * - Gate-level runs
+     - all 12 runs on the grade's synthesized and final netlists, from
+       three random starts and from all ones
+   * - Final netlist against the RTL
+     - every output, clock, reset and macro input proved, and 3,175 of 3,176
+       register next states. One compare point (``u_hash.lane_index[86]``)
+       rests on 64 random runs of 20,000 cycles
+
+The two branches not covered are the two of release 1.1.
+
+Line-rate run
+~~~~~~~~~~~~~
+
+``tests/line_rate_tb.sv`` is a testbench of the project's own, outside the
+locked bench. It plays the parser of a 400GbE port at minimum frame size.
+Descriptor i arrives at i x 1000 / 595.24 ns, and the head of the queue is on
+``desc_valid`` from the first rising edge of ``clk`` at or after its arrival
+until it is accepted. Every source falls on one word of lane 0, and an AXI
+master keeps a low-half read of that word always waiting. The run goes on
+through five floor-length epochs, which the reads see as a falling packet
+count. The bench holds the wait of every descriptor, from its arrival to the
+edge that accepts it, to the bound of 5 cycles in the Oboe-HHD interface
+note, section 400G grade.
+
+``make grade-line-rate`` runs it in the simulator at the period of the
+grade's ``design.json`` and passes on ``LINE RATE PASS``. ``make
+grade-line-rate-case`` runs it at 0.833 ns, the period first planned for the
+grade, and must see it fail on the wait bound. Both run in CI and in ``make
+signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 0.826 ns
+     - 0.833 ns (case)
+   * - Descriptors offered at 595.24 Mpps
+     - 176,228
+     - 178,758
+   * - Counter reads
+     - 1,707
+     - 1,537
+   * - Rate accepted while offered
+     - 595.24 Mpps
+     - 590.86 Mpps
+   * - Forced slots
+     - 0
+     - 2,816
+   * - Deepest queue
+     - 1
+     - 1,316
+   * - Largest wait
+     - 3.0 cycles (2.478 ns)
+     - 2,654.5 cycles
+   * - Descriptors over 5 cycles
+     - 0
+     - 178,525
+   * - Result
+     - ``LINE RATE PASS``
+     - ``LINE RATE FAIL``
+
+Note that no slot was forced at 0.826 ns. The parser's input leaves an idle
+slot before the run count reaches 63, so the part of the bound that covers a
+forced slot is exercised only by the failing run at 0.833 ns.
+
+Views against sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make grade-view-signoff`` compares the grade's SS views with sign-off's
+timing of its final netlist on the same SPEF, as for release 1.2 (section
+Checks of the project's own). All 932 port arcs in functional mode and 940
+in shift mode are within 1.0 ps, the worst being +0.77 ps on the setup of
+``s_axi_wdata[29]``.
+
+Checks and faults
+~~~~~~~~~~~~~~~~~
+
+The project's own checks of release 1.0 run on the grade's folder, with the
+grade's databases taken as they stand, and the line-rate run joins them. Every bad input below was seen to make its check
+fail in that folder. Each check also stands as a fault in
+``signoff/hhd_400g.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input it fails on
+     - Fault
+   * - ``make grade-check-floorplan``, ``make grade-check-final``
+     - ``tests/cases/floorplan_bad.def`` (``make
+       grade-check-floorplan-case``), and a spare flop taken off its chain
+       with a spare gate's input left open (``make grade-spare-case``)
+     - ``pin_off_west_edge``, ``die_not_frozen``, ``slvt_over_cap``,
+       ``spare_flop_off_chain``
+   * - ``make grade-scan-shift``
+     - The final netlist with chain 3 cut (``make grade-scan-shift-case``)
+     - ``scan_chain_cut``
+   * - ``make grade-reset-xcheck``
+     - None besides the fault
+     - ``verdict_valid_no_reset``
+   * - ``make grade-line-rate``
+     - The clock at 0.833 ns (``make grade-line-rate-case``)
+     - ``core_clock_0833``
+   * - ``make grade-rc-correlation``
+     - A table with M3 resistance in ohms (``make
+       grade-rc-correlation-case``)
+     - ``rc_table_m3_ohms``
+   * - ``make grade-margins``
+     - Margins tighter than the losses measured (``make
+       grade-margins-case``)
+     - ``signoff_slack_lost``
+
+``verdict_valid_no_reset`` is planted at every sign-off and failed the reset
+check in run grade-full1. The other eight are planted at a release only, and
+grade-full1 ran without the release bars, so they have not yet been seen to
+fail under the sign-off command.
+
+CI runs the grade's source copy, the bench with coverage and mutants, the
+reset check, the line-rate run and its case, the flow through placement,
+equivalence, early sign-off and the floorplan check.
+
 Checks of the project's own
 ---------------------------
 
@@ -362,6 +528,22 @@ those that their stage wrote (``make eco-frozen-list``, ``make
 metal-frozen-list``), which fails on a list with one entry dropped, and a
 floorplan check case with a spare flop taken off its chain.
 
+Release 1.2 adds two checks for its metal-only change:
+
+- ``make metal-clock-spacing`` measures every shape of the 14 changed nets
+  against the clock nets that carry the tree's non-default rule, at that
+  rule's spacing, which sign-off's routing check does not hold. In run
+  clock-spacing-1 the closest was 0.082 um on M6, against the rule's
+  0.064 um. Its case moves one changed wire to 0.027 um from a clock wire on
+  M3 and must fail (``make metal-clock-spacing-case``). Both are among 1.2's
+  checks in ``make signoff``.
+- ``make view-signoff`` reads the SS views in OpenSTA at a top level and
+  compares every port arc with sign-off's timing of the final netlist on the
+  views' SPEF, in both modes. It fails when an arc differs by more than
+  1.0 ps or is timed on one side only. In run views-timer-2 every arc of 1.2
+  was within 1.0 ps. On the paths of 1.0's views at the router's default
+  timing it fails on 28 arcs (run record Liberty views timed as sign-off).
+
 Each check also stands as a fault in the sign-off configuration, which the
 sign-off command plants in a copy of the project and shows the check failing
 on. The faults are a register without its reset (for the reset check), a cut
@@ -383,3 +565,4 @@ Not covered
   because a sweep pass ends within 32,768 cycles and an epoch lasts at least
   65,536.
 - The bench at ``LEVELS`` of 5 and 6 in sign-off.
+- A forced slot in the line-rate run at the 400G grade's own period.
