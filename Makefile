@@ -714,3 +714,8 @@ grade-line-rate grade-line-rate-case: $(GRADE_BUILD)/design.json
 .PHONY: grade-view-signoff
 grade-view-signoff:
 	$(MAKE) --no-print-directory VIEW_SIGNOFF_BUILD=$(GRADE_BUILD) VIEW_SIGNOFF_PERIOD_func=826 view-signoff
+
+# The README's picture of the grade is a small palette copy of its layout picture.
+.PHONY: grade-doc-image
+grade-doc-image: $(GRADE_BUILD)/final/$(TOP).png
+	convert $< -resize 360x -colors 128 doc/images/hhd_400g_layout.png
