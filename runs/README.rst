@@ -288,6 +288,75 @@ something.
      - 54.6%
      - 11,344
 
+   * - views-timer-2 (`Liberty views timed as sign-off`_)
+     - 9e60fd1, views of record-12's 1.2 layout
+     - Port arcs of the 1.2 SS views against sign-off, both modes, all within
+       1.0 ps
+     - +26.7 (layout unchanged)
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 54.6%
+     - 11,344
+
+   * - clock-spacing-1 (`release 1.2`_)
+     - 9e60fd1, final DEF of record-12
+     - Clock rule spacing of the 14 changed nets, passed, closest M6 0.082 um
+       against 0.064 um
+     - +26.7 (layout unchanged)
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 54.6%
+     - 11,344
+
+   * - grade-1 (`release 2.0`_)
+     - aaa0583, project's build, 400G grade without spares
+     - Sign-off timing checks only, PASS
+     - +26.3
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - -
+     - -
+
+   * - grade-2 (`release 2.0`_)
+     - ecf4bac, project's build, spares in placement
+     - Sign-off timing checks only, FAIL on one hold endpoint at a scan input
+     - +16.3
+     - 0
+     - -3.3
+     - 0
+     - 0
+     - -
+     - -
+
+   * - grade-3 and grade-full1 (`release 2.0`_)
+     - 9ccd389 and before, project's build, ECO hold margin of 10 ps
+     - Whole sign-off of the grade, every check passed but record (no rows
+       yet)
+     - +19.0
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 54.8%
+     - 11,378
+
+   * - grade-trial-1 (`release 2.0`_)
+     - 9ccd389, project's build, the grade's flow without spares
+     - Routed and extracted for the stage margins, not signed off
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+
 .. _placement trial: placement-trial.rst
 .. _release 1.0: release-1.rst
 .. _closure against the corrected limits: corrected-limits.rst
@@ -302,3 +371,4 @@ something.
 .. _sign-off's input timing in every layout stage: joint-inputs-trial.rst
 .. _Liberty views timed as sign-off: views-timer.rst
 .. _release 1.2: release-1.2.rst
+.. _release 2.0: release-2.0.rst

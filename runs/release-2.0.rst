@@ -1,0 +1,190 @@
+Release 2.0: the 400G grade at 0.826 ns
+=======================================
+
+The 400G grade is release 1.2's function laid out anew with ``clk`` at
+0.826 ns and ``axi_clk`` at 1.652 ns, on release 1.0's outline, pins, macro
+placement rules and supply grid. Its sources are the 1.0 RTL with the 1.1 and
+1.2 patches, and no timing patch of its own was needed. The layout runs below
+were made in the project's build between commits aaa0583 and 5f9a6fc, each
+flow run on 8 threads, and the sign-off runs on the layouts that they left.
+
+First layout without spares (run grade-1)
+-----------------------------------------
+
+Release 1.2's RTL went through synthesis and the 1.0 flow at 0.826 ns with
+the grade's constraints and every stage timing each gate input alone, in 37 s.
+Synthesis read -48.3 ps against its own wire model, the floorplan +52.6 ps and
+placement +48.0 ps. The tree took the worst slack down to +1.0 ps and routing
+left +20.8 ps and +2.4 ps of hold at FF in the router's timer, with no overflow
+after global routing. The sign-off timing checks (``--only
+slack,electrical,clocks``) passed at +26.3 ps of setup at SS and +1.6 ps of
+hold at FF, with 5.75% of the cells SLVT. So the period closed without RTL
+change, and the grade's layout work went into the spare cells, hold and the
+margins.
+
+Spare cells and a hold miss at a scan input (run grade-2)
+---------------------------------------------------------
+
+The placement stage then added 15 clusters of spare cells (135 cells, 1.03% of
+the logic): 2 in the front strip, 3, 3, 3 and 1 in the lane channels of
+columns 0 to 3, and 2 and 1 in the open middles of columns 0 and 3. The spare
+flops are ungated sinks scattered among gated registers, and the tree's skew on
+``clk`` rose from 9.9 to 26.3 ps. Routing left +7.5 ps of setup and +2.7 ps of
+hold in the router's timer, and sign-off found one hold miss at FF:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.0033 ns (at least 0), scan_in[2] to
+     u_lane_gen[5].u_lane.read_packets[20]$_DFF_P_/SI; 1 of 7319 endpoints miss
+
+The router read the same endpoint at +3.3 ps on the final database. The port
+budgets count from the mean clock arrival, which each session finds at a
+reference register of its own choice: sign-off took
+``u_lane_gen[8].u_lane.length[13]`` at 162.2 ps at FF, the router
+``u_lane_gen[12].u_lane.read_bytes[17]`` at 166.0 ps. That 3.8 ps and the two
+extractions made up the difference.
+
+Fix: the ECO stage takes a hold margin of its own for the grade
+(``ECO_HOLD_MARGIN`` = 10 ps, stamped as a setting of the stage). It repairs
+every endpoint below the margin on the routed database and routes the changed
+nets again. For release 1.0, which does not set it, the stage ran again and gave
+the same database.
+
+Delivered layout (run grade-3, sign-off run grade-full1)
+--------------------------------------------------------
+
+The ECO stage resized, added or moved 311 cells and routed 645 nets again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - grade-1
+     - grade-2
+     - grade-3
+   * - Setup at SS, router after ECO stage (ps)
+     - +20.8
+     - +7.5
+     - +11.8
+   * - Hold at FF, router after ECO stage (ps)
+     - +2.4
+     - +2.7
+     - +10.0
+   * - Setup at SS, sign-off (ps)
+     - +26.3
+     - +16.3
+     - +19.0
+   * - Hold at FF, sign-off (ps)
+     - +1.6
+     - -3.3
+     - +6.8
+   * - SLVT share of the cells
+     - 5.75%
+     - 3.90%
+     - 3.86%
+   * - Spare cells
+     - none
+     - 135
+     - 135
+
+The whole sign-off run grade-full1 passed every check but ``record``, which
+had no rows for the grade yet: setup +19.0 ps at SS and hold +6.8 ps at FF in
+both modes, 51.61 mW, IR drop 1.71% on VDD, 0 DRC violations (19,118 markers in
+the stock classes), LVS, equivalence, 100% of lines and 98.2% of branches, all
+mutants caught. The worst setup path at SS runs from a byte limit register of
+the AXI side to a lane's compare, one of the paths that finding 22 named:
+
+.. code-block:: text
+
+   Startpoint: u_axi.u_limit_gen[0].byte_limit[1]$_SDFFE_PP1P_ (axi_clk)
+   Endpoint: u_lane_gen[0].u_lane.over_bytes$_DFF_P_ (clk)
+     0.3260 ^ u_axi.u_limit_gen[0].byte_limit[1]$_SDFFE_PP1P_/CLK (SDFHx1_ASAP7_75t_L)
+     0.3951 v .../QN, then 21 stages of AO and OA compare cells (mostly SLVT)
+     1.0069 v _21396_/Y (MAJx2_ASAP7_75t_SL)
+     1.0265 v u_lane_gen[0].u_lane.over_bytes$_DFF_P_/D          data arrival
+     1.1075 ^ u_lane_gen[0].u_lane.over_bytes$_DFF_P_/CLK        capture edge
+    -0.0470   inter-clock uncertainty   -0.0150   library setup time
+     0.0190   slack (MET)
+
+The worst hold path at FF is a descriptor input into the ingress register,
+behind the hold buffer that the ECO stage added:
+
+.. code-block:: text
+
+   Startpoint: desc_data[34] (input port clocked by clk)
+   Endpoint: u_ingress.op_length[2]$_DFF_P_ (clk)
+     0.1622   input external delay (mean arrival, u_lane_gen[8].u_lane.length[13]/CLK)
+     0.1825 v input29/Y (HB2xp67_ASAP7_75t_L)
+     0.2017 v hold1431/Y (HB2xp67_ASAP7_75t_L)
+     0.2018 v u_ingress.op_length[2]$_DFF_P_/D                   data arrival
+     0.1819 ^ u_ingress.op_length[2]$_DFF_P_/CLK
+     0.0080   clock uncertainty   0.0051   library hold time
+     0.0068   slack (MET)
+
+Endpoints that the faster clock takes the most from
+---------------------------------------------------
+
+Every endpoint loses 83 ps of period. The endpoints with less slack than that
+in release 1.0's sign-off timing at SS were timed again at the grade's
+sign-off, both from the margin stage's sign-off tables (timed in OpenROAD as
+sign-off times them). The margin tables of 1.0 count 689 such endpoints, where
+the plan's figure from the sign-off report is 686, because they also hold the
+paths from the limit registers of ``axi_clk``.
+
+.. code-block:: text
+
+   python3 scripts/endpoint_groups.py build/hhd/analysis/margins/signoff.slack \
+       build/hhd-400g/analysis/margins/signoff.slack --cut 83
+   group                     ends  old worst  new worst  new median  new < 0
+   lane result registers      635       27.6       19.9        47.0        0
+   limit compares              18       17.3       19.0        28.1        0
+   epoch timer and tag         34       28.6       40.1        44.5        0
+   sweeper                      1       64.8       80.3        80.3        0
+   u_ingress.ready              1       49.7       62.9        62.9        0
+
+Every group closes at 0.826 ns with sizing and threshold voltage alone, so the
+epoch and ingress paths that the ports see keep their RTL, and no timing patch
+is made. The SLVT share of the final layout is 3.86%, far below the flow's bar
+of 26%.
+
+Margins and RC correlation
+--------------------------
+
+The trial layout without spares (run grade-trial-1, ``make grade-trial``, build
+``build/hhd-400g-trial``) went through the same flow and ECO hold margin, and
+its ECO stage changed 297 cells. The stage margins are the worst loss over the
+two layouts plus 15%, rounded up to 5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - grade-3, worst loss (ps)
+     - Trial, worst loss (ps)
+     - Margin (ps)
+   * - Placement
+     - 287.3
+     - 277.8
+     - 335
+   * - Clock tree
+     - 78.7
+     - 68.6
+     - 95
+   * - Routing, on the ECO stage's database
+     - 10.6
+     - 6.4
+     - 15
+
+On the routing stage's own database the losses were 47.7 and 39.4 ps, from
+the hold buffers that the ECO stage adds on scan inputs, so the routing margin
+is judged after the ECO stage. The RC table gave 4.21% at most and 0.34% on
+average over the 500 worst setup paths of grade-3, and the placement estimate
+5.21% and 0.81%.
+
+Not checked
+-----------
+
+- No slot was forced in the line-rate run at 0.826 ns, so the forced-slot part
+  of the 5-cycle wait bound is seen only in the run at 0.833 ns.
+- The SRAM output hold study (``make sram-hold``) was not run on the grade.
+- Scan is checked in shift mode only and no test patterns were generated.
