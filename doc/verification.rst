@@ -334,7 +334,12 @@ The 400G grade has release 1.2's function with ``clk`` at 0.826 ns and
 they stand. ``signoff/hhd_400g.toml`` reads the grade's ``design.json``,
 which differs from release 1.2's only in its two clock periods, and the
 sign-off command runs every bench run with ``+period_ns=0.826`` from it. The
-grade's sources carry no RTL change of their own.
+grade's sources carry no RTL change of their own: no ``eco/2.0-*.patch`` was
+needed, and the RTL and bench files of ``build/hhd-400g/src`` equal those of
+``build/hhd-1.2/src`` byte for byte (``diff -r``). No equivalence run between
+the two RTLs was therefore made, since every register maps by name and text.
+Sign-off's ``equiv`` and ``rtl`` checks prove the grade's netlist against that
+RTL.
 
 The bench's rate runs scale with the period. The workload and floor-length
 epoch bounds are 550 and 545.7 Mpps times 0.909 ns over the period, and the
