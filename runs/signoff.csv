@@ -53,3 +53,21 @@ hhd_1_2,setup_slack_ns,0.026668
 hhd_1_2,synth_cells,12072
 hhd_1_2,timed_endpoints,14836
 hhd_1_2,wire_length_um,175582
+hhd_400g,bench_latency_cycles,8
+hhd_400g,bench_mpps,605.33
+hhd_400g,bench_mpps_298,327.97
+hhd_400g,bench_mpps_floor_epochs,600.6
+hhd_400g,bench_read_wait_cycles,32882
+hhd_400g,cell_area_um2,2248.75
+hhd_400g,core_area_um2,21029.3
+hhd_400g,die_area_um2,21673.3
+hhd_400g,excepted_endpoints,8
+hhd_400g,exceptions,10
+hhd_400g,hold_slack_ns,0.006786
+hhd_400g,max_delays_ns,2.478
+hhd_400g,period_ns,0.826
+hhd_400g,power_mw,51.612
+hhd_400g,setup_slack_ns,0.018988
+hhd_400g,synth_cells,12203
+hhd_400g,timed_endpoints,14836
+hhd_400g,wire_length_um,178097
