@@ -357,6 +357,42 @@ something.
      - -
      - -
 
+   * - record-13 (`release 2.0`_)
+     - 5f9a6fc, clean checkout
+     - Sign-off of 1.0, 1.1, 1.2 and the 400G grade, SIGNOFF PASS at all
+       four, figures recorded (the grade's below)
+     - +19.0
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 54.8%
+     - 11,378
+
+   * - release-6 (`release 2.0`_)
+     - 9060c92, clean checkout
+     - Release sign-off of 1.0, 1.1, 1.2 and the 400G grade, SIGNOFF PASS at
+       all four (the grade's figures below)
+     - +19.0
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 54.8%
+     - 11,378
+
+   * - drc20 (`release 2.0`_)
+     - 9060c92, project's build
+     - DRC of the grade in 40 seeded draws and the default draw, all PASS,
+       234 of 234 windows
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 54.8%
+     - 11,378
+
 .. _placement trial: placement-trial.rst
 .. _release 1.0: release-1.rst
 .. _closure against the corrected limits: corrected-limits.rst

@@ -181,6 +181,63 @@ is judged after the ECO stage. The RC table gave 4.21% at most and 0.34% on
 average over the 500 worst setup paths of grade-3, and the placement estimate
 5.21% and 0.81%.
 
+DRC windows (run drc20)
+-----------------------
+
+Each sign-off run judges 47 of the die's 234 windows. The grade's layout was
+drawn with the 40 seeds that covered the die for releases 1.0 to 1.2 (seeds 1
+to 6, 9, 25, 28 to 32, 36, 38, 43, 46, 54, 62, 64, 67, 69, 75, 78, 80, 83, 85,
+103, 107, 108, 114, 116, 118, 121, 128, 129, 133, 140, 153 and 161), each
+``signoff run signoff/hhd_400g.toml --only drc --seed N`` on 3 cores, five side
+by side, and once with the default draw on 8 cores, in the project's build at
+commit 9060c92. That build's grade GDS had the digest of record-13 and
+release-6 (2c77bd29...aeeb) and was not rebuilt while the draws ran. All 41
+draws passed with 0 violations, and 17,150 to 21,329 markers in the stock
+classes (19,118 in the default draw, as in grade-full1).
+``scripts/drc_windows.py --die 120.528 179.820 --grid 13 18`` counted the
+windows of their clips:
+
+.. code-block:: text
+
+   build/signoff/drc20-default: 47 clips, 47 windows, 47 new, union 47
+   build/signoff/drc20-seed1: 47 clips, 47 windows, 24 new, union 71
+   ...
+   build/signoff/drc20-seed153: 47 clips, 47 windows, 2 new, union 232
+   build/signoff/drc20-seed161: 47 clips, 47 windows, 2 new, union 234
+   union 234 of 234 windows
+
+An earlier batch of the same 40 draws on the same GDS also passed, but its
+output folders were lost with the build folder before their clips were
+counted, so it counts for nothing here.
+
+Release runs (record-13, release-6)
+-----------------------------------
+
+Run record-13 was ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean
+checkout of commit 5f9a6fc placed beside the lock (41 min 23 s). It rebuilt the
+final DEFs of releases 1.0, 1.1 and 1.2 with their released digests
+(c2e90451...2bad, b81da225...2d6f, 8e39aca9...e6d8), laid out the grade to the
+final DEF 44741b58...c756 and the GDS 2c77bd29...aeeb, and gave SIGNOFF PASS at
+all four configurations. Its figures are the grade's rows of
+``runs/signoff.csv``, committed as 9060c92.
+
+Run release-6 was ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a clean
+checkout of commit 9060c92 placed beside the lock (43 min 48 s). It reproduced
+the same four DEF digests and the grade's GDS digest, caught every planted
+fault (7 of 7 at 1.0, 9 of 9 at 1.1, 1.2 and the grade), and every check of
+the project's own passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS hhd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS hhd_1_1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS hhd_1_2: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS hhd_400g: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The test command, ``.ci/run`` in a fresh clone of 9060c92 with an empty home
+folder, passed 23 steps and failed none in 7 min 38 s, the grade's line-rate
+run and its failing case among them.
+
 Not checked
 -----------
 
