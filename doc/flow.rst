@@ -655,6 +655,12 @@ the macro derated to the view's figure in the tree, routing and ECO stages,
 and the sign-off constraints keep their 10%. The run record SRAM output hold
 under a faster macro gives the figures.
 
+On the 400G grade's final layout (run sram-hold-2) the same study gave +83.1,
++61.3 and +39.5 ps at FF and +18.3, -3.5 (73 endpoints) and -25.3 ps (754) at
+SS for derates of 10%, 20% and 30%, in both modes: the grade's SS hold on the
+macro outputs would fail at about 18% below the typical clock-to-output, where
+release 1.0's failed at about 16%. The run record Release 2.0 gives the table.
+
 Release 1.1 functional ECO
 --------------------------
 
@@ -1009,8 +1015,9 @@ Known limits
 - The SRAM has a typical view only. Its clock-to-output does not grow at SS,
   while the lead roughly doubles, so hold on the SRAM outputs at SS shrinks as
   the lead grows (+13.1 ps in the SIGNOFF PASS run, see SRAM output hold).
-- ``make sram-hold`` was not run on the 400G grade, so its SRAM output hold
-  under a faster macro is not known.
+- On the 400G grade, hold at SS on the SRAM outputs fails with the macro's
+  clock-to-output about 18% below its typical figure (run sram-hold-2, see
+  SRAM output hold).
 - The router's crosstalk buffering is off, because no limit of this block asks
   for it.
 - All runs pin the thread count; placement at 6 and at 8 threads gave the same

@@ -393,6 +393,17 @@ something.
      - 54.8%
      - 11,378
 
+   * - sram-hold-2 (`release 2.0`_)
+     - 4b7b167, project's build, final layout of the 400G grade
+     - Hold timing only, macro derated 20% and 30% below its view
+     - -
+     - -
+     - FF +61.3 and +39.5, SS -3.5 and -25.3 (macro outputs)
+     - -
+     - -
+     - -
+     - -
+
 .. _placement trial: placement-trial.rst
 .. _release 1.0: release-1.rst
 .. _closure against the corrected limits: corrected-limits.rst

@@ -181,6 +181,38 @@ is judged after the ECO stage. The RC table gave 4.21% at most and 0.34% on
 average over the 500 worst setup paths of grade-3, and the placement estimate
 5.21% and 0.81%.
 
+SRAM output hold (run sram-hold-2)
+----------------------------------
+
+``make sram-hold`` with the grade's build and constraints (the grade's make
+settings, as ``make grade-layout`` passes them, with the target
+``sram-hold``) timed the 767 endpoints that the macro outputs reach on the
+grade's final database (DEF 44741b58...c756) and its extracted SPEF, one mode,
+corner and derate a session, in the project's build at commit 4b7b167. Worst
+hold in ps, failing endpoints in brackets; both modes give the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - 10%
+     - 20%
+     - 30%
+   * - FF, macro outputs
+     - +83.1 (0)
+     - +61.3 (0)
+     - +39.5 (0)
+   * - SS, macro outputs
+     - +18.3 (0)
+     - -3.5 (73)
+     - -25.3 (754)
+
+Each 10% of derate takes 21.8 ps off these endpoints, as on release 1.0, so
+hold at SS on the macro outputs would fail if the macro's clock-to-output at
+SS were about 18% below its typical figure (release 1.0: about 16%). The worst
+hold elsewhere read +6.5 ps at FF in this study, against sign-off's +6.8 ps.
+These figures rest on the typical-only view and are estimates.
+
 DRC windows (run drc20)
 -----------------------
 
@@ -243,5 +275,4 @@ Not checked
 
 - No slot was forced in the line-rate run at 0.826 ns, so the forced-slot part
   of the 5-cycle wait bound is seen only in the run at 0.833 ns.
-- The SRAM output hold study (``make sram-hold``) was not run on the grade.
 - Scan is checked in shift mode only and no test patterns were generated.
