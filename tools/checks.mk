@@ -76,3 +76,59 @@ scan-shift-case: $(SCAN_NETLIST) $(SCAN_REPORT)
 	! $(call run_scan_shift,$(SCAN_DIR)/case)
 	grep -m 1 'SCAN FAIL chain 3: .*It follows no scan input' $(SCAN_DIR)/case/scan_shift.log
 	[ "$$(grep -c 'SCAN FAIL' $(SCAN_DIR)/case/scan_shift.log)" -eq 1 ]
+
+# RELEASE 1.3 RTL AGAINST RELEASE 1.2 RTL
+# Both are written as references by synthesis, and 1.3's is lowered to Yosys's gate cells, since
+# eqcheck takes word cells on the golden side alone. Registers are paired by name. As written, the
+# only points that may differ are the 13 macro clock pins, and the only registers without a partner
+# the 13 macro clock gates. With every macro clock pin taken back to clk the run must prove the two
+# equal. The checker refuses paths through links, so it runs in the real build folder.
+RTL_EQUIV_DIR = $(realpath build)/rtl-equiv-1.3
+RTL_EQUIV_MACRO_CLOCKS := 's/^    \.clk\(\\u_lane_gen\[[0-9]+\]\.u_lane\.u_sram\.macro_clk \),$$/    .clk(clk),/'
+RTL_EQUIV_POINTS := 'u_lane_gen\[([0-9]|1[0-2])\]\.u_lane\.u_sram\.u_macro\.clk'
+
+# $1 folder, $2 candidate, $3 report
+define rtl_equiv_run
+	printf '%s\n' "input_paths:" "  - ['in/golden.v', 'in/golden.v.boxes']" "  - ['$2', 'in/golden.v.boxes']" \
+		"verilog_design1_top: '$(TOP)'" "verilog_design2_top: '$(TOP)'" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]" \
+		"registers: paired" "golden_x: free" "coarse_cells: true" "fine_cells: both" "clock: [clk, axi_clk]" \
+		"control_rule: off" "constants: {scan_en: 0}" "threads: $(THREADS)" "budget_wall_s: 1200" \
+		"report_json: $3" > $1/$(basename $3).yaml
+	cd $1 && eqcheck --config $(basename $3).yaml > $(basename $3).log 2>&1; test -s $1/$3
+endef
+
+# $1 golden sources, $2 candidate sources
+define rtl_equiv_inputs
+	rm -rf $(RTL_EQUIV_DIR) && mkdir -p $(RTL_EQUIV_DIR)/in
+	gatesyn ref --threads $(THREADS) --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(foreach param,$(PARAMS),-G $(param)) \
+		-o $(RTL_EQUIV_DIR)/in/golden.v $1 > $(RTL_EQUIV_DIR)/golden.log 2>&1 || (tail -20 $(RTL_EQUIV_DIR)/golden.log; exit 1)
+	gatesyn ref --threads $(THREADS) --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(foreach param,$(PARAMS),-G $(param)) \
+		-o $(RTL_EQUIV_DIR)/in/candidate_words.v $2 > $(RTL_EQUIV_DIR)/candidate.log 2>&1 || (tail -20 $(RTL_EQUIV_DIR)/candidate.log; exit 1)
+	TMPDIR=/tmp yosys -q -p "read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib; \
+		read_liberty -lib $(filter %SEQ_RVT_SS_nldm_220123.lib,$(EQUIV_LIBS)); read_verilog -icells $(RTL_EQUIV_DIR)/in/candidate_words.v; \
+		hierarchy -top $(TOP); techmap; opt_clean -purge; write_verilog -noexpr -noattr $(RTL_EQUIV_DIR)/in/candidate.v" \
+		> $(RTL_EQUIV_DIR)/lower.log 2>&1 || (tail -20 $(RTL_EQUIV_DIR)/lower.log; exit 1)
+	sed -E $(RTL_EQUIV_MACRO_CLOCKS) $(RTL_EQUIV_DIR)/in/candidate.v > $(RTL_EQUIV_DIR)/in/candidate_ungated.v
+	[ "$$(grep -c '^    \.clk(clk),$$' $(RTL_EQUIV_DIR)/in/candidate_ungated.v)" -eq 13 ] || (echo "not 13 macro clock pins taken back to clk"; exit 1)
+endef
+
+# $1 golden sources, $2 candidate sources
+define rtl_equiv_check
+	$(call rtl_equiv_inputs,$1,$2)
+	$(call rtl_equiv_run,$(RTL_EQUIV_DIR),in/candidate.v,gated.json)
+	python3 tools/equiv_points.py $(RTL_EQUIV_DIR)/gated.json --differ $(RTL_EQUIV_POINTS) --count 13
+	$(call rtl_equiv_run,$(RTL_EQUIV_DIR),in/candidate_ungated.v,ungated.json)
+	python3 tools/equiv_points.py $(RTL_EQUIV_DIR)/ungated.json
+endef
+
+# A candidate whose lane 4 SRAM never writes must fail the run without gates.
+define rtl_equiv_case
+	$(call rtl_equiv_inputs,$1,$2)
+	perl -0pe 's/(\\u_lane_gen\[4\]\.u_lane\.u_sram\.u_macro  \((?:(?!\);).)*?\.we_in\()[^)]*\)/$${1}1'"'"'b0)/s' \
+		$(RTL_EQUIV_DIR)/in/candidate_ungated.v > $(RTL_EQUIV_DIR)/in/candidate_no_write.v
+	! cmp -s $(RTL_EQUIV_DIR)/in/candidate_ungated.v $(RTL_EQUIV_DIR)/in/candidate_no_write.v
+	$(call rtl_equiv_run,$(RTL_EQUIV_DIR),in/candidate_no_write.v,no_write.json)
+	! python3 tools/equiv_points.py $(RTL_EQUIV_DIR)/no_write.json > $(RTL_EQUIV_DIR)/no_write.rpt
+	grep -m 1 "EQUIV FAIL the run did not prove the designs equal" $(RTL_EQUIV_DIR)/no_write.rpt
+endef

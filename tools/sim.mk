@@ -101,3 +101,70 @@ line-rate-case:
 	grep -m 1 'LINE RATE FAIL [0-9]* descriptors waited longer than 5 cycles' $(LINE_RATE_DIR)/case/line_rate.log
 	@grep -e '^accepted' -e '^largest wait' $(LINE_RATE_DIR)/case/line_rate.log
 	! grep -q -e 'LINE RATE PASS' -e '^failure' $(LINE_RATE_DIR)/case/line_rate.log
+
+# MACRO CLOCKS
+# Release 1.3 clocks every SRAM macro through a gate that the macro's ce_in opens. The port-rate run
+# of tests/line_rate_tb.sv runs with tests/counting_fakeram.sv in place of the SRAM model, which
+# counts for each macro the edges at its clock pin and the cycles with ce_in high at the rising edge
+# of clk. A run passes when the bench passes and every macro has exactly one edge in each cycle that
+# reads or writes it and none in any other. The RTL run takes the sources that RTL names, the
+# netlist run MACRO_CLOCKS_NETLIST in Poppy with the kit's cell models, without specify blocks and
+# from X. The kit models its RVT cells only, so the LVT and SLVT cells take the RVT models of the
+# same function, and cells without connections (fill) are left out.
+MACRO_CLOCKS_DIR ?= build/verif/macro-clocks
+MACRO_CLOCKS_DESIGN ?= design.json
+MACRO_CLOCKS_NETLIST ?= $(BUILD)/final/$(TOP).v
+MACRO_CLOCKS_PERIOD = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(MACRO_CLOCKS_DESIGN))
+MACRO_CLOCKS_RUN := +slots=298 +epoch_changes=2
+MACRO_CLOCKS_COUNT = $(shell echo $$((2 * $(LEVELS) - 1)))
+MACRO_CLOCKS_CELLS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
+MACRO_CLOCKS_OPEN_LANE := 4
+
+.PHONY: macro-clocks macro-clocks-netlist macro-clocks-case
+
+# $1 netlist, $2 folder
+define prepare_macro_clocks_netlist
+	@mkdir -p $2
+	sed -E -e '/^\s*\S+\s+\S+\s*\(\);\s*$$/d' -e 's/_ASAP7_75t_(L|SL)(\s)/_ASAP7_75t_R\2/' $1 > $2/$(TOP).v
+	@printf '%s\n' $(MACRO_CLOCKS_CELLS) tests/counting_fakeram.sv $2/$(TOP).v tests/line_rate_tb.sv > $2/files.f
+endef
+
+# $1 folder, $2 further options
+run_macro_clocks = poppy sim -f $1/files.f --top line_rate_tb $2 --threads $(BENCH_THREADS) $(MACRO_CLOCKS_RUN) \
+	+period_ns=$(MACRO_CLOCKS_PERIOD) > $1/macro_clocks.log 2>&1
+
+# $1 folder
+define check_macro_clocks
+	@grep -e '^period' -e '^accepted' -e '^macro ' -e 'MACRO CLOCKS FAIL' -e 'RATE FAIL' -e '^failure' $1/macro_clocks.log
+	@grep -q '^LINE RATE PASS' $1/macro_clocks.log
+	@[ "$$(grep -c '^macro .* clock edges' $1/macro_clocks.log)" -eq $(MACRO_CLOCKS_COUNT) ] || \
+		{ echo "$(MACRO_CLOCKS_COUNT) macros expected in $1/macro_clocks.log"; exit 1; }
+	@! grep -q 'MACRO CLOCKS FAIL' $1/macro_clocks.log
+	@echo "MACRO CLOCKS PASS $(MACRO_CLOCKS_COUNT) macros"
+endef
+
+macro-clocks:
+	@mkdir -p $(MACRO_CLOCKS_DIR)/rtl
+	@printf '%s\n' $(RTL) tests/counting_fakeram.sv $(BENCH_CELLS) tests/line_rate_tb.sv > $(MACRO_CLOCKS_DIR)/rtl/files.f
+	@echo "macro clock run on the RTL, log $(MACRO_CLOCKS_DIR)/rtl/macro_clocks.log"
+	@$(call run_macro_clocks,$(MACRO_CLOCKS_DIR)/rtl) || { grep -e 'rror' -e 'FAIL' $(MACRO_CLOCKS_DIR)/rtl/macro_clocks.log; exit 1; }
+	$(call check_macro_clocks,$(MACRO_CLOCKS_DIR)/rtl)
+
+macro-clocks-netlist: $(MACRO_CLOCKS_NETLIST)
+	$(call prepare_macro_clocks_netlist,$(MACRO_CLOCKS_NETLIST),$(MACRO_CLOCKS_DIR)/netlist)
+	@echo "macro clock run on $(MACRO_CLOCKS_NETLIST), log $(MACRO_CLOCKS_DIR)/netlist/macro_clocks.log"
+	@$(call run_macro_clocks,$(MACRO_CLOCKS_DIR)/netlist,-nospecify) || \
+		{ grep -e 'rror' -e 'FAIL' $(MACRO_CLOCKS_DIR)/netlist/macro_clocks.log; exit 1; }
+	$(call check_macro_clocks,$(MACRO_CLOCKS_DIR)/netlist)
+
+# A copy of the netlist whose lane 4 SRAM gate has its enable tied high must fail for that macro
+# alone, on the edges that reach it in the cycles without an access.
+macro-clocks-case: $(MACRO_CLOCKS_NETLIST)
+	@mkdir -p $(MACRO_CLOCKS_DIR)/case/open
+	tclsh tests/cases/sram_gate_open.tcl $(MACRO_CLOCKS_NETLIST) $(MACRO_CLOCKS_OPEN_LANE) $(MACRO_CLOCKS_DIR)/case/open/$(TOP).v
+	$(call prepare_macro_clocks_netlist,$(MACRO_CLOCKS_DIR)/case/open/$(TOP).v,$(MACRO_CLOCKS_DIR)/case)
+	$(call run_macro_clocks,$(MACRO_CLOCKS_DIR)/case,-nospecify)
+	grep -m 1 'MACRO CLOCKS FAIL u_lane_gen\[$(MACRO_CLOCKS_OPEN_LANE)\]\.u_lane\.u_sram\.u_macro: [0-9]* clock edges for [0-9]* accesses ([1-9][0-9]* cycles with an edge and no access' \
+		$(MACRO_CLOCKS_DIR)/case/macro_clocks.log
+	[ "$$(grep -c 'MACRO CLOCKS FAIL' $(MACRO_CLOCKS_DIR)/case/macro_clocks.log)" -eq 1 ]
+	grep -q '^LINE RATE PASS' $(MACRO_CLOCKS_DIR)/case/macro_clocks.log
