@@ -61,7 +61,9 @@ $(eval $(call layout_stage,scan,$(BUILD)/floorplan/$(TOP).odb))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan/$(TOP).odb))
 # The 400G grade adds its spare cells in the placement stage (PLACE_SPARES names the script).
 $(eval $(call layout_stage,place,$(BUILD)/pdn/$(TOP).odb,flow/chains.tcl $(if $(PLACE_SPARES),$(PLACE_SPARES) flow/spares.tcl flow/eco_cells.tcl)))
-$(eval $(call layout_stage,cts,$(BUILD)/place/$(TOP).odb,flow/clocks.tcl))
+# SPARE_FLOPS_ON_LEAVES=1 keeps the spare flops out of the tree builder's sinks, and CTS_BALANCED=1
+# balances the tree without timing (release 1.3).
+$(eval $(call layout_stage,cts,$(BUILD)/place/$(TOP).odb,flow/clocks.tcl,$(if $(SPARE_FLOPS_ON_LEAVES), SPARE_FLOPS_ON_LEAVES=$(SPARE_FLOPS_ON_LEAVES))$(if $(CTS_BALANCED), CTS_BALANCED=$(CTS_BALANCED))))
 $(eval $(call layout_stage,route,$(BUILD)/cts/$(TOP).odb,flow/clocks.tcl))
 # A grade's ECO_HOLD_MARGIN (ps) is a setting of the ECO stage.
 $(eval $(call layout_stage,eco,$(BUILD)/route/$(TOP).odb,flow/clocks.tcl,$(if $(ECO_HOLD_MARGIN), ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))))
@@ -148,7 +150,8 @@ check-final: $(BUILD)/final/$(TOP).def
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command, then the project's own checks,
 # each run even when an earlier one fails. Release 1.0 is signed off first, then the functional ECO
-# of release 1.1 on it, then the metal-only ECO of release 1.2 on that, then the 400G grade.
+# of release 1.1 on it, then the metal-only ECO of release 1.2 on that, then the 400G grade, then release 1.3 at both
+# workloads.
 OWN_CHECKS := check-floorplan check-floorplan-case check-final reset-xcheck reset-xcheck-case scan-shift scan-shift-case \
 	rc-correlation rc-correlation-case margins margins-case
 ECO_OWN_CHECKS := eco-frozen-list eco-check-final eco-spare-case eco-scan-shift eco-scan-shift-case eco-reset-xcheck \
@@ -169,12 +172,14 @@ endef
 # The extraction and slack files that the RC and margin checks read are built first, because the
 # sign-off command plants those checks' faults into copies of them.
 signoff: layout views $(ANALYSIS)/extract/route.spef $(MARGIN_SLACKS) eco-views eco-analysis metal-views metal-analysis \
-	grade-views grade-analysis grade-trial-analysis
+	grade-views grade-analysis grade-trial-analysis low-power-views low-power-analysis low-power-trial-analysis
 	@status=0; \
 	$(call signoff_level,signoff/$(TOP).toml,build/signoff/$(TOP),$(OWN_CHECKS)) \
 	$(call signoff_level,signoff/$(TOP)_1_1.toml,build/signoff/$(TOP)_1_1,$(ECO_OWN_CHECKS)) \
 	$(call signoff_level,signoff/$(TOP)_1_2.toml,build/signoff/$(TOP)_1_2,$(METAL_OWN_CHECKS)) \
 	$(call signoff_level,$(GRADE_CONFIG),build/signoff/$(TOP)_400g,$(GRADE_OWN_CHECKS)) \
+	$(call signoff_level,$(LOW_POWER_CONFIG),build/signoff/$(TOP)_1_3,$(LOW_POWER_OWN_CHECKS)) \
+	$(call signoff_level,$(LOW_POWER_PORT_CONFIG),build/signoff/$(TOP)_1_3_port,low-power-rate298-power) \
 	exit $$status
 
 # RELEASE 1.1 ECO
@@ -595,6 +600,25 @@ $(METAL_BUILD)/final/masks.rpt: $(ECO_STAGE)/$(TOP).gds $(METAL_STAGE)/$(TOP).gd
 		--names $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@.new > /dev/null && mv $@.new $@
 	@tail -1 $@
 
+# POWER WITH A COUNTER READ WAITING
+# A measurement outside the release's sign-off: the power of the final layout at a 200GbE port's
+# rate with a counter read always waiting. The configuration reads a copy of the release's
+# design.json whose only bench run is the port-rate run of tests/line_rate_tb.sv.
+POLL_THREADS ?= 4
+
+# $1 release folder
+define poll_design
+$1/poll/design.json: $1/design.json scripts/poll_design.py
+	@mkdir -p $1/poll
+	python3 scripts/poll_design.py $1/design.json $$@
+endef
+
+.PHONY: metal-poll-power
+$(eval $(call poll_design,$(METAL_BUILD)))
+
+metal-poll-power: $(METAL_BUILD)/poll/design.json
+	signoff run signoff/$(TOP)_1_2_poll.toml --only power -j $(POLL_THREADS) --out build/signoff/poll-1.2
+
 # PICTURE OF THE CHANGE
 # The changed nets and the used spares, highlighted on M1 to M3 over the front strip and channel 0.
 METAL_SPARES_USED = $(shell sed -n 's/^g[0-9]*  *\([^ ]*\) .*/\1/p' $(METAL_STAGE)/patch.rpt)
@@ -719,3 +743,184 @@ grade-view-signoff:
 .PHONY: grade-doc-image
 grade-doc-image: $(GRADE_BUILD)/final/$(TOP).png
 	convert $< -resize 360x -colors 128 doc/images/hhd_400g_layout.png
+
+# PORT TABLES
+# Each release's port timing and pin tables, printed into doc/port_timing from its views and final
+# DEF as they stand, so that no layout or view is rebuilt for them. The grade's shift views start
+# their output tables at 4.2504 fF, the load on the net of scan_out[7] alone, so they are read there.
+PORT_TABLES := doc/port_timing
+
+# $1 file name, $2 build folder, $3 release named in the titles, $4 further options
+define port_table
+$(PORT_TABLES)/$1.rst: FORCE
+	@mkdir -p $$(@D)
+	python3 scripts/port_timing.py --release '$3' --views $2/views --def $2/final/$(TOP).def $4 > $$@.new \
+		|| { rm -f $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+
+$(eval $(call port_table,1.0,build/$(TOP),Release 1.0))
+$(eval $(call port_table,1.1,$(ECO_BUILD),Release 1.1))
+$(eval $(call port_table,1.2,$(METAL_BUILD),Release 1.2))
+$(eval $(call port_table,400g,$(GRADE_BUILD),400G grade,--shift-load 4.2504))
+
+.PHONY: port-tables
+port-tables: $(foreach release,1.0 1.1 1.2 400g,$(PORT_TABLES)/$(release).rst)
+
+# RELEASE 1.3, THE LOW-POWER LAYOUT
+# Release 1.3 is release 1.2's function laid out anew at 0.909 ns with every macro clocked only in
+# the cycles that read or write it. Its sources are the 1.1 and 1.2 patches followed by its own
+# power patches, in a copy and a build folder of their own, and its design.json is release 1.2's
+# with the paths moved to that copy. The full flow runs there with the grade's settings at the
+# clocks of release 1.0. Two configurations judge the same final files: signoff/hhd_1_3.toml at
+# saturation, with the IR drop, and signoff/hhd_1_3_port.toml at a 200GbE port's rate.
+LOW_POWER_BUILD := build/$(TOP)-1.3
+LOW_POWER_PATCHES := $(METAL_PATCHES) $(sort $(wildcard eco/1.3-*.patch))
+LOW_POWER_CONFIG := signoff/$(TOP)_1_3.toml
+LOW_POWER_PORT_CONFIG := signoff/$(TOP)_1_3_port.toml
+LOW_POWER_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LOW_POWER_BUILD)/design.json"))["files"]))')
+LOW_POWER_SETTINGS := ROUTER_SETUP=tools/router_setup_joint_off.tcl PLACE_SPARES=flow/place_spares.tcl ECO_HOLD_MARGIN=10 \
+	SPARE_FLOPS_ON_LEAVES=1 CTS_BALANCED=1 \
+	SETUP_MARGINS=flow/setup_margins_1_3.tcl EARLY_CONFIG=$(LOW_POWER_CONFIG) EARLY_OUT=build/signoff/early-1.3 \
+	SCAN_DIR=build/verif/scan-1.3 ROUTED=$(LOW_POWER_BUILD)/eco
+LOW_POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(LOW_POWER_BUILD) RTL="$(LOW_POWER_RTL)" $(LOW_POWER_SETTINGS)
+
+# The margins come from two routed layouts of the release's own flow: the delivered one and a trial
+# without spare cells, as for the grade.
+LOW_POWER_TRIAL := build/$(TOP)-1.3-trial
+LOW_POWER_TRIAL_MAKE = $(MAKE) --no-print-directory BUILD=$(LOW_POWER_TRIAL) RTL="$(LOW_POWER_RTL)" $(LOW_POWER_SETTINGS) \
+	PLACE_SPARES= ROUTED=$(LOW_POWER_TRIAL)/eco
+
+ifeq ($(filter $(LOW_POWER_BUILD)/src/%,$(RTL)),)
+$(LOW_POWER_BUILD)/synth/inputs.sha256 $(LOW_POWER_TRIAL)/synth/inputs.sha256: low-power-guard
+endif
+.PHONY: low-power-guard
+low-power-guard:
+	@echo "release 1.3 is built from its patched sources: run make low-power-layout"; exit 1
+
+# SOURCES
+.PHONY: low-power-source low-power-synth low-power-ci-flow low-power-equiv low-power-early low-power-layout \
+	low-power-views low-power-analysis low-power-trial low-power-trial-analysis
+low-power-source: $(LOW_POWER_BUILD)/design.json
+
+$(eval $(call release_source,$(LOW_POWER_BUILD),$(LOW_POWER_PATCHES)))
+
+low-power-synth: $(LOW_POWER_BUILD)/design.json
+	$(LOW_POWER_MAKE) $(LOW_POWER_BUILD)/synth/$(TOP).v
+
+# CONTINUOUS INTEGRATION
+low-power-ci-flow low-power-equiv low-power-early: $(LOW_POWER_BUILD)/design.json
+	$(LOW_POWER_MAKE) $(patsubst low-power-%,%,$@)
+
+# LAYOUT, VIEWS AND FLOW RESULTS
+low-power-layout: $(LOW_POWER_BUILD)/design.json
+	$(LOW_POWER_MAKE) layout
+
+low-power-views: low-power-layout
+	$(LOW_POWER_MAKE) views
+
+low-power-analysis: low-power-views
+	$(LOW_POWER_MAKE) $(LOW_POWER_BUILD)/analysis/extract/route.spef \
+		$(foreach stage,place cts route signoff,$(LOW_POWER_BUILD)/analysis/margins/$(stage).slack)
+
+low-power-trial: $(LOW_POWER_BUILD)/design.json
+	$(LOW_POWER_TRIAL_MAKE) layout
+
+low-power-trial-analysis: low-power-trial
+	$(LOW_POWER_TRIAL_MAKE) $(LOW_POWER_TRIAL)/views/$(TOP)_ss.spef \
+		$(foreach stage,place cts route signoff,$(LOW_POWER_TRIAL)/analysis/margins/$(stage).slack)
+
+# OWN CHECKS OF 1.3
+# Each runs the 1.0 target of the same name on the release's folder, with the databases taken as
+# they stand, so that a planted fault stays in the copy that sign-off checks.
+LOW_POWER_KEEP ?=
+LOW_POWER_CHECK_MAKE = $(LOW_POWER_MAKE) $(foreach stage,synth/$(TOP).v floorplan/$(TOP).odb place/$(TOP).odb \
+	final/$(TOP).odb route/$(TOP).odb,-o $(LOW_POWER_BUILD)/$(stage)) $(foreach file,$(LOW_POWER_KEEP),-o $(file))
+LOW_POWER_OWN_CHECKS := low-power-check-floorplan low-power-check-floorplan-case low-power-check-final low-power-spare-case \
+	low-power-scan-shift low-power-scan-shift-case low-power-reset-xcheck \
+	low-power-rc-correlation low-power-rc-correlation-case low-power-margins low-power-margins-case low-power-view-signoff \
+	low-power-macro-clocks-netlist low-power-macro-clocks-case low-power-rtl-equiv low-power-rtl-equiv-case
+
+.PHONY: $(LOW_POWER_OWN_CHECKS) low-power-spare-fault
+
+low-power-check-floorplan low-power-check-floorplan-case low-power-check-final low-power-scan-shift \
+	low-power-scan-shift-case low-power-rc-correlation low-power-rc-correlation-case low-power-margins \
+	low-power-margins-case: $(LOW_POWER_BUILD)/design.json
+	$(LOW_POWER_CHECK_MAKE) $(patsubst low-power-%,%,$@)
+
+low-power-spare-fault:
+	$(call spare_off_chain,$(LOW_POWER_BUILD)/final/$(TOP).def,$(LOW_POWER_BUILD))
+
+low-power-spare-case:
+	$(call spare_off_chain,$(LOW_POWER_BUILD)/check-floorplan/spare_off_chain.def,$(LOW_POWER_BUILD))
+	! STAGE=place DEF=$(LOW_POWER_BUILD)/check-floorplan/spare_off_chain.def $(CHECK_FLOORPLAN) \
+		> $(LOW_POWER_BUILD)/check-floorplan/spare_bad.log 2>&1
+	grep -m 1 "spare flops are on no chain" $(LOW_POWER_BUILD)/check-floorplan/spare_bad.log
+	grep -m 1 "has input B floating" $(LOW_POWER_BUILD)/check-floorplan/spare_bad.log
+
+low-power-reset-xcheck: $(LOW_POWER_BUILD)/design.json
+	$(MAKE) --no-print-directory RTL="$(LOW_POWER_RTL)" XCHECK_DIR=build/verif/xcheck-1.3 reset-xcheck
+
+# MACRO CLOCKS
+# Every macro is clocked in exactly the cycles that read or write it, on the release's RTL and on a
+# netlist of its layout, the final one unless LOW_POWER_MACRO_CLOCKS_NETLIST names another (CI
+# names the placed one). The netlist runs take no BUILD, so that no layout stage can run for them.
+LOW_POWER_MACRO_CLOCKS_NETLIST ?= $(LOW_POWER_BUILD)/final/$(TOP).v
+
+.PHONY: low-power-macro-clocks
+low-power-macro-clocks: $(LOW_POWER_BUILD)/design.json
+	$(MAKE) --no-print-directory RTL="$(LOW_POWER_RTL)" MACRO_CLOCKS_DESIGN=$(LOW_POWER_BUILD)/design.json \
+		MACRO_CLOCKS_DIR=build/verif/macro-clocks-1.3 macro-clocks
+
+low-power-macro-clocks-netlist low-power-macro-clocks-case: $(LOW_POWER_BUILD)/design.json
+	$(MAKE) --no-print-directory MACRO_CLOCKS_NETLIST=$(LOW_POWER_MACRO_CLOCKS_NETLIST) \
+		MACRO_CLOCKS_DESIGN=$(LOW_POWER_BUILD)/design.json MACRO_CLOCKS_DIR=build/verif/macro-clocks-1.3 \
+		$(patsubst low-power-%,%,$@)
+
+# POWER WITH A COUNTER READ WAITING
+# The same measurement as for release 1.2, on the final files of 1.3.
+.PHONY: low-power-poll-power
+$(eval $(call poll_design,$(LOW_POWER_BUILD)))
+
+low-power-poll-power: $(LOW_POWER_BUILD)/poll/design.json
+	signoff run signoff/$(TOP)_1_3_poll.toml --only power -j $(POLL_THREADS) --out build/signoff/poll-1.3
+
+.PHONY: low-power-view-signoff
+low-power-view-signoff:
+	$(MAKE) --no-print-directory VIEW_SIGNOFF_BUILD=$(LOW_POWER_BUILD) view-signoff
+
+# RTL AGAINST RELEASE 1.2
+# Registers paired by name: the macro clock pins are the only points that differ, and with them
+# taken back to clk the two are equal (tools/checks.mk).
+.PHONY: low-power-rtl-equiv low-power-rtl-equiv-case
+low-power-rtl-equiv: $(METAL_BUILD)/design.json $(LOW_POWER_BUILD)/design.json
+	$(call rtl_equiv_check,$(METAL_RTL),$(LOW_POWER_RTL))
+
+low-power-rtl-equiv-case: $(METAL_BUILD)/design.json $(LOW_POWER_BUILD)/design.json
+	$(call rtl_equiv_case,$(METAL_RTL),$(LOW_POWER_RTL))
+
+# SRAM OUTPUT HOLD
+# The study of release 1.0 and the grade on the final layout of 1.3, read as it stands.
+.PHONY: low-power-sram-hold
+low-power-sram-hold: $(LOW_POWER_BUILD)/design.json
+	$(LOW_POWER_CHECK_MAKE) -o $(LOW_POWER_BUILD)/views/$(TOP)_ss.spef sram-hold
+
+# POWER AT THE PORT'S RATE
+# The port-rate configuration can't run its power check as locked (signoff/pending), so the same
+# bench run, window and SRAM power are judged by signoff/hhd_1_3_rate298.toml, with the goal of
+# 30 mW. Release 1.2 is measured the same way, and at saturation over release 1.3's window, for the
+# power report. The configurations read the final files as they stand.
+POWER_THREADS ?= 4
+
+.PHONY: low-power-rate298-power metal-rate298-power metal-saturated-power power-figures
+low-power-rate298-power:
+	signoff run signoff/$(TOP)_1_3_rate298.toml --only power,goals -j $(POWER_THREADS) --out build/signoff/rate298-1.3
+
+metal-rate298-power:
+	signoff run signoff/$(TOP)_1_2_rate298.toml --only power -j $(POWER_THREADS) --out build/signoff/rate298-1.2
+
+metal-saturated-power:
+	signoff run signoff/$(TOP)_1_2_saturated.toml --only power -j $(POWER_THREADS) --out build/signoff/saturated-1.2
+
+# Every figure of the power report that the sign-off runs of release 1.3 do not give.
+power-figures: metal-saturated-power metal-rate298-power metal-poll-power low-power-rate298-power low-power-poll-power

@@ -493,6 +493,132 @@ CI runs the grade's source copy, the bench with coverage and mutants, the
 reset check, the line-rate run and its case, the flow through placement,
 equivalence, early sign-off and the floorplan check.
 
+Release 1.3
+-----------
+
+Release 1.3 has release 1.2's function, cycle for cycle, with every SRAM
+macro clocked through a clock gate in ``hhd_sram``. The gate is opened by the
+net that drives the macro's ``ce_in``, and by ``scan_en``.
+
+Macro clock run
+~~~~~~~~~~~~~~~
+
+The run checks that every macro gets a clock edge in exactly the cycles that
+read or write it. ``tests/counting_fakeram.sv`` is the SRAM model with
+counters added. For each macro it counts the rising edges at the clock pin
+and the cycles with ``ce_in`` high at a rising edge of ``clk``, and pairs
+them cycle by cycle. It samples ``ce_in`` at the falling edge of ``clk``,
+because in a zero-delay run ``ce_in`` changes in the same time step as the
+rising edge. The model takes ``clk`` from the testbench's instance ``dut``,
+which has that name in the RTL and in a flat netlist, so the same model
+serves both.
+
+The traffic is the line-rate testbench with ``+slots=298 +epoch_changes=2``.
+It offers a descriptor in 298 of every 550 issue cycles (298.03 Mpps at
+0.909 ns), as the locked bench's ``rate298`` run does, and each must be
+taken in its own issue cycle. A low-half counter read is always waiting, and
+the run ends after two epoch changes with their sweeps. A macro fails when
+its edges and accesses differ in number, or when any cycle has an edge and
+no access, an access and no edge, or more than one edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Design
+   * - ``make low-power-macro-clocks``
+     - The 1.3 RTL
+   * - ``make low-power-macro-clocks-netlist``
+     - The final netlist, or the one that ``LOW_POWER_MACRO_CLOCKS_NETLIST``
+       names, from X with the kit's cell models and no specify blocks
+   * - ``make low-power-macro-clocks-case``
+     - The same netlist with the enable of lane 4's gate tied high, which
+       must fail for lane 4 alone
+
+Each run takes about 10 s. Every one of the 13 macros gave the same counts,
+because every slot operation reads and writes all lanes at one index:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Clock edges
+     - Accesses
+     - Edge and no access
+     - Access and no edge
+   * - RTL
+     - 88,050
+     - 88,050
+     - 0
+     - 0
+   * - Placed and final netlists
+     - 88,050
+     - 88,050
+     - 0
+     - 0
+   * - Case, lane 4
+     - 132,728
+     - 88,050
+     - 44,678
+     - 0
+
+The case gives ``MACRO CLOCKS FAIL u_lane_gen[4].u_lane.u_sram.u_macro:
+132728 clock edges for 88050 accesses``, and the other 12 macros pass. The
+run on the final netlist and the case are in the release's list of own
+checks, and the fault ``sram_gate_held_open`` of ``signoff/hhd_1_3.toml``
+ties the same gate open in sign-off's copy of the final netlist. CI runs the
+RTL, the placed netlist and the case on it.
+
+The runs have no delays, so a late enable that would clip a clock pulse is
+left to the clock-gating checks of timing sign-off. A gate wired to another
+lane's enable would also pass, since all lanes access the macros in the
+same cycles. The run does not cover a ``CONTROL`` clear, a reset in
+mid-traffic or shift mode, in which ``scan_en`` opens every gate.
+
+Power with a counter read waiting
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench has no run at the port's rate with a counter read waiting,
+so the line-rate testbench gives one: ``+slots=298 +until_ns=105000
++bench``. It offers traffic as the macro clock run does and ends at 105 us,
+with one epoch change at about 61 us. It takes 1.5 s in Verilator and passes
+the sign-off command's design and bench checks. ``scripts/poll_design.py``
+writes a copy of a release's ``design.json`` with that run as the only bench
+run (``poll/design.json`` in the release folder). ``signoff/hhd_1_2_poll.toml``
+and ``signoff/hhd_1_3_poll.toml`` are measurement configurations on the
+releases' final files, run with ``--only power`` by ``make metal-poll-power``
+and ``make low-power-poll-power``. They are not part of either release's
+sign-off. The window is 20,000 to 100,000 ns, and the SRAM power is the
+macro's own view (1.345 pJ on every clock edge), with nothing added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - Release 1.2
+     - Release 1.3
+   * - Total
+     - 44.72
+     - 31.42
+   * - Macros
+     - 40.52
+     - 27.34
+   * - Clock
+     - 1.68
+     - 1.64
+   * - Sequential
+     - 1.86
+     - 1.77
+   * - Combinational
+     - 0.66
+     - 0.68
+
+Both figures rest on the macro's typical-only view and are estimates. The
+1.3 figure was taken on a final layout that was still being worked on (final
+DEF 1332054d...). The macros take 13.2 mW less in release 1.3, because in
+this traffic they are clocked in about two cycles of three (88,050 of
+132,728 in the macro clock run).
+
 Checks of the project's own
 ---------------------------
 

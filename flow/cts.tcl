@@ -11,17 +11,87 @@ estimate_parasitics -placement
 
 # SRAM CLOCK PINS OFF THE TREE
 # The tree builder would give the macros a tree of their own, balanced against the registers. Their
-# clock pins come off the net here and are hung on the register tree once it is built.
+# clock pins come off the net here and are hung on the register tree once it is built. A macro that
+# is clocked through a gate keeps its gate, whose clock pin comes off the tree too.
+proc driving_clock_gate {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return {} }
+    foreach other [$net getITerms] {
+        if {[[$other getMTerm] getIoType] ne "OUTPUT"} continue
+        if {[string match ICG* [[[$other getInst] getMaster] getName]]} { return [$other getInst] }
+    }
+    return {}
+}
+
 set srams {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $macro_master} continue
+    set gate [driving_clock_gate [$inst findITerm clk]]
     [$inst findITerm clk] disconnect
+    if {$gate ne ""} {
+        [$gate findITerm CLK] disconnect
+        dict set sram_gates [$inst getName] $gate
+    }
     lappend srams $inst
 }
 
+# SPARE FLOPS OFF THE TREE
+# Spare flops stand alone in the lane channels and the middles of the macro columns, and as sinks
+# of the tree builder they gave their clusters one buffer stage less than the rest, which raised
+# the skew of clk from 9.9 to 26.3 ps in the 400G grade. With SPARE_FLOPS_ON_LEAVES set they come
+# off the net here and are hung on the nearest leaf of their clock once the tree is built.
+set spare_flops {}
+if {[info exists ::env(SPARE_FLOPS_ON_LEAVES)] && $::env(SPARE_FLOPS_ON_LEAVES)} {
+    foreach inst [$block getInsts] {
+        if {![string match spare_*_flop [$inst getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        lappend spare_flops [list $inst [[$clock_pin getNet] getName]]
+        $clock_pin disconnect
+    }
+}
+
 # TREES
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -no_gate_clones
+# With CTS_BALANCED set the tree is balanced without regard to the data paths. The skew that the tree
+# builder spends on timing is chosen before the SRAM branch and the delay stages below go in, and
+# in release 1.3 that tree read 27 ps worse at SS after repair than the balanced one.
+set tree_options {}
+if {[info exists ::env(CTS_BALANCED)] && $::env(CTS_BALANCED)} { lappend tree_options -no_timing }
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -no_gate_clones \
+    {*}$tree_options
 set ::clock_tree_built 1
+
+# A spare flop takes the leaf of the nearest register on a leaf that drives registers alone, since
+# leaves that also drive clock gates sit a stage higher in the tree.
+set leaf_sinks {}
+foreach leaf [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_\d+_(.+)$} [$leaf getName] -> clock]} continue
+    set net [[$leaf getFirstOutput] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $leaf} continue
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { set sinks {}; break }
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $clock $x $y $net]
+    }
+    lappend leaf_sinks {*}$sinks
+}
+foreach spare $spare_flops {
+    lassign $spare inst clock
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    set nearest {}
+    foreach sink $leaf_sinks {
+        lassign $sink sink_clock sink_x sink_y net
+        if {$sink_clock ne $clock} continue
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $net] }
+    }
+    if {$nearest eq ""} { error "no leaf of $clock for [$inst getName]" }
+    [$inst findITerm CLK] connect [lindex $nearest 1]
+}
+if {[llength $spare_flops]} {
+    puts "[llength $spare_flops] spare flops hung on the nearest leaf of their clock"
+}
 estimate_parasitics -placement
 
 # SRAM CLOCKS
@@ -61,7 +131,17 @@ dict for {left macros} $columns {
     foreach inst $macros {
         lassign [[$inst findITerm clk] getAvgXY] found x y
         set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]_clock
-        [$inst findITerm clk] connect [place_buffer [lindex $clock_buffers 1] $name $column_net [expr {$x - $offset}] $y]
+        set input $column_net
+        # A gate goes between the column's branch and the macro's own buffer, so that every clock
+        # edge of the macro passes it and the gate never drives the macro pin's load itself.
+        if {[dict exists $sram_gates [$inst getName]]} {
+            set gate [dict get $sram_gates [$inst getName]]
+            [$gate findITerm CLK] connect $column_net
+            set input [[$gate findITerm GCLK] getNet]
+            $gate setLocation [expr {round($x - 2 * $offset)}] [expr {round($y)}]
+            $gate setPlacementStatus PLACED
+        }
+        [$inst findITerm clk] connect [place_buffer [lindex $clock_buffers 1] $name $input [expr {$x - $offset}] $y]
     }
     incr column_index
 }

@@ -47,6 +47,18 @@ step flow-400g make grade-ci-flow
 step equivalence-400g make grade-equiv
 step early-400g make grade-early
 step floorplan-400g make grade-check-floorplan
+step sources-1.3 make low-power-source
+step function-1.3 signoff run signoff/hhd_1_3.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-1.3
+step reset-xcheck-1.3 make low-power-reset-xcheck
+step flow-1.3 make low-power-ci-flow
+step equivalence-1.3 make low-power-equiv
+step early-1.3 make low-power-early
+step floorplan-1.3 make low-power-check-floorplan
+step macro-clocks-1.3 make low-power-macro-clocks
+step macro-clocks-netlist-1.3 make low-power-macro-clocks-netlist LOW_POWER_MACRO_CLOCKS_NETLIST=build/hhd-1.3/place/hhd.v
+step macro-clocks-1.3-bad-input make low-power-macro-clocks-case LOW_POWER_MACRO_CLOCKS_NETLIST=build/hhd-1.3/place/hhd.v
+step rtl-equivalence-1.3 make low-power-rtl-equiv
+step rtl-equivalence-1.3-bad-input make low-power-rtl-equiv-case
 
 [ ${#missed[@]} -eq 0 ] || echo "failed: ${missed[*]}"
 echo "$passed passed, $failed failed"

@@ -10,6 +10,15 @@ module line_rate_tb;
   localparam logic [7:0] COUNTED_TOP = 8'hC0;  // source bits [31:24], the lane 0 index
   localparam logic [15:0] COUNTED_ADDRESS = {1'b1, 4'd0, COUNTED_TOP, 3'b000};
 
+  // Other runs of the same bench. With +slots=N a descriptor is offered in N of every 550 issue
+  // cycles, as the locked bench's rate298 run offers them, and each must be taken in its own issue
+  // cycle. +epoch_changes=N ends the run after N epoch changes, +until_ns=T once time T has
+  // passed, whichever comes first. +bench closes a passing run with BENCH PASS for sign-off.
+  int slot_share = 0;
+  int epoch_target = EPOCH_CHANGES;
+  real until_ns = 0.0;
+  bit bench_pass = 0;
+
   // CLOCKS
   // axi_clk is clk divided by two, toggled in the same time step as every
   // rising edge of clk. The two phases of clk are whole picoseconds that add
@@ -26,6 +35,10 @@ module line_rate_tb;
       $error("LINE RATE FAIL no +period_ns given");
       $finish;
     end
+    void'($value$plusargs("slots=%d", slot_share));
+    void'($value$plusargs("epoch_changes=%d", epoch_target));
+    void'($value$plusargs("until_ns=%f", until_ns));
+    bench_pass = $test$plusargs("bench");
     low_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
     high_ps = $rtoi(period_ns * 1000.0 + 0.5) - low_ps;
     forever begin
@@ -122,6 +135,7 @@ module line_rate_tb;
   real longest_wait = 0.0;
   int deepest_queue = 0;
   bit taking = 0;
+  int slot_credit = 0;
 
   function automatic logic [63:0] descriptor(longint number);
     logic [23:0] host;
@@ -147,9 +161,20 @@ module line_rate_tb;
     end
 
     // arrivals up to this edge
-    while (offering && start_ns + offered * interval_ns <= $realtime) begin
-      arrivals.push_back(start_ns + offered * interval_ns);
-      offered++;
+    if (slot_share > 0) begin
+      if (offering && core_edges % 2 == issue_parity) begin
+        slot_credit += slot_share;
+        if (slot_credit >= 550) begin
+          slot_credit -= 550;
+          arrivals.push_back($realtime);
+          offered++;
+        end
+      end
+    end else begin
+      while (offering && start_ns + offered * interval_ns <= $realtime) begin
+        arrivals.push_back(start_ns + offered * interval_ns);
+        offered++;
+      end
     end
     if (arrivals.size() > deepest_queue) deepest_queue = arrivals.size();
 
@@ -222,7 +247,7 @@ module line_rate_tb;
     logic [25:0] packets;
     logic [25:0] last_packets;
     last_packets = '0;
-    while (epoch_changes < EPOCH_CHANGES) begin
+    while (epoch_changes < epoch_target && !(until_ns > 0.0 && $realtime >= until_ns)) begin
       axi_read(COUNTED_ADDRESS, data);
       counter_reads++;
       packets = data[25:0];
@@ -247,6 +272,7 @@ module line_rate_tb;
   initial begin
     logic [31:0] data;
     real accepted_mpps;
+    real offered_mpps;
 
     // resets, epoch length and the clear pass
     repeat (20) axi_step();
@@ -273,19 +299,25 @@ module line_rate_tb;
     repeat (16) @(posedge clk);
 
     accepted_mpps = accepted_offering * 1000.0 / (stop_ns - start_ns);
+    offered_mpps = slot_share > 0 ? slot_share * 500.0 / (550.0 * period_ns) : LINE_MPPS;
     $display("period %0.3f ns: %0d descriptors offered at %0.2f Mpps, %0d epoch changes, %0d counter reads",
-             period_ns, offered, LINE_MPPS, epoch_changes, counter_reads);
+             period_ns, offered, offered_mpps, epoch_changes, counter_reads);
     $display("accepted %0.2f Mpps while offered, %0d forced slots, deepest queue %0d", accepted_mpps, forced_slots,
              deepest_queue);
     $display("largest wait %0.3f cycles (%0.3f ns), bound %0.0f cycles", longest_wait, longest_wait * period_ns,
              WAIT_BOUND);
     if (verdicts != accepted) fail($sformatf("%0d verdicts for %0d accepted descriptors", verdicts, accepted));
     if (accepted != offered) fail($sformatf("%0d descriptors accepted of %0d offered", accepted, offered));
+    if (slot_share > 0 && forced_slots > 0)
+      fail($sformatf("%0d descriptors were not taken in the issue cycle that offered them", forced_slots));
     if (misses > 0)
       $error("LINE RATE FAIL %0d descriptors waited longer than %0.0f cycles, the longest %0.2f", misses, WAIT_BOUND,
              longest_wait);
     else if (failures > 0) $error("LINE RATE FAIL %0d failed checks", failures);
-    else $display("LINE RATE PASS");
+    else begin
+      $display("LINE RATE PASS");
+      if (bench_pass) $display("BENCH PASS");
+    end
     $finish;
   end
 
