@@ -203,212 +203,64 @@ Pins
 The pin order was frozen with the RTL, as given in the plan, section
 West-edge pin order. Bit 0 of every bus is northmost. The pins alternate
 between M4 and M6 down the whole column, so where a bus has two layers the
-first is that of bit 0. Every pin is 0.240 um deep from the die edge. The
-table below was printed by ``scripts/port_timing.py --def`` from the final DEF
-of the release 1.2 layout (run views-1.2). It is the same table as those of
-release 1.1 (final DEF sha256 b81da225..., run eco-analysis-1) and release 1.0
-(commit becae3c, run signoff-2), because neither ECO moved a pin, and the PINS
-sections of the three final DEFs are identical. The 400G grade's final DEF
-(run grade-full1) has the same PINS section, and the script prints the same
-table from it.
-The y figures are pin centres above the die's south edge.
+first is that of bit 0. Every pin is 0.240 um deep from the die edge, and the
+y figures are pin centres above the die's south edge.
 
-.. list-table:: West edge, north to south
-   :header-rows: 1
-   :widths: 20 16 10 10 12 22
+The table was printed by ``scripts/port_timing.py --def`` from the final DEF
+of release 1.2 (run views-1.2). The final DEFs of releases 1.0 and 1.1 and of
+the 400G grade have the same PINS section, because neither ECO moved a pin and
+the grade kept the pins of release 1.0, so the script prints the same table
+from each of them. ``make port-tables`` writes it again into every release's
+generated file (see Port timing).
 
-   * - Port
-     - Bits, north first
-     - Direction
-     - Layers
-     - Width (um)
-     - Centre y (um)
-   * - ``s_axi_awaddr``
-     - [0] to [15]
-     - input
-     - M4, M6
-     - 0.024, 0.032
-     - 177.372 to 166.864
-   * - ``s_axi_awvalid``
-     -
-     - input
-     - M4
-     - 0.024
-     - 166.140
-   * - ``s_axi_awready``
-     -
-     - output
-     - M6
-     - 0.032
-     - 165.456
-   * - ``s_axi_wdata``
-     - [0] to [31]
-     - input
-     - M4, M6
-     - 0.024, 0.032
-     - 164.748 to 142.928
-   * - ``s_axi_wstrb``
-     - [0] to [3]
-     - input
-     - M4, M6
-     - 0.024, 0.032
-     - 142.236 to 140.176
-   * - ``s_axi_wvalid``
-     -
-     - input
-     - M4
-     - 0.024
-     - 139.452
-   * - ``s_axi_wready``
-     -
-     - output
-     - M6
-     - 0.032
-     - 138.768
-   * - ``s_axi_bresp``
-     - [0] to [1]
-     - output
-     - M4, M6
-     - 0.024, 0.032
-     - 138.060 to 137.360
-   * - ``s_axi_bvalid``
-     -
-     - output
-     - M4
-     - 0.024
-     - 136.620
-   * - ``s_axi_bready``
-     -
-     - input
-     - M6
-     - 0.032
-     - 135.952
-   * - ``s_axi_araddr``
-     - [0] to [15]
-     - input
-     - M4, M6
-     - 0.024, 0.032
-     - 135.228 to 124.688
-   * - ``s_axi_arvalid``
-     -
-     - input
-     - M4
-     - 0.024
-     - 123.996
-   * - ``s_axi_arready``
-     -
-     - output
-     - M6
-     - 0.032
-     - 123.280
-   * - ``s_axi_rdata``
-     - [0] to [31]
-     - output
-     - M4, M6
-     - 0.024, 0.032
-     - 122.604 to 100.816
-   * - ``s_axi_rresp``
-     - [0] to [1]
-     - output
-     - M4, M6
-     - 0.024, 0.032
-     - 100.092 to 99.408
-   * - ``s_axi_rvalid``
-     -
-     - output
-     - M4
-     - 0.024
-     - 98.700
-   * - ``s_axi_rready``
-     -
-     - input
-     - M6
-     - 0.032
-     - 98.000
-   * - ``axi_clk``
-     -
-     - input
-     - M4
-     - 0.024
-     - 97.308
-   * - ``axi_rst_n``
-     -
-     - input
-     - M6
-     - 0.032
-     - 96.592
-   * - ``desc_valid``
-     -
-     - input
-     - M4
-     - 0.024
-     - 95.868
-   * - ``desc_data``
-     - [0] to [63]
-     - input
-     - M6, M4
-     - 0.032, 0.024
-     - 95.184 to 50.892
-   * - ``desc_ready``
-     -
-     - output
-     - M6
-     - 0.032
-     - 50.192
-   * - ``clk``
-     -
-     - input
-     - M4
-     - 0.024
-     - 49.500
-   * - ``rst_n``
-     -
-     - input
-     - M6
-     - 0.032
-     - 48.784
-   * - ``verdict_valid``
-     -
-     - output
-     - M4
-     - 0.024
-     - 48.108
-   * - ``verdict_data``
-     - [0] to [47]
-     - output
-     - M6, M4
-     - 0.032, 0.024
-     - 47.376 to 14.364
-   * - ``scan_en``
-     -
-     - input
-     - M6
-     - 0.032
-     - 13.648
-   * - ``scan_in``
-     - [0] to [7]
-     - input
-     - M4, M6
-     - 0.024, 0.032
-     - 12.972 to 8.080
-   * - ``scan_out``
-     - [0] to [7]
-     - output
-     - M4, M6
-     - 0.024, 0.032
-     - 7.356 to 2.448
+.. table:: West edge, north to south
+
+   =================  =================  =========  ======  ============  ==================
+   Port               Bits, north first  Direction  Layers  Width (um)    Centre y (um)
+   =================  =================  =========  ======  ============  ==================
+   ``s_axi_awaddr``   [0] to [15]        input      M4, M6  0.024, 0.032  177.372 to 166.864
+   ``s_axi_awvalid``                     input      M4      0.024         166.140
+   ``s_axi_awready``                     output     M6      0.032         165.456
+   ``s_axi_wdata``    [0] to [31]        input      M4, M6  0.024, 0.032  164.748 to 142.928
+   ``s_axi_wstrb``    [0] to [3]         input      M4, M6  0.024, 0.032  142.236 to 140.176
+   ``s_axi_wvalid``                      input      M4      0.024         139.452
+   ``s_axi_wready``                      output     M6      0.032         138.768
+   ``s_axi_bresp``    [0] to [1]         output     M4, M6  0.024, 0.032  138.060 to 137.360
+   ``s_axi_bvalid``                      output     M4      0.024         136.620
+   ``s_axi_bready``                      input      M6      0.032         135.952
+   ``s_axi_araddr``   [0] to [15]        input      M4, M6  0.024, 0.032  135.228 to 124.688
+   ``s_axi_arvalid``                     input      M4      0.024         123.996
+   ``s_axi_arready``                     output     M6      0.032         123.280
+   ``s_axi_rdata``    [0] to [31]        output     M4, M6  0.024, 0.032  122.604 to 100.816
+   ``s_axi_rresp``    [0] to [1]         output     M4, M6  0.024, 0.032  100.092 to 99.408
+   ``s_axi_rvalid``                      output     M4      0.024         98.700
+   ``s_axi_rready``                      input      M6      0.032         98.000
+   ``axi_clk``                           input      M4      0.024         97.308
+   ``axi_rst_n``                         input      M6      0.032         96.592
+   ``desc_valid``                        input      M4      0.024         95.868
+   ``desc_data``      [0] to [63]        input      M6, M4  0.032, 0.024  95.184 to 50.892
+   ``desc_ready``                        output     M6      0.032         50.192
+   ``clk``                               input      M4      0.024         49.500
+   ``rst_n``                             input      M6      0.032         48.784
+   ``verdict_valid``                     output     M4      0.024         48.108
+   ``verdict_data``   [0] to [47]        output     M6, M4  0.032, 0.024  47.376 to 14.364
+   ``scan_en``                           input      M6      0.032         13.648
+   ``scan_in``        [0] to [7]         input      M4, M6  0.024, 0.032  12.972 to 8.080
+   ``scan_out``       [0] to [7]         output     M4, M6  0.024, 0.032  7.356 to 2.448
+   =================  =================  =========  ======  ============  ==================
 
 Port timing
 -----------
 
 The budgets outside the block are given below. They are counted from the
 mean clock arrival at the block's registers, as in the block's constraints.
+Every minimum input and output delay is 0.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Release 1.2
+     - Releases 1.0 to 1.2
      - 400G grade
    * - ``desc_valid``, ``desc_data``
      - Input delay 364 ps after ``clk``
@@ -429,31 +281,24 @@ The parser, the policer and the AXI master keep the same shares of the cycle
 in both grades (about 40%, 45% and 50%). The grade's budgets are therefore
 release 1.2's scaled by 826/909 and rounded up.
 
-The three tables that follow give the port timing of the Liberty views, one
-for each corner. They were printed by ``scripts/port_timing.py`` from the views
-of the release 1.2 layout (run views-1.2):
+Reading the views
+~~~~~~~~~~~~~~~~~
 
-::
-
-    scripts/port_timing.py build/hhd-1.2/views/hhd_{ss,tt,ff}.lib --def build/hhd-1.2/final/hhd.def
-
-Every figure is in ps from the rising edge at the clock pin named in the
-Clock edge column, so it includes the block's clock insertion delay. The
-descriptor and verdict ports are timed against ``clk`` and the AXI ports
-against ``axi_clk``. The tables are read at 20 ps of transition on the clock
-and data pins and 4 fF on every output, which is the load in the block's
-constraints. Read at 0 or 40 ps of transition instead, no figure moves by
-more than 6 ps. Clock to output is the latest over a port's bits. Setup and
-hold are the largest requirement over the bits and both data edges. For a
-bus, the bit that sets the figure is given in brackets.
+Every figure of the views is in ps from the rising edge at the block's clock
+pin, so it includes the block's clock insertion delay. The descriptor and
+verdict ports are timed against ``clk`` and the AXI ports against
+``axi_clk``. We read the views at 20 ps of transition on the clock and data
+pins and 4 fF on every output, which is the load in the block's constraints.
+Read at 0 or 40 ps of transition instead, no figure moves by more than 6 ps.
 
 The views are timed as sign-off times the block, with each gate input timed
-on its own. At SS we read the views of releases 1.0 and 1.1 in OpenSTA as a
-chip would, with propagated clocks, 4 fF on each output and the block's 5% OCV,
-and every port arc of both modes came within 1.0 ps of sign-off's timing of the
-block (run record Liberty views timed as sign-off). The 1.2 views compared the
-same way in run views-timer-2 of that record. Two conventions of the views matter
-when the figures below are compared with the block's own reports:
+on its own. Read at SS in OpenSTA as a chip would, with propagated clocks,
+4 fF on each output and the block's 5% OCV, every port arc of both modes came
+within 1.0 ps of sign-off's timing of the block in releases 1.0 and 1.1 (run
+record Liberty views timed as sign-off), in release 1.2 (run views-timer-2)
+and in the 400G grade (``make grade-view-signoff``, largest difference
++0.77 ps at the setup time of ``s_axi_wdata[29]``). Two conventions of the
+views matter when they are compared with the block's own reports:
 
 - The clock-to-output arcs carry no OCV derate, so the chip's own derate
   applies to them. The setup and hold arcs include the block's derate and no
@@ -462,988 +307,214 @@ when the figures below are compared with the block's own reports:
   includes the port's own pin capacitance (0.15 to 3.3 fF). OpenSTA adds that
   capacitance to the chip's load on the pin.
 
-The tables read the outputs at 4 fF of net load without a derate, so at SS
-they lie 23 to 50 ps below the arrival that sign-off reports with 4 fF on the
-pin.
+Read at 4 fF of net load without a derate, the outputs at SS therefore lie 23
+to 50 ps below the arrival that sign-off reports with 4 fF on the pin.
 
-Figures on paths through an SRAM rest on the macro's typical-only view and are
-estimates. None of the arcs below is such a path. A functional-mode timing
-query on the netlist view of the release 1.1 layout found no path from an
-input port to an SRAM pin and none from an SRAM output to an output port. The
-1.2 change adds none, because each of its four gates drives a register.
+Figures on paths through an SRAM would rest on the macro's typical-only view
+and be estimates, but no port arc that was checked is such a path. A
+functional-mode timing query on the netlist of release 1.1 found no path from
+an input port to an SRAM pin and none from an SRAM output to an output port.
+The 1.2 change adds none, because each of its four gates drives a register,
+and none of the grade's worst port paths in its comparison with sign-off
+passes an SRAM. Release 1.0 was not queried.
 
 The inputs need a long hold time and some of them have negative setup,
-because in both grades the registers behind them receive the clock up to
-about 350 ps after the pin edge at SS. The chip's clock tree must balance the registers of the
-parser, the policer and the AXI master against the block's insertion delay
-(the tables of clock insertion delay below), and the chip's timing must check
-hold at these inputs at every corner.
+because the registers behind them receive the clock up to about 350 ps after
+the pin edge at SS. The chip's clock tree must balance the registers of the
+parser, the policer and the AXI master against the block's insertion delay,
+and the chip's timing must check hold at these inputs at every corner.
 
-Against the views of release 1.1 (run views-timer-1), only the following
-figures moved by more than 0.1 ps. Every other figure, the clock insertion
-delay included, is within 0.05 ps of 1.1 before the tables round it to 0.1 ps.
+Worst arcs
+~~~~~~~~~~
 
-- The setup time of ``s_axi_araddr`` rose by 37.1 ps at SS, 28.5 ps at TT and
-  19.9 ps at FF, and that of ``s_axi_arvalid`` by 7.8, 5.5 and 4.0 ps. Bit 8 of
-  the read data, the bit of the ``ID`` version that changes from 2 to 3, now
-  passes a spare AO21 ahead of its register.
-- The clock to output of ``verdict_valid`` rose by up to 1.0 ps at SS, 0.7 ps
-  at TT and 0.5 ps at FF. A new wire runs beside a net on its path and adds
-  0.2 fF to it.
+The tables below give the worst arc of each interface in each mode and
+corner, beside its budget. Setup and hold are the largest requirement over
+the interface's ports, bits and both data edges, and clock to output is the
+latest. The port that sets a figure is given in parentheses. Setup and
+clock-to-output rows stand against the largest delay outside the block, and
+hold rows against the smallest. The functional rows come from the functional
+views and the scan rows from the shift views, which are described under Scan.
+``scan_en`` has no budget because it is held high through the shift.
 
-From release 1.0 to 1.1 the largest moves had been the setup time of
-``s_axi_awaddr`` (up 128.0 ps at SS, and its hold time down 32.6 ps, because
-the write response decode behind it also recognizes ``CONTROL``), that of
-``desc_valid`` (down 31.5 ps) and the clock to output of ``desc_ready`` (up
-22.0 ps), with every other figure within 20.2 ps.
+The tables were printed by the script's worst-arc mode from each release's
+views, for example:
 
-.. list-table:: Release 1.2, SS, 0.63 V, 100 C
+::
+
+    scripts/port_timing.py --worst --release 'Release 1.2' --views build/hhd-1.2/views
+
+.. table:: Release 1.0, worst port arcs
+
+   ==============================  ==========  ===============  ======================  =======================  =======================  =======================
+   Ports                           Mode        Figure           Budget (ps)             SS (ps)                  TT (ps)                  FF (ps)
+   ==============================  ==========  ===============  ======================  =======================  =======================  =======================
+   Descriptor inputs               functional  Setup            364 after ``clk``       57.2 (desc_valid)        30.5 (desc_valid)        19.1 (desc_valid)
+   Descriptor inputs               functional  Hold             0 after ``clk``         221.1 (desc_valid)       166.9 (desc_valid)       135.3 (desc_valid)
+   Descriptor and verdict outputs  functional  Clock to output  410 before ``clk``      502.5 (verdict_valid)    361.3 (verdict_valid)    280.7 (verdict_valid)
+   AXI inputs                      functional  Setup            910 after ``axi_clk``   436.6 (s_axi_araddr[6])  296.4 (s_axi_araddr[6])  220.3 (s_axi_araddr[6])
+   AXI inputs                      functional  Hold             0 after ``axi_clk``     255.6 (s_axi_araddr[3])  192.2 (s_axi_araddr[3])  158.2 (s_axi_araddr[3])
+   AXI outputs                     functional  Clock to output  910 before ``axi_clk``  573.5 (s_axi_rvalid)     414.1 (s_axi_rvalid)     324.3 (s_axi_awready)
+   Scan inputs                     shift       Setup            2000 after ``clk``      -80.9 (scan_in[6])       -62.9 (scan_in[6])       -54.5 (scan_in[6])
+   Scan inputs                     shift       Hold             0 after ``clk``         222.1 (scan_in[4])       160.7 (scan_in[4])       129.4 (scan_in[4])
+   Scan outputs                    shift       Clock to output  2000 before ``clk``     579.9 (scan_out[5])      424.9 (scan_out[5])      336.1 (scan_out[5])
+   Scan enable                     shift       Setup            none                    297.4 (scan_en)          218.1 (scan_en)          185.7 (scan_en)
+   Scan enable                     shift       Hold             none                    232.0 (scan_en)          160.8 (scan_en)          125.1 (scan_en)
+   ==============================  ==========  ===============  ======================  =======================  =======================  =======================
+
+.. table:: Release 1.1, worst port arcs
+
+   ==============================  ==========  ===============  ======================  =======================  =======================  =======================
+   Ports                           Mode        Figure           Budget (ps)             SS (ps)                  TT (ps)                  FF (ps)
+   ==============================  ==========  ===============  ======================  =======================  =======================  =======================
+   Descriptor inputs               functional  Setup            364 after ``clk``       25.7 (desc_valid)        7.7 (desc_valid)         0.5 (desc_valid)
+   Descriptor inputs               functional  Hold             0 after ``clk``         222.4 (desc_valid)       167.9 (desc_valid)       136.0 (desc_valid)
+   Descriptor and verdict outputs  functional  Clock to output  410 before ``clk``      512.6 (verdict_valid)    368.5 (verdict_valid)    286.2 (verdict_valid)
+   AXI inputs                      functional  Setup            910 after ``axi_clk``   440.2 (s_axi_araddr[7])  299.1 (s_axi_araddr[5])  223.1 (s_axi_araddr[5])
+   AXI inputs                      functional  Hold             0 after ``axi_clk``     248.4 (s_axi_araddr[3])  188.6 (s_axi_wdata[29])  154.9 (s_axi_wdata[29])
+   AXI outputs                     functional  Clock to output  910 before ``axi_clk``  560.6 (s_axi_rdata[13])  405.5 (s_axi_rvalid)     318.1 (s_axi_awready)
+   Scan inputs                     shift       Setup            2000 after ``clk``      -81.0 (scan_in[6])       -62.9 (scan_in[6])       -54.6 (scan_in[6])
+   Scan inputs                     shift       Hold             0 after ``clk``         222.4 (scan_in[4])       161.0 (scan_in[4])       129.8 (scan_in[4])
+   Scan outputs                    shift       Clock to output  2000 before ``clk``     580.0 (scan_out[5])      425.0 (scan_out[5])      336.2 (scan_out[5])
+   Scan enable                     shift       Setup            none                    297.3 (scan_en)          218.0 (scan_en)          185.6 (scan_en)
+   Scan enable                     shift       Hold             none                    232.4 (scan_en)          161.1 (scan_en)          125.3 (scan_en)
+   ==============================  ==========  ===============  ======================  =======================  =======================  =======================
+
+.. table:: Release 1.2, worst port arcs
+
+   ==============================  ==========  ===============  ======================  =======================  =======================  =======================
+   Ports                           Mode        Figure           Budget (ps)             SS (ps)                  TT (ps)                  FF (ps)
+   ==============================  ==========  ===============  ======================  =======================  =======================  =======================
+   Descriptor inputs               functional  Setup            364 after ``clk``       25.7 (desc_valid)        7.7 (desc_valid)         0.5 (desc_valid)
+   Descriptor inputs               functional  Hold             0 after ``clk``         222.4 (desc_valid)       167.9 (desc_valid)       136.0 (desc_valid)
+   Descriptor and verdict outputs  functional  Clock to output  410 before ``clk``      513.7 (verdict_valid)    369.2 (verdict_valid)    286.7 (verdict_valid)
+   AXI inputs                      functional  Setup            910 after ``axi_clk``   477.3 (s_axi_araddr[7])  327.7 (s_axi_araddr[5])  243.0 (s_axi_araddr[5])
+   AXI inputs                      functional  Hold             0 after ``axi_clk``     248.4 (s_axi_araddr[3])  188.6 (s_axi_wdata[29])  154.9 (s_axi_wdata[29])
+   AXI outputs                     functional  Clock to output  910 before ``axi_clk``  560.6 (s_axi_rdata[13])  405.5 (s_axi_rvalid)     318.1 (s_axi_awready)
+   Scan inputs                     shift       Setup            2000 after ``clk``      -81.0 (scan_in[6])       -62.9 (scan_in[6])       -54.6 (scan_in[6])
+   Scan inputs                     shift       Hold             0 after ``clk``         222.4 (scan_in[4])       161.0 (scan_in[4])       129.8 (scan_in[4])
+   Scan outputs                    shift       Clock to output  2000 before ``clk``     580.0 (scan_out[5])      425.0 (scan_out[5])      336.2 (scan_out[5])
+   Scan enable                     shift       Setup            none                    297.3 (scan_en)          218.0 (scan_en)          185.6 (scan_en)
+   Scan enable                     shift       Hold             none                    232.4 (scan_en)          161.1 (scan_en)          125.3 (scan_en)
+   ==============================  ==========  ===============  ======================  =======================  =======================  =======================
+
+The grade's shift views start their output tables at 4.2504 fF, the load on
+the net of ``scan_out[7]`` alone, so its scan rows are read at that load
+(``--shift-load 4.2504``). Read at that load, release 1.2's shift views give
+clock-to-output figures up to 1.9 ps above those at 4 fF, and no other figure
+moves.
+
+.. table:: 400G grade, worst port arcs
+
+   ==============================  ==========  ===============  ======================  ========================  ========================  ========================
+   Ports                           Mode        Figure           Budget (ps)             SS (ps)                   TT (ps)                   FF (ps)
+   ==============================  ==========  ===============  ======================  ========================  ========================  ========================
+   Descriptor inputs               functional  Setup            331 after ``clk``       38.6 (desc_valid)         17.9 (desc_valid)         8.5 (desc_valid)
+   Descriptor inputs               functional  Hold             0 after ``clk``         222.2 (desc_data[10])     166.0 (desc_data[10])     137.5 (desc_data[10])
+   Descriptor and verdict outputs  functional  Clock to output  373 before ``clk``      538.4 (verdict_valid)     388.9 (verdict_valid)     304.5 (verdict_valid)
+   AXI inputs                      functional  Setup            827 after ``axi_clk``   351.9 (s_axi_araddr[13])  230.1 (s_axi_araddr[13])  165.1 (s_axi_araddr[13])
+   AXI inputs                      functional  Hold             0 after ``axi_clk``     241.6 (s_axi_wdata[30])   184.7 (s_axi_wdata[30])   152.8 (s_axi_wdata[29])
+   AXI outputs                     functional  Clock to output  827 before ``axi_clk``  621.6 (s_axi_bvalid)      450.3 (s_axi_bvalid)      353.6 (s_axi_bvalid)
+   Scan inputs                     shift       Setup            2000 after ``clk``      -88.2 (scan_in[7])        -72.9 (scan_in[7])        -62.8 (scan_in[7])
+   Scan inputs                     shift       Hold             0 after ``clk``         216.1 (scan_in[4])        163.0 (scan_in[4])        131.1 (scan_in[4])
+   Scan outputs                    shift       Clock to output  2000 before ``clk``     559.0 (scan_out[4])       402.6 (scan_out[4])       315.9 (scan_out[4])
+   Scan enable                     shift       Setup            none                    274.7 (scan_en)           184.9 (scan_en)           148.0 (scan_en)
+   Scan enable                     shift       Hold             none                    226.2 (scan_en)           160.5 (scan_en)           126.7 (scan_en)
+   ==============================  ==========  ===============  ======================  ========================  ========================  ========================
+
+.. note::
+
+   Release 1.3 is being laid out. Its worst arcs go here, printed by the same
+   command from its own views, and no figure of it is given until then.
+
+Generated tables
+~~~~~~~~~~~~~~~~
+
+``make port-tables`` prints a file for each release from its views as they
+stand. The file begins with the same worst-arc table and goes on with every
+port's figures at each corner, the clock insertion delay, the scan ports in
+shift mode and the pin column:
+
+.. list-table::
    :header-rows: 1
-   :widths: 20 16 16 16 14 14
 
-   * - Port
-     - Clock edge
-     - Clock to output, rise (ps)
-     - Clock to output, fall (ps)
-     - Setup (ps)
-     - Hold (ps)
-   * - ``desc_ready``
-     - ``clk`` rising
-     - 455.9
-     - 462.8
-     -
-     -
-   * - ``verdict_valid``
-     - ``clk`` rising
-     - 503.9
-     - 513.7
-     -
-     -
-   * - ``verdict_data``
-     - ``clk`` rising
-     - 444.1 ([46])
-     - 442.4 ([46])
-     -
-     -
-   * - ``s_axi_awready``
-     - ``axi_clk`` rising
-     - 556.5
-     - 555.4
-     -
-     -
-   * - ``s_axi_wready``
-     - ``axi_clk`` rising
-     - 555.8
-     - 554.6
-     -
-     -
-   * - ``s_axi_bresp``
-     - ``axi_clk`` rising
-     - 510.1 ([1])
-     - 505.6 ([1])
-     -
-     -
-   * - ``s_axi_bvalid``
-     - ``axi_clk`` rising
-     - 479.8
-     - 491.1
-     -
-     -
-   * - ``s_axi_arready``
-     - ``axi_clk`` rising
-     - 540.9
-     - 543.6
-     -
-     -
-   * - ``s_axi_rdata``
-     - ``axi_clk`` rising
-     - 560.6 ([13])
-     - 557.0 ([13])
-     -
-     -
-   * - ``s_axi_rresp``
-     - ``axi_clk`` rising
-     - 469.0 ([1])
-     - 465.3 ([1])
-     -
-     -
-   * - ``s_axi_rvalid``
-     - ``axi_clk`` rising
-     - 553.0
-     - 559.0
-     -
-     -
-   * - ``desc_valid``
-     - ``clk`` rising
-     -
-     -
-     - 25.7
-     - 222.4
-   * - ``desc_data``
-     - ``clk`` rising
-     -
-     -
-     - -103.4 ([7])
-     - 211.9 ([6])
-   * - ``s_axi_awaddr``
-     - ``axi_clk`` rising
-     -
-     -
-     - 291.9 ([6])
-     - 149.6 ([4])
-   * - ``s_axi_awvalid``
-     - ``axi_clk`` rising
-     -
-     -
-     - 107.6
-     - 230.7
-   * - ``s_axi_wdata``
-     - ``axi_clk`` rising
-     -
-     -
-     - 184.3 ([28])
-     - 246.5 ([27])
-   * - ``s_axi_wstrb``
-     - ``axi_clk`` rising
-     -
-     -
-     - 169.3 ([3])
-     - 215.7 ([3])
-   * - ``s_axi_wvalid``
-     - ``axi_clk`` rising
-     -
-     -
-     - 104.7
-     - 236.6
-   * - ``s_axi_bready``
-     - ``axi_clk`` rising
-     -
-     -
-     - -134.1
-     - 225.7
-   * - ``s_axi_araddr``
-     - ``axi_clk`` rising
-     -
-     -
-     - 477.3 ([7])
-     - 248.4 ([3])
-   * - ``s_axi_arvalid``
-     - ``axi_clk`` rising
-     -
-     -
-     - 120.0
-     - 236.6
-   * - ``s_axi_rready``
-     - ``axi_clk`` rising
-     -
-     -
-     - -118.1
-     - 203.2
+   * - Release
+     - Generated file
+     - Views read
+   * - 1.0
+     - ``doc/port_timing/1.0.rst``
+     - ``build/hhd/views``
+   * - 1.1
+     - ``doc/port_timing/1.1.rst``
+     - ``build/hhd-1.1/views``
+   * - 1.2
+     - ``doc/port_timing/1.2.rst``
+     - ``build/hhd-1.2/views``
+   * - 400G grade
+     - ``doc/port_timing/400g.rst``
+     - ``build/hhd-400g/views``
+   * - 1.3
+     - ``doc/port_timing/1.3.rst``, once its layout and views are built
+     - ``build/hhd-1.3/views``
 
-.. list-table:: Release 1.2, TT, 0.70 V, 25 C
-   :header-rows: 1
-   :widths: 20 16 16 16 14 14
+Printed from views that ``make views``, ``make eco-views``, ``make
+metal-views`` and ``make grade-views`` wrote anew from these layouts, the
+files of release 1.2 and the grade repeat every figure that runs views-1.2
+and grade-full1 had given.
 
-   * - Port
-     - Clock edge
-     - Clock to output, rise (ps)
-     - Clock to output, fall (ps)
-     - Setup (ps)
-     - Hold (ps)
-   * - ``desc_ready``
-     - ``clk`` rising
-     - 332.0
-     - 335.8
-     -
-     -
-   * - ``verdict_valid``
-     - ``clk`` rising
-     - 366.0
-     - 369.2
-     -
-     -
-   * - ``verdict_data``
-     - ``clk`` rising
-     - 319.4 ([46])
-     - 319.2 ([46])
-     -
-     -
-   * - ``s_axi_awready``
-     - ``axi_clk`` rising
-     - 402.0
-     - 404.8
-     -
-     -
-   * - ``s_axi_wready``
-     - ``axi_clk`` rising
-     - 401.2
-     - 404.0
-     -
-     -
-   * - ``s_axi_bresp``
-     - ``axi_clk`` rising
-     - 367.2 ([1])
-     - 366.9 ([1])
-     -
-     -
-   * - ``s_axi_bvalid``
-     - ``axi_clk`` rising
-     - 352.6
-     - 357.6
-     -
-     -
-   * - ``s_axi_arready``
-     - ``axi_clk`` rising
-     - 393.4
-     - 396.3
-     -
-     -
-   * - ``s_axi_rdata``
-     - ``axi_clk`` rising
-     - 400.6 ([13])
-     - 401.4 ([13])
-     -
-     -
-   * - ``s_axi_rresp``
-     - ``axi_clk`` rising
-     - 339.6 ([1])
-     - 339.1 ([1])
-     -
-     -
-   * - ``s_axi_rvalid``
-     - ``axi_clk`` rising
-     - 402.7
-     - 405.5
-     -
-     -
-   * - ``desc_valid``
-     - ``clk`` rising
-     -
-     -
-     - 7.7
-     - 167.9
-   * - ``desc_data``
-     - ``clk`` rising
-     -
-     -
-     - -85.7 ([7])
-     - 162.3 ([6])
-   * - ``s_axi_awaddr``
-     - ``axi_clk`` rising
-     -
-     -
-     - 182.3 ([7])
-     - 116.7 ([4])
-   * - ``s_axi_awvalid``
-     - ``axi_clk`` rising
-     -
-     -
-     - 66.1
-     - 175.1
-   * - ``s_axi_wdata``
-     - ``axi_clk`` rising
-     -
-     -
-     - 124.7 ([28])
-     - 188.6 ([29])
-   * - ``s_axi_wstrb``
-     - ``axi_clk`` rising
-     -
-     -
-     - 102.8 ([0])
-     - 165.5 ([3])
-   * - ``s_axi_wvalid``
-     - ``axi_clk`` rising
-     -
-     -
-     - 61.2
-     - 180.8
-   * - ``s_axi_bready``
-     - ``axi_clk`` rising
-     -
-     -
-     - -109.5
-     - 171.9
-   * - ``s_axi_araddr``
-     - ``axi_clk`` rising
-     -
-     -
-     - 327.7 ([5])
-     - 186.9 ([3])
-   * - ``s_axi_arvalid``
-     - ``axi_clk`` rising
-     -
-     -
-     - 76.4
-     - 180.4
-   * - ``s_axi_rready``
-     - ``axi_clk`` rising
-     -
-     -
-     - -96.2
-     - 157.9
+Changes between releases
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Release 1.2, FF, 0.77 V, 0 C
-   :header-rows: 1
-   :widths: 20 16 16 16 14 14
+Each release must be timed with its own views. The largest moves at SS were
+as follows, and the generated files give every figure.
 
-   * - Port
-     - Clock edge
-     - Clock to output, rise (ps)
-     - Clock to output, fall (ps)
-     - Setup (ps)
-     - Hold (ps)
-   * - ``desc_ready``
-     - ``clk`` rising
-     - 260.2
-     - 262.6
-     -
-     -
-   * - ``verdict_valid``
-     - ``clk`` rising
-     - 285.7
-     - 286.7
-     -
-     -
-   * - ``verdict_data``
-     - ``clk`` rising
-     - 248.1 ([46])
-     - 248.4 ([46])
-     -
-     -
-   * - ``s_axi_awready``
-     - ``axi_clk`` rising
-     - 314.6
-     - 318.1
-     -
-     -
-   * - ``s_axi_wready``
-     - ``axi_clk`` rising
-     - 313.8
-     - 317.2
-     -
-     -
-   * - ``s_axi_bresp``
-     - ``axi_clk`` rising
-     - 285.6 ([1])
-     - 286.6 ([1])
-     -
-     -
-   * - ``s_axi_bvalid``
-     - ``axi_clk`` rising
-     - 279.3
-     - 281.9
-     -
-     -
-   * - ``s_axi_arready``
-     - ``axi_clk`` rising
-     - 308.5
-     - 311.5
-     -
-     -
-   * - ``s_axi_rdata``
-     - ``axi_clk`` rising
-     - 308.5 ([13])
-     - 310.2 ([13])
-     -
-     -
-   * - ``s_axi_rresp``
-     - ``axi_clk`` rising
-     - 265.9 ([1])
-     - 266.4 ([1])
-     -
-     -
-   * - ``s_axi_rvalid``
-     - ``axi_clk`` rising
-     - 315.5
-     - 317.2
-     -
-     -
-   * - ``desc_valid``
-     - ``clk`` rising
-     -
-     -
-     - 0.5
-     - 136.0
-   * - ``desc_data``
-     - ``clk`` rising
-     -
-     -
-     - -74.5 ([7])
-     - 133.8 ([6])
-   * - ``s_axi_awaddr``
-     - ``axi_clk`` rising
-     -
-     -
-     - 122.0 ([7])
-     - 98.7 ([4])
-   * - ``s_axi_awvalid``
-     - ``axi_clk`` rising
-     -
-     -
-     - 46.5
-     - 145.0
-   * - ``s_axi_wdata``
-     - ``axi_clk`` rising
-     -
-     -
-     - 92.5 ([28])
-     - 154.9 ([29])
-   * - ``s_axi_wstrb``
-     - ``axi_clk`` rising
-     -
-     -
-     - 76.3 ([0])
-     - 136.4 ([3])
-   * - ``s_axi_wvalid``
-     - ``axi_clk`` rising
-     -
-     -
-     - 41.9
-     - 150.2
-   * - ``s_axi_bready``
-     - ``axi_clk`` rising
-     -
-     -
-     - -92.9
-     - 144.2
-   * - ``s_axi_araddr``
-     - ``axi_clk`` rising
-     -
-     -
-     - 243.0 ([5])
-     - 154.2 ([3])
-   * - ``s_axi_arvalid``
-     - ``axi_clk`` rising
-     -
-     -
-     - 56.6
-     - 150.1
-   * - ``s_axi_rready``
-     - ``axi_clk`` rising
-     -
-     -
-     - -82.2
-     - 133.8
+- Release 1.0 to 1.1: the setup time of ``s_axi_awaddr`` rose by 128.0 ps and
+  its hold time fell by 32.6 ps, because the write response decode behind it
+  also recognizes ``CONTROL``. The setup time of ``desc_valid`` fell by
+  31.5 ps and the clock to output of ``desc_ready`` rose by 22.0 ps. Every
+  other figure moved by at most 20.2 ps. In shift mode only the setup time of
+  ``scan_en`` against ``axi_clk`` moved by more than 1 ps (1.7 ps at SS).
+- Release 1.1 to 1.2: the setup time of ``s_axi_araddr`` rose by 37.1 ps
+  (28.5 ps at TT, 19.9 ps at FF) and that of ``s_axi_arvalid`` by 7.8 ps,
+  because bit 8 of the read data, the bit of the ``ID`` version that changes
+  from 2 to 3, now passes a spare AO21 ahead of its register. The clock to
+  output of ``verdict_valid`` rose by up to 1.0 ps, because a new wire beside
+  a net on its path adds 0.2 fF to it. Every other figure, the clock
+  insertion delay and the whole shift mode included, is within 0.05 ps of
+  1.1.
+- Release 1.2 to the 400G grade: the grade is a new layout, so its figures
+  move in both directions. The clock to output of ``s_axi_bvalid`` rose by
+  141.8 ps and the setup time of ``s_axi_arvalid`` by 138.4 ps, while the
+  setup times of ``s_axi_awaddr`` and ``s_axi_araddr`` fell by 127.7 and
+  125.4 ps. Every descriptor and verdict figure is within 34.5 ps of release
+  1.2's, the largest move being the clock to output of ``verdict_valid``.
 
-The clock insertion delay, from the minimum and maximum clock-tree-path arcs
-of the same views, is as follows. It is the same as in the views of release
-1.1.
-
-.. list-table:: Clock insertion delay, release 1.2
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - Corner
-     - ``clk`` insertion (ps)
-     - ``axi_clk`` insertion (ps)
-   * - SS
-     - 139.3 to 322.8
-     - 290.7 to 354.0
-   * - TT
-     - 105.6 to 233.0
-     - 218.0 to 249.1
-   * - FF
-     - 85.7 to 183.7
-     - 176.2 to 194.1
-
-The low end of the ``clk`` range is at the SRAM clock pins, which are clocked
-ahead of their lane registers.
+Pins without arcs
+~~~~~~~~~~~~~~~~~
 
 The views have no arc for the following pins, and the script fails on any
 other bit of the tabled ports without its arcs:
 
 - ``desc_data[49:48]`` and ``desc_data[63:56]``, which the block never reads.
 - Bit 0 of ``s_axi_bresp`` and ``s_axi_rresp``, which is constant 0.
-- ``scan_en``, which the functional constraints hold low.
+- ``scan_en`` in the functional views, which the functional constraints hold
+  low.
 
 ``rst_n`` and ``axi_rst_n`` have a setup arc only, because their hold is not
-checked at the synchronizers. These views are written with the functional
-constraints. Shift mode has Liberty views of its own, given under Scan.
+checked at the synchronizers.
 
-400G grade
-~~~~~~~~~~
+Clock arrival
+~~~~~~~~~~~~~
 
-The grade's tables were printed by the same script from its own views in
-``build/hhd-400g/views``, which ``make grade-views`` wrote from the layout of
-run grade-full1:
+The clock insertion delay of each release is tabled in its generated file,
+from the minimum and maximum clock-tree-path arcs of the views. The low end of
+the ``clk`` range is at the SRAM clock pins, which are clocked ahead of their
+lane registers.
 
-::
-
-    scripts/port_timing.py build/hhd-400g/views/hhd_{ss,tt,ff}.lib --def build/hhd-400g/final/hhd.def
-
-They are read as release 1.2's tables above, at the same transition and load
-and with the same conventions, and the same pins have no arc.
-
-``make grade-view-signoff`` compared the grade's SS views with sign-off's
-timing of the block by the method of the run record Liberty views timed as
-sign-off. Every port arc of both modes came within 1.0 ps, and the largest
-difference is +0.77 ps, at the setup time of ``s_axi_wdata[29]`` (reports
-``compare_func.rpt`` and ``compare_shift.rpt`` in
-``build/hhd-400g/analysis/view-signoff``). None of the worst port paths of
-that comparison passes an SRAM.
-
-The grade is a new layout, so its figures differ from release 1.2's in both
-directions. At SS the largest moves are at the AXI ports. The clock to output
-of ``s_axi_bvalid`` rose by 141.8 ps and the setup time of ``s_axi_arvalid``
-by 138.4 ps, while the setup times of ``s_axi_awaddr`` and ``s_axi_araddr``
-fell by 127.7 and 125.4 ps. Every descriptor and verdict figure is within
-34.5 ps of release 1.2's, the largest move being the clock to output of
-``verdict_valid``.
-
-.. list-table:: 400G grade, SS, 0.63 V, 100 C
-   :header-rows: 1
-   :widths: 20 16 16 16 14 14
-
-   * - Port
-     - Clock edge
-     - Clock to output, rise (ps)
-     - Clock to output, fall (ps)
-     - Setup (ps)
-     - Hold (ps)
-   * - ``desc_ready``
-     - ``clk`` rising
-     - 430.0
-     - 431.5
-     -
-     -
-   * - ``verdict_valid``
-     - ``clk`` rising
-     - 538.4
-     - 534.1
-     -
-     -
-   * - ``verdict_data``
-     - ``clk`` rising
-     - 438.2 ([38])
-     - 436.5 ([38])
-     -
-     -
-   * - ``s_axi_awready``
-     - ``axi_clk`` rising
-     - 592.9
-     - 585.4
-     -
-     -
-   * - ``s_axi_wready``
-     - ``axi_clk`` rising
-     - 591.6
-     - 584.5
-     -
-     -
-   * - ``s_axi_bresp``
-     - ``axi_clk`` rising
-     - 451.7 ([1])
-     - 448.0 ([1])
-     -
-     -
-   * - ``s_axi_bvalid``
-     - ``axi_clk`` rising
-     - 621.6
-     - 614.6
-     -
-     -
-   * - ``s_axi_arready``
-     - ``axi_clk`` rising
-     - 514.8
-     - 514.8
-     -
-     -
-   * - ``s_axi_rdata``
-     - ``axi_clk`` rising
-     - 547.7 ([14])
-     - 543.4 ([14])
-     -
-     -
-   * - ``s_axi_rresp``
-     - ``axi_clk`` rising
-     - 492.1 ([1])
-     - 490.6 ([1])
-     -
-     -
-   * - ``s_axi_rvalid``
-     - ``axi_clk`` rising
-     - 613.2
-     - 607.3
-     -
-     -
-   * - ``desc_valid``
-     - ``clk`` rising
-     -
-     -
-     - 38.6
-     - 207.4
-   * - ``desc_data``
-     - ``clk`` rising
-     -
-     -
-     - -111.2 ([19])
-     - 222.2 ([10])
-   * - ``s_axi_awaddr``
-     - ``axi_clk`` rising
-     -
-     -
-     - 164.2 ([13])
-     - 160.1 ([5])
-   * - ``s_axi_awvalid``
-     - ``axi_clk`` rising
-     -
-     -
-     - 44.1
-     - 211.9
-   * - ``s_axi_wdata``
-     - ``axi_clk`` rising
-     -
-     -
-     - 130.4 ([28])
-     - 241.6 ([30])
-   * - ``s_axi_wstrb``
-     - ``axi_clk`` rising
-     -
-     -
-     - 265.9 ([2])
-     - 217.2 ([3])
-   * - ``s_axi_wvalid``
-     - ``axi_clk`` rising
-     -
-     -
-     - 37.8
-     - 220.9
-   * - ``s_axi_bready``
-     - ``axi_clk`` rising
-     -
-     -
-     - -139.8
-     - 221.6
-   * - ``s_axi_araddr``
-     - ``axi_clk`` rising
-     -
-     -
-     - 351.9 ([13])
-     - 239.7 ([7])
-   * - ``s_axi_arvalid``
-     - ``axi_clk`` rising
-     -
-     -
-     - 258.4
-     - 223.7
-   * - ``s_axi_rready``
-     - ``axi_clk`` rising
-     -
-     -
-     - -111.0
-     - 207.1
-
-.. list-table:: 400G grade, TT, 0.70 V, 25 C
-   :header-rows: 1
-   :widths: 20 16 16 16 14 14
-
-   * - Port
-     - Clock edge
-     - Clock to output, rise (ps)
-     - Clock to output, fall (ps)
-     - Setup (ps)
-     - Hold (ps)
-   * - ``desc_ready``
-     - ``clk`` rising
-     - 310.8
-     - 313.5
-     -
-     -
-   * - ``verdict_valid``
-     - ``clk`` rising
-     - 388.8
-     - 388.9
-     -
-     -
-   * - ``verdict_data``
-     - ``clk`` rising
-     - 319.9 ([38])
-     - 319.7 ([38])
-     -
-     -
-   * - ``s_axi_awready``
-     - ``axi_clk`` rising
-     - 431.2
-     - 430.3
-     -
-     -
-   * - ``s_axi_wready``
-     - ``axi_clk`` rising
-     - 429.9
-     - 429.4
-     -
-     -
-   * - ``s_axi_bresp``
-     - ``axi_clk`` rising
-     - 329.9 ([1])
-     - 329.8 ([1])
-     -
-     -
-   * - ``s_axi_bvalid``
-     - ``axi_clk`` rising
-     - 450.3
-     - 448.8
-     -
-     -
-   * - ``s_axi_arready``
-     - ``axi_clk`` rising
-     - 377.4
-     - 378.3
-     -
-     -
-   * - ``s_axi_rdata``
-     - ``axi_clk`` rising
-     - 392.4 ([14])
-     - 392.2 ([14])
-     -
-     -
-   * - ``s_axi_rresp``
-     - ``axi_clk`` rising
-     - 356.5 ([1])
-     - 356.2 ([1])
-     -
-     -
-   * - ``s_axi_rvalid``
-     - ``axi_clk`` rising
-     - 443.7
-     - 442.6
-     -
-     -
-   * - ``desc_valid``
-     - ``clk`` rising
-     -
-     -
-     - 17.9
-     - 156.3
-   * - ``desc_data``
-     - ``clk`` rising
-     -
-     -
-     - -90.5 ([19])
-     - 166.0 ([10])
-   * - ``s_axi_awaddr``
-     - ``axi_clk`` rising
-     -
-     -
-     - 99.1 ([13])
-     - 126.1 ([5])
-   * - ``s_axi_awvalid``
-     - ``axi_clk`` rising
-     -
-     -
-     - 23.7
-     - 162.3
-   * - ``s_axi_wdata``
-     - ``axi_clk`` rising
-     -
-     -
-     - 86.9 ([28])
-     - 184.7 ([30])
-   * - ``s_axi_wstrb``
-     - ``axi_clk`` rising
-     -
-     -
-     - 167.6 ([2])
-     - 166.0 ([3])
-   * - ``s_axi_wvalid``
-     - ``axi_clk`` rising
-     -
-     -
-     - 15.2
-     - 171.2
-   * - ``s_axi_bready``
-     - ``axi_clk`` rising
-     -
-     -
-     - -113.6
-     - 170.6
-   * - ``s_axi_araddr``
-     - ``axi_clk`` rising
-     -
-     -
-     - 230.1 ([13])
-     - 183.3 ([7])
-   * - ``s_axi_arvalid``
-     - ``axi_clk`` rising
-     -
-     -
-     - 167.2
-     - 172.1
-   * - ``s_axi_rready``
-     - ``axi_clk`` rising
-     -
-     -
-     - -92.0
-     - 162.4
-
-.. list-table:: 400G grade, FF, 0.77 V, 0 C
-   :header-rows: 1
-   :widths: 20 16 16 16 14 14
-
-   * - Port
-     - Clock edge
-     - Clock to output, rise (ps)
-     - Clock to output, fall (ps)
-     - Setup (ps)
-     - Hold (ps)
-   * - ``desc_ready``
-     - ``clk`` rising
-     - 242.2
-     - 245.4
-     -
-     -
-   * - ``verdict_valid``
-     - ``clk`` rising
-     - 302.7
-     - 304.5
-     -
-     -
-   * - ``verdict_data``
-     - ``clk`` rising
-     - 251.4 ([38])
-     - 251.6 ([38])
-     -
-     -
-   * - ``s_axi_awready``
-     - ``axi_clk`` rising
-     - 339.3
-     - 341.8
-     -
-     -
-   * - ``s_axi_wready``
-     - ``axi_clk`` rising
-     - 338.1
-     - 340.8
-     -
-     -
-   * - ``s_axi_bresp``
-     - ``axi_clk`` rising
-     - 260.3 ([1])
-     - 261.4 ([1])
-     -
-     -
-   * - ``s_axi_bvalid``
-     - ``axi_clk`` rising
-     - 352.4
-     - 353.6
-     -
-     -
-   * - ``s_axi_arready``
-     - ``axi_clk`` rising
-     - 298.5
-     - 300.8
-     -
-     -
-   * - ``s_axi_rdata``
-     - ``axi_clk`` rising
-     - 302.7 ([14])
-     - 304.2 ([14])
-     -
-     -
-   * - ``s_axi_rresp``
-     - ``axi_clk`` rising
-     - 279.1 ([1])
-     - 279.2 ([1])
-     -
-     -
-   * - ``s_axi_rvalid``
-     - ``axi_clk`` rising
-     - 346.7
-     - 348.0
-     -
-     -
-   * - ``desc_valid``
-     - ``clk`` rising
-     -
-     -
-     - 8.5
-     - 128.4
-   * - ``desc_data``
-     - ``clk`` rising
-     -
-     -
-     - -76.2 ([19])
-     - 137.5 ([10])
-   * - ``s_axi_awaddr``
-     - ``axi_clk`` rising
-     -
-     -
-     - 65.7 ([13])
-     - 109.2 ([5])
-   * - ``s_axi_awvalid``
-     - ``axi_clk`` rising
-     -
-     -
-     - 14.5
-     - 136.2
-   * - ``s_axi_wdata``
-     - ``axi_clk`` rising
-     -
-     -
-     - 63.9 ([28])
-     - 152.8 ([29])
-   * - ``s_axi_wstrb``
-     - ``axi_clk`` rising
-     -
-     -
-     - 117.8 ([2])
-     - 137.6 ([3])
-   * - ``s_axi_wvalid``
-     - ``axi_clk`` rising
-     -
-     -
-     - 6.6
-     - 144.3
-   * - ``s_axi_bready``
-     - ``axi_clk`` rising
-     -
-     -
-     - -95.9
-     - 144.1
-   * - ``s_axi_araddr``
-     - ``axi_clk`` rising
-     -
-     -
-     - 165.1 ([13])
-     - 152.3 ([7])
-   * - ``s_axi_arvalid``
-     - ``axi_clk`` rising
-     -
-     -
-     - 117.5
-     - 143.7
-   * - ``s_axi_rready``
-     - ``axi_clk`` rising
-     -
-     -
-     - -78.9
-     - 137.7
-
-.. list-table:: Clock insertion delay, 400G grade
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - Corner
-     - ``clk`` insertion (ps)
-     - ``axi_clk`` insertion (ps)
-   * - SS
-     - 139.9 to 315.4
-     - 288.9 to 354.0
-   * - TT
-     - 105.7 to 233.9
-     - 216.7 to 251.4
-   * - FF
-     - 85.2 to 188.2
-     - 175.1 to 196.6
-
-At sign-off (run grade-full1) the mean clock arrival at the block's
-registers, from which the port budgets count, was as follows. Shift mode gave
-the same figures.
+At sign-off (run grade-full1) the mean clock arrival at the grade's
+registers, from which its port budgets count, was as follows, in both modes.
 
 .. list-table:: Mean clock arrival, 400G grade
    :header-rows: 1
-   :widths: 20 40 40
 
    * - Corner
      - ``clk`` (ps)
@@ -1485,70 +556,26 @@ test patterns must be generated from the grade's own netlist. A shift
 simulation of the grade's final netlist passed 256 bits through every chain
 (``make grade-scan-shift``).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 14 14 14 14 34
+.. table:: Scan chains
 
-   * - Chain
-     - Flops, 1.2
-     - Spare flops, 1.2
-     - Flops, 400G grade
-     - Spare flops, 400G grade
-     - Clock
-   * - 0
-     - 397
-     - 2
-     - 396
-     - 1
-     - ``clk``
-   * - 1
-     - 397
-     - 2
-     - 397
-     - 2
-     - ``clk``
-   * - 2
-     - 395
-     - 0
-     - 396
-     - 1
-     - ``clk``
-   * - 3
-     - 399
-     - 4
-     - 398
-     - 3
-     - ``clk``
-   * - 4
-     - 397
-     - 1
-     - 396
-     - 1
-     - ``clk``
-   * - 5
-     - 396
-     - 1
-     - 399
-     - 4
-     - ``clk``
-   * - 6
-     - 396
-     - 2
-     - 395
-     - 0
-     - ``clk``, then ``axi_clk`` after the lockup latch
-   * - 7
-     - 398
-     - 3
-     - 398
-     - 3
-     - ``axi_clk``
+   =====  ==========  ================  =================  =======================  ================================================
+   Chain  Flops, 1.2  Spare flops, 1.2  Flops, 400G grade  Spare flops, 400G grade  Clock
+   =====  ==========  ================  =================  =======================  ================================================
+   0      397         2                 396                1                        ``clk``
+   1      397         2                 397                2                        ``clk``
+   2      395         0                 396                1                        ``clk``
+   3      399         4                 398                3                        ``clk``
+   4      397         1                 396                1                        ``clk``
+   5      396         1                 399                4                        ``clk``
+   6      396         2                 395                0                        ``clk``, then ``axi_clk`` after the lockup latch
+   7      398         3                 398                3                        ``axi_clk``
+   =====  ==========  ================  =================  =======================  ================================================
 
 In shift mode the chip must:
 
-- Hold ``scan_en`` high for the whole shift, and meet its setup and hold in
-  the shift-mode table below where it rises before the first shift edge and
-  where it falls after the last.
+- Hold ``scan_en`` high for the whole shift, and meet its setup and hold
+  (see Shift-mode views) where it rises before the first shift edge and where
+  it falls after the last.
 - Run ``clk`` and ``axi_clk`` at 100 MHz with their rising edges together,
   within the 20 ps skew of functional mode. One chain passes from the ``clk``
   registers to the ``axi_clk`` registers through a lockup latch, and the shift
@@ -1597,254 +624,34 @@ least 364 ps of input delay and 410 ps of output delay in release 1.2, and to
 331 and 373 ps in the grade, with a BUFx4 driving each input and 4 fF on each
 output.
 
-Shift-mode timing at the scan pins
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Shift-mode views
+~~~~~~~~~~~~~~~~
 
-``make metal-views`` and ``make grade-views`` write a shift-mode Liberty view
-for each corner
+The view targets write a shift-mode Liberty view for each corner
 (``hhd_shift_ss.lib``, ``hhd_shift_tt.lib`` and ``hhd_shift_ff.lib``), one
 corner a session, from the shift constraints without their driving cells, as
 the functional views are written. The shift views also leave out the case
 analysis that holds ``scan_en`` high, so that ``scan_en`` keeps its setup and
 hold arcs to the scan flops and clock gates. The ``scan_in`` and ``scan_out``
 arcs come out the same with ``scan_en`` held high, which we compared at SS on
-releases 1.0 and 1.1.
-Chip integration should take the scan pins from these views and every other
-pin from the functional ones.
+releases 1.0 and 1.1. Chip integration should take the scan pins from these
+views and every other pin from the functional ones.
 
-The table was printed by ``scripts/port_timing.py`` from the shift views of
-the release 1.2 layout (run views-1.2). It is the same table as that of
-release 1.1 (run views-timer-1), with no figure more than 0.01 ps apart.
-
-::
-
-    scripts/port_timing.py --shift build/hhd-1.2/views/hhd_shift_{ss,tt,ff}.lib
-
-It is read as the functional tables are, at 20 ps of transition and 4 fF, in
-ps from the rising edge at the clock pin. Each port's bits are grouped by the
-clock that times them, and the bit that sets a figure is given in brackets.
-Chain 6 passes from ``clk`` to ``axi_clk`` through the lockup latch and chain
-7 lies in ``axi_clk`` alone, so ``scan_in[7]`` and ``scan_out[7:6]`` are timed
-against ``axi_clk``. ``scan_en`` reaches scan flops in both domains and has a
-setup and a hold against each clock. No arc passes an SRAM.
-
-.. list-table:: Scan ports in shift mode, release 1.2
-   :header-rows: 1
-   :widths: 14 18 16 22 10 10 10
-
-   * - Port
-     - Bits
-     - Clock edge
-     - Figure
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
-   * - ``scan_in``
-     - [0] to [6]
-     - ``clk`` rising
-     - Setup
-     - -81.0 ([6])
-     - -62.9 ([6])
-     - -54.6 ([6])
-   * - ``scan_in``
-     - [0] to [6]
-     - ``clk`` rising
-     - Hold
-     - 222.4 ([4])
-     - 161.0 ([4])
-     - 129.8 ([4])
-   * - ``scan_in``
-     - [7]
-     - ``axi_clk`` rising
-     - Setup
-     - -109.8
-     - -87.4
-     - -75.0
-   * - ``scan_in``
-     - [7]
-     - ``axi_clk`` rising
-     - Hold
-     - 197.7
-     - 150.0
-     - 124.3
-   * - ``scan_out``
-     - [0] to [5]
-     - ``clk`` rising
-     - Clock to output, rise
-     - 573.4 ([5])
-     - 417.8 ([5])
-     - 329.0 ([5])
-   * - ``scan_out``
-     - [0] to [5]
-     - ``clk`` rising
-     - Clock to output, fall
-     - 580.0 ([5])
-     - 425.0 ([5])
-     - 336.2 ([5])
-   * - ``scan_out``
-     - [6], [7]
-     - ``axi_clk`` rising
-     - Clock to output, rise
-     - 540.7 ([6])
-     - 392.8 ([6])
-     - 306.8 ([6])
-   * - ``scan_out``
-     - [6], [7]
-     - ``axi_clk`` rising
-     - Clock to output, fall
-     - 546.3 ([6])
-     - 394.6 ([6])
-     - 306.8 ([6])
-   * - ``scan_en``
-     -
-     - ``clk`` rising
-     - Setup
-     - 297.3
-     - 218.0
-     - 185.6
-   * - ``scan_en``
-     -
-     - ``clk`` rising
-     - Hold
-     - 222.4
-     - 152.9
-     - 117.2
-   * - ``scan_en``
-     -
-     - ``axi_clk`` rising
-     - Setup
-     - 215.8
-     - 158.0
-     - 133.8
-   * - ``scan_en``
-     -
-     - ``axi_clk`` rising
-     - Hold
-     - 232.4
-     - 161.1
-     - 125.3
+The worst scan arcs of each release are tabled under Port timing, and the
+generated files give each scan port's bits grouped by the clock that times
+them. Chain 6 passes from ``clk`` to ``axi_clk`` through the lockup latch and
+chain 7 lies in ``axi_clk`` alone, so ``scan_in[7]`` and ``scan_out[7:6]``
+are timed against ``axi_clk``. ``scan_en`` reaches scan flops in both domains
+and has a setup and a hold against each clock. No scan arc of release 1.2 or
+the grade passes an SRAM.
 
 As at the functional inputs, the long hold times and negative setup times
 follow from the clock insertion delay inside the block. At 100 MHz the setup
-and clock-to-output figures are far inside the shift cycle. The slow clock does
-not ease hold, so the chip must check hold at ``scan_in`` and ``scan_en`` at
-every corner. The script fails on a view in which
-any scan bit or ``scan_en`` has no arc, which is the case for a view written
-with ``scan_en`` held constant.
-
-From release 1.0 to 1.1 only the setup time of ``scan_en`` against
-``axi_clk`` had moved by more than 1 ps, rising by 1.7 ps at SS, 1.4 ps at TT
-and 1.2 ps at FF.
-
-The grade's table was printed from its own shift views. In those views
-``scan_out[7]`` carries 4.25 fF on its own net, more than the 4 fF at which
-the other tables are read, and its arc tables start at that load. The
-grade's table is therefore read at 4.2504 fF:
-
-::
-
-    scripts/port_timing.py --shift --load 4.2504 build/hhd-400g/views/hhd_shift_{ss,tt,ff}.lib
-
-Read at that load, release 1.2's shift views give clock-to-output figures
-up to 1.9 ps above its table, and no other figure moves. The
-grade's shift-mode arcs came within 1.0 ps of sign-off in the comparison
-given under Port timing, and none of them passes an SRAM.
-
-.. list-table:: Scan ports in shift mode, 400G grade
-   :header-rows: 1
-   :widths: 14 18 16 22 10 10 10
-
-   * - Port
-     - Bits
-     - Clock edge
-     - Figure
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
-   * - ``scan_in``
-     - [0] to [6]
-     - ``clk`` rising
-     - Setup
-     - -89.9 ([3])
-     - -80.7 ([3])
-     - -69.5 ([3])
-   * - ``scan_in``
-     - [0] to [6]
-     - ``clk`` rising
-     - Hold
-     - 216.1 ([4])
-     - 163.0 ([4])
-     - 131.1 ([4])
-   * - ``scan_in``
-     - [7]
-     - ``axi_clk`` rising
-     - Setup
-     - -88.2
-     - -72.9
-     - -62.8
-   * - ``scan_in``
-     - [7]
-     - ``axi_clk`` rising
-     - Hold
-     - 188.1
-     - 142.7
-     - 116.4
-   * - ``scan_out``
-     - [0] to [5]
-     - ``clk`` rising
-     - Clock to output, rise
-     - 559.0 ([4])
-     - 402.6 ([4])
-     - 313.8 ([4])
-   * - ``scan_out``
-     - [0] to [5]
-     - ``clk`` rising
-     - Clock to output, fall
-     - 544.6 ([4])
-     - 400.5 ([4])
-     - 315.9 ([4])
-   * - ``scan_out``
-     - [6], [7]
-     - ``axi_clk`` rising
-     - Clock to output, rise
-     - 516.2 ([6])
-     - 377.5 ([6])
-     - 296.8 ([6])
-   * - ``scan_out``
-     - [6], [7]
-     - ``axi_clk`` rising
-     - Clock to output, fall
-     - 518.9 ([6])
-     - 377.4 ([6])
-     - 295.9 ([6])
-   * - ``scan_en``
-     -
-     - ``clk`` rising
-     - Setup
-     - 274.7
-     - 184.9
-     - 148.0
-   * - ``scan_en``
-     -
-     - ``clk`` rising
-     - Hold
-     - 215.5
-     - 155.0
-     - 124.9
-   * - ``scan_en``
-     -
-     - ``axi_clk`` rising
-     - Setup
-     - 149.6
-     - 114.6
-     - 97.2
-   * - ``scan_en``
-     -
-     - ``axi_clk`` rising
-     - Hold
-     - 226.2
-     - 160.5
-     - 126.7
+and clock-to-output figures are far inside the shift cycle. The slow clock
+does not ease hold, so the chip must check hold at ``scan_in`` and
+``scan_en`` at every corner. The script fails on a view in which any scan bit
+or ``scan_en`` has no arc, which is the case for a view written with
+``scan_en`` held constant.
 
 Power
 -----

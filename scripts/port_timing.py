@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import re
+import shlex
 import sys
+import textwrap
 from bisect import bisect_right
 
 # PORTS
@@ -33,6 +36,7 @@ INPUTS = [
 ]
 CLOCKS = ["clk", "axi_clk"]
 UNTABLED = [("clk", 1), ("rst_n", 1), ("axi_clk", 1), ("axi_rst_n", 1), ("scan_en", 1), ("scan_in", 8), ("scan_out", 8)]
+WIDTHS = dict(OUTPUTS + INPUTS + UNTABLED)
 
 # Bits that the block never reads or that are tied to 0 have no arc in the timing model. Any
 # other bit without its arcs is an error, and so is an arc on one of these bits.
@@ -321,12 +325,18 @@ def clock_name(clock):
     return f"``{pin}`` {edge}"
 
 
-def list_table(title, widths, header, rows):
-    lines = [f".. list-table:: {title}", "   :header-rows: 1", f"   :widths: {' '.join(map(str, widths))}", ""]
-    for row in [header] + rows:
-        lines.append(f"   * - {row[0]}")
-        lines.extend(f"     - {item}" if item else "     -" for item in row[1:])
-    return lines + [""]
+def table(title, header, rows):
+    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
+    rule = "   " + "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return ("   " + "  ".join(item.ljust(width) for item, width in zip(row, widths))).rstrip()
+
+    return [f".. table:: {title}", "", rule, line(header), rule] + [line(row) for row in rows] + [rule, ""]
+
+
+def titled(release, text):
+    return f"{release}, {text}" if release else text[0].upper() + text[1:]
 
 
 def expected_ports():
@@ -340,30 +350,42 @@ def check_ports(found, path):
         raise Fault(f"{path}: ports missing {missing or 'none'}, ports not expected {extra or 'none'}")
 
 
-def port_table(model):
-    rows = []
+def port_figures(model):
+    figures = {}
     for name, width in OUTPUTS:
         clock, found = worst_over_bits(model, name, width, {"rising_edge", "falling_edge"},
                                        ["cell_rise", "cell_fall"], max)
-        rows.append([f"``{name}``", clock_name(clock), cell(found["cell_rise"]), cell(found["cell_fall"]), "", ""])
+        figures[name] = {"clock": clock, "rise": found["cell_rise"], "fall": found["cell_fall"]}
     for name, width in INPUTS:
-        figures = []
+        figures[name] = {}
         clocks = set()
         for check in ("setup", "hold"):
             clock, found = worst_over_bits(model, name, width, {f"{check}_rising", f"{check}_falling"},
                                            ["rise_constraint", "fall_constraint"], max)
             clocks.add(clock[0])
-            figures.append(max(found.values(), key=lambda figure: figure[0]))
+            figures[name][check] = max(found.values(), key=lambda figure: figure[0])
+            figures[name]["clock"] = clock
         if len(clocks) != 1:
             raise Fault(f"{model.path}: setup and hold of {name} are against {', '.join(sorted(clocks))}")
-        rows.append([f"``{name}``", clock_name(clock), "", "", cell(figures[0]), cell(figures[1])])
-    title = f"{model.corner}, {model.voltage:.2f} V, {model.temperature:g} C"
+    return figures
+
+
+def port_table(model, release):
+    figures = port_figures(model)
+    rows = []
+    for name, _ in OUTPUTS:
+        port = figures[name]
+        rows.append([f"``{name}``", clock_name(port["clock"]), cell(port["rise"]), cell(port["fall"]), "", ""])
+    for name, _ in INPUTS:
+        port = figures[name]
+        rows.append([f"``{name}``", clock_name(port["clock"]), "", "", cell(port["setup"]), cell(port["hold"])])
+    title = titled(release, f"{model.corner}, {model.voltage:.2f} V, {model.temperature:g} C")
     header = ["Port", "Clock edge", "Clock to output, rise (ps)", "Clock to output, fall (ps)",
               "Setup (ps)", "Hold (ps)"]
-    return list_table(title, [20, 16, 16, 16, 14, 14], header, rows)
+    return table(title, header, rows)
 
 
-def insertion_table(models):
+def insertion_table(models, release):
     rows = []
     for model in models:
         row = [model.corner]
@@ -377,7 +399,7 @@ def insertion_table(models):
             row.append(f"{figures[0]:.1f} to {figures[1]:.1f}")
         rows.append(row)
     header = ["Corner"] + [f"``{clock}`` insertion (ps)" for clock in CLOCKS]
-    return list_table("Clock insertion delay", [20, 40, 40], header, rows)
+    return table(titled(release, "clock insertion delay"), header, rows)
 
 
 # SHIFT MODE
@@ -438,7 +460,7 @@ def bit_list(numbers):
                      for run in runs)
 
 
-def scan_table(models):
+def scan_table(models, release):
     per_model = [scan_groups(model) for model in models]
     order = []
     for name, _, figures in SCAN_FIGURES:
@@ -455,7 +477,164 @@ def scan_table(models):
                     + [cell(groups[key]["figures"][label]) if len(group["bits"]) > 1 else f"{groups[key]['figures'][label][0]:.1f}"
                        for groups in per_model])
     header = ["Port", "Bits", "Clock edge", "Figure"] + [f"{model.corner} (ps)" for model in models]
-    return list_table("Scan ports in shift mode", [14, 18, 16, 22] + [10] * len(models), header, rows)
+    return table(titled(release, "scan ports in shift mode"), header, rows)
+
+
+# BUDGETS
+# Port delays as the views' own constraints give them, per port bit, direction and bound.
+DELAY = re.compile(r"set_(input|output)_delay\s+(-?[\d.]+)\s+-clock\s+\[get_clocks\s+\{?(\w+)\}?\]\s+-(min|max)\b.*"
+                   r"\[get_ports\s+\{([^}]*)\}\]\s*$")
+
+
+def read_budgets(path):
+    budgets = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            if not re.match(r"set_(input|output)_delay\b", line):
+                continue
+            match = DELAY.match(line.strip())
+            if not match:
+                raise Fault(f"{path}:{number}: cannot read {line.strip()[:60]!r}")
+            direction, value, clock, bound, ports = match.groups()
+            for port in ports.split():
+                budgets.setdefault(port, {})[(direction, bound)] = (float(value), clock)
+    if not budgets:
+        raise Fault(f"{path}: no port delay")
+    return budgets
+
+
+def group_budget(budgets, names, direction, bound, path):
+    found = {budgets.get(pin, {}).get((direction, bound)) for name in names for _, pin in bits(name, WIDTHS[name])}
+    if found == {None}:
+        return "none"
+    if len(found) != 1:
+        raise Fault(f"{path}: {', '.join(names)} have {direction} delays {sorted(map(str, found))}")
+    value, clock = found.pop()
+    return f"{value:g} {'after' if direction == 'input' else 'before'} ``{clock}``"
+
+
+# WORST ARCS
+# Each interface's largest setup, hold and clock-to-output figure over its ports, bits and edges.
+# Setup and clock-to-output rows stand against the largest delay outside the block, hold rows
+# against the smallest.
+FUNCTIONAL_GROUPS = [
+    ("Descriptor inputs", ["desc_valid", "desc_data"]),
+    ("Descriptor and verdict outputs", ["desc_ready", "verdict_valid", "verdict_data"]),
+    ("AXI inputs", [name for name, _ in INPUTS if name.startswith("s_axi")]),
+    ("AXI outputs", [name for name, _ in OUTPUTS if name.startswith("s_axi")]),
+]
+SHIFT_GROUPS = [("Scan inputs", ["scan_in"]), ("Scan outputs", ["scan_out"]), ("Scan enable", ["scan_en"])]
+FIGURE_NAMES = {"setup": "Setup", "hold": "Hold", "output": "Clock to output"}
+
+
+def arc(name, figure):
+    value, bit = figure
+    return value, f"{value:.1f} ({name if bit is None else f'{name}[{bit}]'})"
+
+
+def worst(candidates):
+    best = None
+    for candidate in candidates:
+        if best is None or candidate[0] > best[0]:
+            best = candidate
+    return best[1]
+
+
+def functional_worst(model):
+    figures = port_figures(model)
+    found = {}
+    for group, names in FUNCTIONAL_GROUPS:
+        if names[0] in dict(INPUTS):
+            for check in ("setup", "hold"):
+                found[(group, check)] = worst(arc(name, figures[name][check]) for name in names)
+        else:
+            found[(group, "output")] = worst(arc(name, figures[name][edge]) for name in names for edge in ("rise", "fall"))
+    return found
+
+
+def shift_worst(model):
+    checks = {"Setup": "setup", "Hold": "hold", "Clock to output, rise": "output", "Clock to output, fall": "output"}
+    candidates = {}
+    for (name, _), group in scan_groups(model).items():
+        for label, figure in group["figures"].items():
+            candidates.setdefault((name, checks[label]), []).append(arc(name, figure))
+    found = {}
+    for group, names in SHIFT_GROUPS:
+        for check in ("setup", "hold", "output"):
+            if (names[0], check) in candidates:
+                found[(group, check)] = worst(candidates[(names[0], check)])
+    return found
+
+
+def worst_table(views, release):
+    corners = [model.corner for model in views["func"]]
+    if corners != [model.corner for model in views["shift"]]:
+        raise Fault("the functional and shift views are not of the same corners")
+    bounds = {"setup": ("input", "max"), "hold": ("input", "min"), "output": ("output", "max")}
+    rows = []
+    for mode, groups, find in (("func", FUNCTIONAL_GROUPS, functional_worst), ("shift", SHIFT_GROUPS, shift_worst)):
+        per_corner = [find(model) for model in views[mode]]
+        path, budgets = views["budgets"][mode]
+        for group, names in groups:
+            for check in ("setup", "hold", "output"):
+                if (group, check) not in per_corner[0]:
+                    continue
+                budget = group_budget(budgets, names, *bounds[check], path)
+                rows.append([group, MODE_NAMES[mode], FIGURE_NAMES[check], budget]
+                            + [found[(group, check)] for found in per_corner])
+    header = ["Ports", "Mode", "Figure", "Budget (ps)"] + [f"{corner} (ps)" for corner in corners]
+    return table(titled(release, "worst port arcs"), header, rows)
+
+
+# VIEW FOLDER
+CORNERS = ["ss", "tt", "ff"]
+MODE_NAMES = {"func": "functional", "shift": "shift"}
+
+
+def load_views(folder, top, transition, load, shift_load):
+    views = {
+        "func": [TimingModel(f"{folder}/{top}_{corner}.lib", transition, load) for corner in CORNERS],
+        "shift": [TimingModel(f"{folder}/{top}_shift_{corner}.lib", transition, shift_load) for corner in CORNERS],
+        "budgets": {},
+    }
+    for mode in MODE_NAMES:
+        for model in views[mode]:
+            check_ports(set(model.pins), model.path)
+        path = f"{folder}/{top}_{mode}.sdc"
+        views["budgets"][mode] = (path, read_budgets(path))
+    return views
+
+
+def heading(text, underline):
+    return [text, underline * len(text), ""]
+
+
+def reading(views, mode, transition, load):
+    files = ", ".join(f"``{model.path.rsplit('/', 1)[-1]}``" for model in views[mode])
+    return textwrap.wrap(f"Read from {files} at {transition:g} ps of transition on the clock and data pins and "
+                         f"{load:g} fF on every output, in ps from the rising edge at the clock pin. The bit that "
+                         "sets a figure is given in brackets.", 100) + [""]
+
+
+def release_file(views, arguments, pins):
+    command = shlex.join(["scripts/port_timing.py"] + sys.argv[1:])
+    lines = heading(f"{arguments.release} port timing" if arguments.release else "Port timing", "=")
+    lines += ["This file is generated by ``make port-tables``, which runs the command below. Do not edit it by",
+              "hand.", "", "::", "", f"    {command}", ""]
+    if arguments.def_file:
+        with open(arguments.def_file, "rb") as stream:
+            digest = hashlib.sha256(stream.read()).hexdigest()
+        lines += [f"The final DEF had sha256 {digest}.", ""]
+    lines += heading("Worst arcs", "-") + worst_table(views, arguments.release)
+    lines += heading("Functional mode", "-") + reading(views, "func", arguments.transition, arguments.load)
+    for model in views["func"]:
+        lines += port_table(model, arguments.release)
+    lines += insertion_table(views["func"], arguments.release)
+    lines += heading("Shift mode", "-") + reading(views, "shift", arguments.transition, arguments.shift_load)
+    lines += scan_table(views["shift"], arguments.release)
+    if pins:
+        lines += heading("Pins", "-") + pin_table(pins)
+    return lines
 
 
 # PIN COLUMN
@@ -541,34 +720,52 @@ def pin_table(pins):
     header = ["Port", "Bits, north first", "Direction", "Layers", "Width (um)", "Centre y (um)"]
     depths = sorted({pin["depth"] for pin in pins})
     note = f"{len(pins)} signal pins, {', '.join(f'{depth:.3f}' for depth in depths)} um deep."
-    return list_table("West edge, north to south", [20, 16, 10, 10, 12, 22], header, rows) + [note, ""]
+    return table("West edge, north to south", header, rows) + [note, ""]
 
 
 def main():
     parser = argparse.ArgumentParser(description="Port timing of the hand-off Liberty views and the west-edge pins.")
     parser.add_argument("liberty", nargs="*", help="timing model of one corner")
+    parser.add_argument("--views", help="a release's view folder: every table of both modes")
+    parser.add_argument("--worst", action="store_true", help="with --views, only the worst arc of each interface")
+    parser.add_argument("--release", default="", help="release named in the titles, such as 'Release 1.2'")
+    parser.add_argument("--top", default="hhd", help="block name in the view file names")
     parser.add_argument("--def", dest="def_file", help="final DEF, for the pin column")
     parser.add_argument("--transition", type=float, default=20.0, help="clock and data transition at the pins, ps")
     parser.add_argument("--load", type=float, default=4.0, help="load on every output, fF")
+    parser.add_argument("--shift-load", type=float, help="load on every output of the shift-mode views, fF")
     parser.add_argument("--shift", action="store_true", help="the views are of shift mode: table the scan ports")
     arguments = parser.parse_args()
-    if not arguments.liberty and not arguments.def_file:
-        parser.error("give a Liberty file or --def")
+    if arguments.views and arguments.liberty:
+        parser.error("give either a view folder or Liberty files")
+    if arguments.worst and not arguments.views:
+        parser.error("--worst reads a view folder")
+    if not (arguments.liberty or arguments.views or arguments.def_file):
+        parser.error("give a view folder, a Liberty file or --def")
+    if arguments.shift_load is None:
+        arguments.shift_load = arguments.load
     lines = []
     try:
-        models = [TimingModel(path, arguments.transition, arguments.load) for path in arguments.liberty]
-        for model in models:
-            check_ports(set(model.pins), model.path)
-        if arguments.shift and models:
-            lines += scan_table(models)
-        elif models:
-            for model in models:
-                lines += port_table(model)
-            lines += insertion_table(models)
-        if arguments.def_file:
+        pins = []
+        if arguments.def_file and not arguments.worst:
             pins = read_def_pins(arguments.def_file)
             check_ports({pin["name"] for pin in pins}, arguments.def_file)
-            lines += pin_table(pins)
+        if arguments.views:
+            views = load_views(arguments.views, arguments.top, arguments.transition, arguments.load, arguments.shift_load)
+            lines = worst_table(views, arguments.release) if arguments.worst else release_file(views, arguments, pins)
+        else:
+            load = arguments.shift_load if arguments.shift else arguments.load
+            models = [TimingModel(path, arguments.transition, load) for path in arguments.liberty]
+            for model in models:
+                check_ports(set(model.pins), model.path)
+            if arguments.shift and models:
+                lines += scan_table(models, arguments.release)
+            elif models:
+                for model in models:
+                    lines += port_table(model, arguments.release)
+                lines += insertion_table(models, arguments.release)
+            if pins:
+                lines += pin_table(pins)
     except (Fault, OSError) as error:
         print(f"port_timing: {error}", file=sys.stderr)
         return 1
