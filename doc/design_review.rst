@@ -319,3 +319,71 @@ SLVT share and each limit's clock and mode held on reading.
        0.826 ns, the delivered one and a trial without spare cells
      - ``make grade-margins`` on the delivered layout and the grade's margin
        table in the flow note, section Stage margins, with both runs named
+
+Release 1.3, the low-power layout
+---------------------------------
+
+The section of the plan on release 1.3, with its draft limits, was reviewed by
+reading against the requirements, release 1.2's RTL, testbench, tree stage and
+power figures, and the SRAM macro's view. The gate enabled by the net that
+drives ``ce_in`` clocks a macro exactly in the cycles that access it, and
+nothing takes a macro's output except in the cycle after a read, so
+forwarding, sweeps, read-back, resets of either domain and scan shift keep
+release 1.2's behaviour. At saturation each SRAM keeps about 3.08 mW, so the
+IR run needs nothing added, and the estimate of about 28 mW at the port's rate
+without reads held on reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A clock gate at the macro's clock pin fails the clock checks or is
+       bypassed by the tree stage. An ICGx1 into the pin's 25 fF gives
+       about 220 ps of slew at TT and 357 ps at SS, against 60 ps allowed at
+       TT and the macro's 227 ps, and about 180 ps of delay at SS, so the
+       macros would lag their lane registers at FF and the 962 macro inputs
+       would need about 80 ps of hold delay. The tree stage takes every
+       macro clock pin off its net and hangs it on the root buffer's output,
+       so a gate in the wrapper would be cut out and every macro clocked in
+       every cycle, near 45 mW at the port's rate, which no RTL run sees
+     - Serious
+     - The gate drives the macro's own clock buffer, and the tree stage
+       hangs the gate's clock pin on the column branch. The lead is derived
+       again with gate and buffer in place, and the enable is timed at the
+       gate's clock pin (about 650 ps at SS)
+     - The macro clock count run on the final netlist as well as the RTL,
+       seen to fail with a gate held open (``make
+       low-power-macro-clocks-netlist``, ``make low-power-macro-clocks-case``);
+       sign-off's clock checks at every corner; hold at the macro pins at FF
+   * - Counter reads add macro activity that the port-rate goal does not
+       see. A read slot reads and writes back in all 13 lanes. With a
+       low-half read always waiting, about one read slot in 17 cycles, the
+       macros run about 12% more, about 4.5 mW, which would bring the port's
+       figure to about 32 mW against the 30 mW goal that ``test=rate298``
+       judges without reads
+     - Serious
+     - The goal stays on the port's traffic. The release reports the power
+       with a read always waiting as well. Clocking only the addressed
+       lane's macro in a read slot is allowed once a proof or testbench
+       assertion shows that no port sees the skipped write-backs; release
+       1.3 does not do it and reports the figure as it stands
+     - Sign-off's power check on the final netlist and SPEF with a run of the
+       project's own at 298 Mpps with a read always waiting (``make
+       low-power-poll-power``), beside the goal's figure in the run record
+       and the integration notes
+   * - The port-rate configuration judges IR drop below the specification's
+       SRAM power, and its power window was open. At ``test=rate298`` each
+       SRAM draws about 1.8 mW, so that configuration's IR item passes on a
+       basis that the specification does not allow. With only the workload
+       fixed, a window over the idle cycles at the end of the run would pass
+       the goal
+     - Moderate
+     - IR drop is signed off by the saturated configuration alone and never
+       quoted from the port-rate one. Both limits files fix their window:
+       20 to 100 us of ``test=rate298`` and 2 to 22 us of ``test=workload``
+     - Both configurations' sign-off runs; the README quotes IR from
+       ``signoff/hhd_1_3.toml``
