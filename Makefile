@@ -763,9 +763,10 @@ $(eval $(call port_table,1.0,build/$(TOP),Release 1.0))
 $(eval $(call port_table,1.1,$(ECO_BUILD),Release 1.1))
 $(eval $(call port_table,1.2,$(METAL_BUILD),Release 1.2))
 $(eval $(call port_table,400g,$(GRADE_BUILD),400G grade,--shift-load 4.2504))
+$(eval $(call port_table,1.3,build/$(TOP)-1.3,Release 1.3))
 
 .PHONY: port-tables
-port-tables: $(foreach release,1.0 1.1 1.2 400g,$(PORT_TABLES)/$(release).rst)
+port-tables: $(foreach release,1.0 1.1 1.2 400g 1.3,$(PORT_TABLES)/$(release).rst)
 
 # RELEASE 1.3, THE LOW-POWER LAYOUT
 # Release 1.3 is release 1.2's function laid out anew at 0.909 ns with every macro clocked only in
@@ -913,8 +914,9 @@ low-power-sram-hold: $(LOW_POWER_BUILD)/design.json
 POWER_THREADS ?= 4
 
 .PHONY: low-power-rate298-power metal-rate298-power metal-saturated-power power-figures
+# The goals check needs every figure of its limits, so the stand-in is a whole run.
 low-power-rate298-power:
-	signoff run signoff/$(TOP)_1_3_rate298.toml --only power,goals -j $(POWER_THREADS) --out build/signoff/rate298-1.3
+	signoff run signoff/$(TOP)_1_3_rate298.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_1_3_rate298
 
 metal-rate298-power:
 	signoff run signoff/$(TOP)_1_2_rate298.toml --only power -j $(POWER_THREADS) --out build/signoff/rate298-1.2
@@ -924,3 +926,8 @@ metal-saturated-power:
 
 # Every figure of the power report that the sign-off runs of release 1.3 do not give.
 power-figures: metal-saturated-power metal-rate298-power metal-poll-power low-power-rate298-power low-power-poll-power
+
+# The README's picture of release 1.3 is a small palette copy of its layout picture.
+.PHONY: low-power-doc-image
+low-power-doc-image: $(LOW_POWER_BUILD)/final/$(TOP).png
+	convert $< -resize 360x -colors 128 doc/images/hhd_1_3_layout.png

@@ -1009,6 +1009,158 @@ estimate.
      - ``rd_out[38]`` of lane 9 to ``u_lane_gen[9].u_lane.read_bytes[12]``
      - +13.1
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's function with every SRAM clocked through a clock
+gate in ``hhd_sram`` (``eco/1.3-rtl.patch``), laid out anew at 0.909 ns on
+release 1.0's outline, pins, macro placement and supply grid. ``make
+low-power-source`` copies the sources to ``build/hhd-1.3/src`` with the 1.1,
+1.2 and 1.3 patches, and the copy's ``design.json`` is release 1.2's with the
+paths moved. ``make low-power-layout``, ``low-power-views`` and
+``low-power-analysis`` build the layout, the views and the flow results, and
+``make low-power-trial`` the trial without spares for the margins. The
+constraints are release 1.0's.
+
+Settings
+~~~~~~~~
+
+Release 1.3 takes the grade's settings (each gate input timed alone, spare
+cells in the placement stage, the ECO hold margin of 10 ps) and two of the
+tree stage, which the Makefile sets for it alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Release 1.3
+     - Other releases
+   * - Spare flops (``SPARE_FLOPS_ON_LEAVES``)
+     - Off the net while the tree is built, then on the leaf of the nearest
+       register whose leaf drives registers alone
+     - Sinks of the tree builder (grade), or added after the tree (1.1)
+   * - Tree (``CTS_BALANCED``)
+     - Balanced without timing (``-no_timing``)
+     - Skew spent on timing by the tree builder
+   * - Stage margins (``SETUP_MARGINS``)
+     - ``flow/setup_margins_1_3.tcl``, 360, 125 and 15 ps
+     - 345, 120, 15 (1.0) and 335, 95, 15 (grade)
+
+The tree builder chooses its skew on purpose before the tree stage hangs the
+SRAMs on the root buffer and puts delay stages ahead of the register tree,
+so it aims at a timing picture that the stage then changes. On release 1.3's
+placement, with the spares on leaves, the timed tree read +0.4 ps at SS after
+the stage's repair and the balanced one +27.1 ps, with the same skew (23.1
+and 23.3 ps, table below).
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each gate is an ICGx1 in the wrapper, so synthesis leaves it driving the
+macro's clock pin. Left so, it would drive the pin's 25 fF with about 357 ps
+of slew at SS and lag the lane registers. The tree stage therefore takes the
+gate's clock pin off the net together with the macro's, and after the tree
+hangs the gate on the column branch from the root buffer and the macro's own
+BUFx8 on the gate's output. The gate is placed 6 um west of the macro's clock
+pin, beside that buffer. The delay stages ahead of the register tree are then
+added as before until every macro leads the lane registers that feed it by
+40 ps plus the 5 ps reserve at FF, now with gate and buffer in the macro's
+clock path. Four stages were needed, and the least lead on global routes was
+48.4 ps at FF and 75.9 ps at SS. On the final database it is 48.9 ps at FF and
+78.8 ps at SS.
+
+The enable is timed at the gate's clock pin, which the column branch reaches
+about 112 ps after the edge at SS and about 230 ps ahead of the registers that
+launch the enable. Sign-off's timing of the final layout (SS, extracted) gives
+the 13 gate enables +254.8 to +361.2 ps of setup. The worst runs from
+``u_hash.lane_valid`` through the lane's ``OR2`` to lane 12's gate, 332.5 ps
+of path against 587 ps from the launching clock pin to the required time.
+
+Spare flops and skew
+~~~~~~~~~~~~~~~~~~~~
+
+In the grade the spare flops were sinks of the tree builder. Read from its
+tree, several of them stood alone on one or two buffers of their own (for
+example ``clkbuf_4_5__f_clk`` to ``clkbuf_leaf_57_clk`` to one spare flop in
+the middle of column 0), and their clusters came out one stage shorter than
+the rest, which gave 26.3 ps of skew against 9.9 ps without spares. Release
+1.3 keeps the spare flops off the tree builder and hangs each on a register
+leaf after the tree. A leaf that also drives clock gates sits a stage higher
+in the tree, so those leaves are passed over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Skew of ``clk``, tree stage log (ps)
+     - Setup at SS after the tree stage (ps)
+   * - 400G grade, spares as sinks (grade-3)
+     - 26.3
+     -
+   * - 400G grade, no spares (grade-1)
+     - 9.9
+     -
+   * - Release 1.3, spares as sinks, timed tree
+     - 24.5
+     - +3.6
+   * - Release 1.3, spares on leaves, timed tree
+     - 23.1
+     - +0.4
+   * - Release 1.3, spares as sinks, balanced tree
+     - 22.7
+     - +1.1
+   * - Release 1.3, spares on leaves, balanced tree (lp-2, delivered)
+     - 23.3
+     - +27.1
+   * - Release 1.3, no spares, balanced tree (lp-trial-2)
+     - 24.8
+     - +24.4
+
+The rows of release 1.3 without a run name are tree stages run alone on the
+delivered placement (``build/hhd-1.3/place``), one setting changed at a time.
+With the spares on leaves the skew is that of the tree without spares, and
+only the balanced tree with the spares on leaves keeps the setup that the
+tree without spares keeps. The rest of release 1.3's skew is the tree builder's own on this placement. The
+ungated registers (111 of them, the stage valids and the front-strip
+registers) hang on leaves below a leaf that drives clock gates and arrive
+about 10 ps before the gated ones, which is not a spare-cell effect and was
+not changed.
+
+Margins
+~~~~~~~
+
+The margins come from two routed layouts of the release's own flow, the
+delivered one (lp-2) and the trial without spares (lp-trial-2), as for the
+grade. Losses are in ps, lp-2 / lp-trial-2, from ``make low-power-margins``
+and the same check on the trial's folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst loss
+     - Margin
+     - Derivation
+   * - Placement
+     - 279.1 / 309.0
+     - 360
+     - 309.0 + 15% = 355.4
+   * - Clock tree
+     - 104.1 / 105.9
+     - 125
+     - 105.9 + 15% = 121.8
+   * - Routing, on the ECO stage's database
+     - 9.3 / 9.8
+     - 15
+     - 9.8 + 15% = 11.3
+
+The trial's worst placement loss is the enable of lane 8's SRAM gate (576.3
+to 267.3 ps), which placement times on ideal clocks while the tree puts the
+gate's clock ahead of the registers. The worst tree losses are on
+``u_axi.response_word``, as for the grade. The RC table reads 1.53% at worst
+and 0.44% on average over the 500 worst setup paths of the ECO stage's
+database (``make low-power-rc-correlation``).
+
 Known limits
 ------------
 

@@ -2,7 +2,8 @@
 # which can't run as locked: its workload names no run of the bench list that release 1.3 keeps from
 # release 1.2 (the rate298 part opens the run test=rates), and the power check refuses a macro_mw of
 # 0. Here the same bench run is given by its plusargs, over the same window, and the SRAMs draw
-# their own view's power with nothing added. Run with --only power,goals.
+# their own view's power with nothing added. make low-power-rate298-power runs it whole, as
+# make signoff does after the port-rate configuration.
 include = "signoff/hhd.limits.toml"
 design = "build/hhd-1.3/design.json"
 
