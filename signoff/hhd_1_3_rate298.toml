@@ -46,6 +46,28 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+reason = "asynchronous reset pins, each taken into its own clock domain by a two-flop synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the clk domain to the axi_clk domain"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of each response code is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[48]", "desc_data[49]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "the ECN bits of the traffic class and the reserved byte of the descriptor are not used by the block"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
