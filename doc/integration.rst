@@ -123,6 +123,28 @@ only in where it lists the two supply pins.
 At sign-off (run grade-full1) the grade kept +19.0 ps of setup at SS and
 +6.8 ps of hold at FF.
 
+Release 1.3 has the function of release 1.2, cycle for cycle at every port,
+at release 1.2's clocks, and clocks each SRAM only in the cycles that read or
+write it, through a clock gate in the SRAM wrapper. It was laid out anew from
+synthesis onward on release 1.0's outline, pins, macro placement rules and
+supply grid, with 135 spare cells as in the grade. For chip integration it
+differs from release 1.2 as follows:
+
+- It draws less power at a 200GbE port's rate, and about the same at
+  saturation (see Power).
+- The netlist, the Liberty views, the parasitics and the GDS are release
+  1.3's own. The chip must be timed with its views.
+- The scan chains hold other flops in another order (see Scan). Scan test
+  patterns must be generated from release 1.3's own netlist. The SRAM clock
+  gates open with ``scan_en``, as every other clock gate of the block does.
+
+The outline, the pins with their order, layers and shapes, the supply straps
+on M8 and M9, the clocks, the port budgets, the resets, the scan pins and the
+shift conditions are those of release 1.2.
+
+At sign-off (run lp-full-1) release 1.3 kept +25.6 ps of setup at SS and
++9.0 ps of hold at FF.
+
 Release 1.1 was made as a functional ECO on the routed layout of release 1.0.
 Against 1.0 it added the ``CONTROL`` register and its clear pass, put the
 clear's two new registers and 15 spare flops on the scan chains (which had been
@@ -421,10 +443,23 @@ moves.
    Scan enable                     shift       Hold             none                    226.2 (scan_en)           160.5 (scan_en)           126.7 (scan_en)
    ==============================  ==========  ===============  ======================  ========================  ========================  ========================
 
-.. note::
+.. table:: Release 1.3, worst port arcs
 
-   Release 1.3 is being laid out. Its worst arcs go here, printed by the same
-   command from its own views, and no figure of it is given until then.
+   ==============================  ==========  ===============  ======================  ========================  ========================  ========================
+   Ports                           Mode        Figure           Budget (ps)             SS (ps)                   TT (ps)                   FF (ps)
+   ==============================  ==========  ===============  ======================  ========================  ========================  ========================
+   Descriptor inputs               functional  Setup            364 after ``clk``       14.5 (desc_valid)         -4.1 (desc_valid)         -10.6 (desc_valid)
+   Descriptor inputs               functional  Hold             0 after ``clk``         234.1 (desc_valid)        179.2 (desc_valid)        149.1 (desc_valid)
+   Descriptor and verdict outputs  functional  Clock to output  410 before ``clk``      562.2 (verdict_valid)     407.4 (verdict_valid)     318.2 (verdict_valid)
+   AXI inputs                      functional  Setup            910 after ``axi_clk``   301.0 (s_axi_araddr[15])  193.3 (s_axi_araddr[15])  136.8 (s_axi_araddr[13])
+   AXI inputs                      functional  Hold             0 after ``axi_clk``     271.9 (s_axi_wstrb[2])    205.6 (s_axi_wstrb[2])    168.5 (s_axi_araddr[5])
+   AXI outputs                     functional  Clock to output  910 before ``axi_clk``  650.6 (s_axi_awready)     472.8 (s_axi_awready)     373.5 (s_axi_awready)
+   Scan inputs                     shift       Setup            2000 after ``clk``      -95.1 (scan_in[6])        -74.0 (scan_in[6])        -62.3 (scan_in[6])
+   Scan inputs                     shift       Hold             0 after ``clk``         233.3 (scan_in[1])        180.3 (scan_in[0])        147.6 (scan_in[0])
+   Scan outputs                    shift       Clock to output  2000 before ``clk``     610.5 (scan_out[4])       445.9 (scan_out[4])       352.7 (scan_out[4])
+   Scan enable                     shift       Setup            none                    324.6 (scan_en)           231.8 (scan_en)           186.9 (scan_en)
+   Scan enable                     shift       Hold             none                    243.8 (scan_en)           173.3 (scan_en)           136.8 (scan_en)
+   ==============================  ==========  ===============  ======================  ========================  ========================  ========================
 
 Generated tables
 ~~~~~~~~~~~~~~~~
@@ -453,7 +488,7 @@ shift mode and the pin column:
      - ``doc/port_timing/400g.rst``
      - ``build/hhd-400g/views``
    * - 1.3
-     - ``doc/port_timing/1.3.rst``, once its layout and views are built
+     - ``doc/port_timing/1.3.rst``
      - ``build/hhd-1.3/views``
 
 Printed from views that ``make views``, ``make eco-views``, ``make
@@ -556,20 +591,25 @@ test patterns must be generated from the grade's own netlist. A shift
 simulation of the grade's final netlist passed 256 bits through every chain
 (``make grade-scan-shift``).
 
+Release 1.3 also has chains of its own, stitched in its own layout with the
+15 spare flops of its placement stage, with the same ends and clocks. A shift
+simulation of its final netlist passed 256 bits through every chain (``make
+low-power-scan-shift``).
+
 .. table:: Scan chains
 
-   =====  ==========  ================  =================  =======================  ================================================
-   Chain  Flops, 1.2  Spare flops, 1.2  Flops, 400G grade  Spare flops, 400G grade  Clock
-   =====  ==========  ================  =================  =======================  ================================================
-   0      397         2                 396                1                        ``clk``
-   1      397         2                 397                2                        ``clk``
-   2      395         0                 396                1                        ``clk``
-   3      399         4                 398                3                        ``clk``
-   4      397         1                 396                1                        ``clk``
-   5      396         1                 399                4                        ``clk``
-   6      396         2                 395                0                        ``clk``, then ``axi_clk`` after the lockup latch
-   7      398         3                 398                3                        ``axi_clk``
-   =====  ==========  ================  =================  =======================  ================================================
+   =====  ==========  ================  =================  =======================  ============  ================  ================================================
+   Chain  Flops, 1.2  Spare flops, 1.2  Flops, 400G grade  Spare flops, 400G grade  Flops, 1.3    Spare flops, 1.3  Clock
+   =====  ==========  ================  =================  =======================  ============  ================  ================================================
+   0      397         2                 396                1                        396           1                 ``clk``
+   1      397         2                 397                2                        397           2                 ``clk``
+   2      395         0                 396                1                        397           2                 ``clk``
+   3      399         4                 398                3                        396           1                 ``clk``
+   4      397         1                 396                1                        396           1                 ``clk``
+   5      396         1                 399                4                        398           3                 ``clk``
+   6      396         2                 395                0                        395           0                 ``clk``, then ``axi_clk`` after the lockup latch
+   7      398         3                 398                3                        400           5                 ``axi_clk``
+   =====  ==========  ================  =================  =======================  ============  ================  ================================================
 
 In shift mode the chip must:
 
@@ -659,10 +699,39 @@ Power
 The block's supply pins are the VDD and VSS straps on M8 and M9. The chip's
 grid must connect to them on M9.
 
+The block's power depends on its traffic, because release 1.3 clocks each
+SRAM only when it is accessed and every release clocks its lane registers only
+for the slots that use them. The table gives the power of releases 1.2 and
+1.3 on their final layouts at TT, from the sign-off command's power check,
+split into SRAM macros, clock tree, registers and other gates (run record
+Release 1.3):
+
+.. list-table:: Power (mW)
+   :header-rows: 1
+
+   * - Workload
+     - Release 1.2
+     - Release 1.3
+   * - Saturation (550 Mpps), 2 to 22 us of ``test=workload``
+     - 46.92 (40.42, 1.98, 3.07, 1.45)
+     - 47.00 (40.42, 2.01, 3.06, 1.51)
+   * - A 200GbE port at minimum frame size (298 Mpps), 20 to 100 us of
+       ``+test=rate298``
+     - 44.84 (40.49, 1.59, 1.91, 0.85)
+     - 27.18 (22.97, 1.52, 1.82, 0.88)
+   * - The same with a counter read always waiting
+     - 44.72 (40.52, 1.68, 1.86, 0.66)
+     - 31.42 (27.34, 1.64, 1.77, 0.68)
+
+Software polling raises release 1.3's figure, because a counter read reads
+and writes back its word in all 13 lanes. The SRAM power comes from the
+macro's typical-only view, so these figures are estimates.
+
 The specification's limit is 3% static drop on each rail, and the drops of
 the chip's grid and of the block's own grid add. The table gives each grade's
 own drop at sign-off, release 1.2's from run record-12 (run hhd_1_2-1 at
-commit 9b0b63a gave the same) and the 400G grade's from run grade-full1:
+commit 9b0b63a gave the same), the 400G grade's from run grade-full1 and
+release 1.3's from run lp-full-1, each at saturation:
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -672,25 +741,36 @@ commit 9b0b63a gave the same) and the 400G grade's from run grade-full1:
      - Share of the 3% left to the chip
      - 400G grade
      - Share of the 3% left to the chip
+     - Release 1.3
+     - Share of the 3% left to the chip
    * - VDD
      - 1.55% (10.9 mV of 0.70 V)
      - 1.45%
      - 1.71% (11.9 mV)
      - 1.29%
+     - 1.55% (10.9 mV)
+     - 1.45%
    * - VSS
      - 1.42% (9.97 mV)
      - 1.58%
      - 1.62% (11.3 mV)
      - 1.38%
+     - 1.53% (10.7 mV)
+     - 1.47%
 
 The drop was computed with ideal supplies at the six M9 pin shapes of each
 rail, from the power on the workload at TT. Release 1.2 draws 46.79 mW, with
 each SRAM at 3.10 to 3.11 mW. The grade runs the workload at its own clocks
-and draws 51.61 mW, with each SRAM at 3.41 to 3.42 mW. Both are above the
-specification's 3 mW per SRAM. The worst point of VDD is at lane 11's SRAM,
-near the north-east corner, in both grades. The worst point of VSS is there
-too in release 1.2, and in the grade it is at a standard cell in lane channel
-0, 22.2 um from the west edge. The SRAM power comes from the macro's
+and draws 51.61 mW, with each SRAM at 3.41 to 3.42 mW. Release 1.3 draws
+47.00 mW over its saturated window, with each SRAM at 3.10 to 3.12 mW, so its
+SRAM clock gates take nothing off the drop. All three are above the
+specification's 3 mW per SRAM, and the port-rate figures are never used for
+the drop. The worst point of VDD is at lane 11's SRAM, near the north-east
+corner, in release 1.2 and the grade. The worst point of VSS is there too in
+release 1.2, and in the grade it is at a standard cell in lane channel 0,
+22.2 um from the west edge. In release 1.3 both worst points are in lane
+channel 0, about 22 um from the west edge and 132 to 143 um from the south
+edge. The SRAM power comes from the macro's
 typical-only view, so these figures are estimates.
 
 Releases 1.0 and 1.1 have the same supply grid and pins and gave the same

@@ -575,6 +575,20 @@ lane's enable would also pass, since all lanes access the macros in the
 same cycles. The run does not cover a ``CONTROL`` clear, a reset in
 mid-traffic or shift mode, in which ``scan_en`` opens every gate.
 
+RTL against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make low-power-rtl-equiv`` proves release 1.3's RTL against release 1.2's
+with the equivalence checker, registers paired by name and ``scan_en`` held
+low. As written, the 13 macro clock pins are the only points that differ and
+the 13 SRAM clock gates the only registers without a partner (3,235 against
+3,248). Each pin differs only by its gate: a macro does nothing in a cycle
+with ``ce_in`` low, and its output is taken only in the cycle after a read,
+whose edge the gate passes. With every macro clock pin taken back to ``clk``
+the two RTLs are proved equal, register by register. ``make
+low-power-rtl-equiv-case`` makes a copy whose lane 4 SRAM never writes, which
+must fail at that macro's ``we_in``. Both run in CI and in ``make signoff``.
+
 Power with a counter read waiting
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -614,8 +628,8 @@ macro's own view (1.345 pJ on every clock edge), with nothing added.
      - 0.68
 
 Both figures rest on the macro's typical-only view and are estimates. The
-1.3 figure was taken on a final layout that was still being worked on (final
-DEF 1332054d...). The macros take 13.2 mW less in release 1.3, because in
+1.3 figure was taken on the delivered final layout (final DEF
+1332054d...). The macros take 13.2 mW less in release 1.3, because in
 this traffic they are clocked in about two cycles of three (88,050 of
 132,728 in the macro clock run).
 

@@ -404,6 +404,75 @@ something.
      - -
      - -
 
+   * - base-1.2-sat, base-1.2-port, poll-1.2 (`release 1.3`_)
+     - 72f6142 to ff8b256, project's build, final layout of release 1.2
+     - Power only: 46.92 mW at saturation, 44.84 mW at the port's rate,
+       44.72 mW with a read waiting
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - lp-1 and lp-trial-1 (`release 1.3`_)
+     - 72f6142 and later, project's build, timed tree
+     - Final layout, sign-off timing checks only (lp-1); trial to final
+     - +20.0 (router +10.7)
+     - 0
+     - +7.3
+     - 0
+     - 0 (router)
+     - 54.9%
+     - 11,398
+
+   * - lp-2 and lp-full-1 (`release 1.3`_)
+     - ff8b256 (flow), project's build, balanced tree
+     - Whole sign-off of release 1.3, every check passed but record (no row
+       yet)
+     - +25.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 54.9%
+     - 11,392
+
+   * - lp-trial-2 (`release 1.3`_)
+     - ff8b256 (flow), project's build, no spares
+     - Final layout, for the margins
+     - router +17.4
+     - 0
+     - router +10.0
+     - 0
+     - 0 (router)
+     - 54.8%
+     - 11,385
+
+   * - rate298-1 and poll-1.3 (`release 1.3`_)
+     - 7b762cf, project's build, final layout lp-2
+     - Whole sign-off of the port-rate stand-in (every check but record),
+       27.18 mW; power with a read waiting, 31.42 mW
+     - +25.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 54.9%
+     - 11,392
+
+   * - sram-hold-3 (`release 1.3`_)
+     - ff8b256, project's build, final layout lp-2
+     - Hold timing only, macro derated 10%, 20% and 30% below its view
+     - -
+     - -
+     - FF +57.8 and +36.0, SS -8.1 and -29.9 at 20% and 30% (macro outputs)
+     - -
+     - -
+     - -
+     - -
+
 .. _placement trial: placement-trial.rst
 .. _release 1.0: release-1.rst
 .. _closure against the corrected limits: corrected-limits.rst
@@ -419,3 +488,4 @@ something.
 .. _Liberty views timed as sign-off: views-timer.rst
 .. _release 1.2: release-1.2.rst
 .. _release 2.0: release-2.0.rst
+.. _release 1.3: release-1.3.rst

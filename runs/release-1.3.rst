@@ -1,0 +1,349 @@
+Release 1.3: the low-power layout at 0.909 ns
+=============================================
+
+Release 1.3 is release 1.2's function with every SRAM clocked only in the
+cycles that read or write it, laid out anew at 0.909 ns on release 1.0's
+outline, pins, macro placement rules and supply grid. Its sources are the
+1.0 RTL with the 1.1 and 1.2 patches and ``eco/1.3-rtl.patch``, which puts the
+kit's clock gate into ``hhd_sram``. The layout runs below were made in the
+project's build at commits 72f6142 to ff8b256 (the flow of the delivered run
+is that of ff8b256), each on 8 threads. Power figures are from the sign-off
+command's power check, on the final netlist with extracted parasitics at TT,
+and rest on the macro's typical-only view, so they are estimates.
+
+Baseline: release 1.2
+---------------------
+
+Release 1.2's final layout (DEF 8e39aca9...) was measured with sign-off's
+power check at saturation over the window of release 1.3's saturated
+configuration (``signoff/hhd_1_2_saturated.toml``, run base-1.2-sat), at the
+port's rate over the port-rate window (``signoff/hhd_1_2_rate298.toml``, run
+base-1.2-port) and at the port's rate with a counter read always waiting
+(``signoff/hhd_1_2_poll.toml``, run poll-1.2, ``make metal-poll-power``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.2 (mW)
+     - Total
+     - Macros
+     - Clock tree
+     - Registers
+     - Gates
+   * - Saturation, ``test=workload``, 2 to 22 us
+     - 46.92
+     - 40.42
+     - 1.98
+     - 3.07
+     - 1.45
+   * - Port's rate, ``+test=rate298``, 20 to 100 us
+     - 44.84
+     - 40.49
+     - 1.59
+     - 1.91
+     - 0.85
+   * - Port's rate with a read always waiting, 20 to 100 us
+     - 44.72
+     - 40.52
+     - 1.68
+     - 1.86
+     - 0.66
+
+Leakage (1.70 mW) is inside these parts. At the port's rate the macros draw
+90% of the block, 3.11 mW each, the same as at saturation, because the
+macro's view charges 1.345 pJ on both edges of its clock whether ``ce_in``
+is high or not.
+
+First layout (run lp-1)
+-----------------------
+
+The first run took the patched sources through the flow with the grade's
+settings, with the tree stage hanging each gate's clock pin on its column
+branch and the spare flops on the nearest leaf after the tree. The tree stage
+put five delay stages ahead of the register tree for a least lead of 54.0 ps
+at FF. Routing and the ECO stage left +10.7 ps of setup and +10.0 ps of hold
+in the router's timer, and sign-off's timing checks (``--only
+slack,electrical,clocks``) passed at +20.0 ps at SS and +7.3 ps at FF.
+
+Its power at the port's rate came from a configuration that named the run
+by its plusargs (the locked configuration can't run, see below): 27.18 mW,
+of which the 13 macros drew 22.97 mW (1.76 mW each, 1.63 mW of it on the
+clock pin). The instance report split the rest as 1.81 mW of registers,
+1.01 mW of clock buffers, 0.27 mW of the 88 clock gates and 1.12 mW of other
+gates.
+
+The tree's skew was 23.1 ps with the spares on leaves and 23.0 ps in the
+trial without spares (run lp-trial-1), against 26.3 and 9.9 ps in the grade.
+The grade's spare flops had stood alone on buffers of their own in its tree
+(for example ``clkbuf_4_5__f_clk`` to ``clkbuf_leaf_57_clk`` to one spare
+flop in the middle of column 0), one stage shorter than the registers around
+them. In release 1.3 they no longer change the skew, and the rest is the tree
+builder's own on this placement: the 111 ungated registers hang on leaves
+below leaves that drive clock gates and arrive about 10 ps before the gated
+registers.
+
+Tree without timing (run lp-2, delivered)
+-----------------------------------------
+
+Tree stages run alone on lp-1's placement, one setting at a time, read the
+following after the stage's repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Skew (ps)
+     - Setup at SS (ps)
+   * - Timed tree, spares as sinks
+     - 24.5
+     - +3.6
+   * - Timed tree, spares on register leaves
+     - 23.1
+     - +0.4
+   * - Balanced tree, spares as sinks
+     - 22.7
+     - +1.1
+   * - Balanced tree, spares on register leaves
+     - 23.3
+     - +27.1
+
+In the timed trees the worst path was an AXI limit register into a lane's
+``over_bytes`` compare, with its capture clock early. The tree builder picks
+its skew on purpose before the stage hangs the SRAMs on the root buffer and
+adds the delay stages, so it aims at a timing picture that the stage then
+changes. Run lp-2 takes the balanced tree (``CTS_BALANCED``) with the spares
+on register leaves (``SPARE_FLOPS_ON_LEAVES``), and only the leaves that
+drive registers alone are taken, because a spare flop on a leaf that drives
+clock gates arrives a stage early.
+
+.. code-block:: text
+
+   [INFO CTS-0901]  Latency 213.2 - 236.5 ps, skew 23.3 ps, largest slew at a register 38.7 ps, wire 6808 um
+   15 spare flops hung on the nearest leaf of their clock
+   register tree delayed by 4 buffers, least SRAM lead 48.4 ps at FF, 75.9 ps at SS
+
+Routing read +2.3 ps of setup and +2.8 ps of hold, and the ECO stage changed
+224 cells and routed 459 nets again, to +14.8 ps and +10.1 ps. The final DEF
+is 1332054d...dfb0, with 14,576 cells and macros and 11,392 um2 of cell and
+macro area (54.9% utilization). The trial without spares (run lp-trial-2)
+routed at +15.3 ps, and its ECO stage changed 270 cells to +17.4 and +10.0 ps.
+
+Sign-off of lp-2 (run lp-full-1)
+--------------------------------
+
+``signoff run signoff/hhd_1_3.toml`` on lp-2 passed every check but
+``record``, which had no row yet: 29 passed, with the release-only faults not
+run.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   figures: ... power_mw=47.004 period_ns=0.909 setup_slack_ns=0.025574 hold_slack_ns=0.008954
+
+Setup is +25.6 ps at SS and hold +9.0 ps at FF, against +26.7 and +4.0 ps
+for release 1.2. Static IR drop at saturation is 1.551% on VDD (10.9 mV, at
+lane 0's ``read_packets[0]``) and 1.525% on VSS (10.7 mV), with each SRAM at
+3.10 to 3.12 mW, above the specification's 3 mW.
+
+The 13 gate enables keep +254.8 to +361.2 ps of setup at SS in the same
+timing. The worst runs from ``u_hash.lane_valid`` through the lane's OR of
+``op_valid`` and ``valid_write`` to lane 12's gate. The gate's clock pin is
+reached at 112.0 ps after the edge through the root buffer and the column
+buffer, the launching register at 343.6 ps, so the enable has 587 ps from
+its clock pin and uses 332.5 ps. Its hold at FF is +212.5 ps.
+
+Power report
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - Release 1.2
+     - Release 1.3
+     - Change
+   * - Saturation, total (macros, clock tree, registers, gates)
+     - 46.92 (40.42, 1.98, 3.07, 1.45)
+     - 47.00 (40.42, 2.01, 3.06, 1.51)
+     - +0.08
+   * - Port's rate, total
+     - 44.84 (40.49, 1.59, 1.91, 0.85)
+     - 27.18 (22.97, 1.52, 1.82, 0.88)
+     - -17.66
+   * - Port's rate with a read always waiting, total
+     - 44.72 (40.52, 1.68, 1.86, 0.66)
+     - 31.42 (27.34, 1.64, 1.77, 0.68)
+     - -13.30
+   * - Static IR drop at saturation, VDD / VSS
+     - 1.55% / 1.42%
+     - 1.551% / 1.525%
+     -
+
+Release 1.2's IR drop is its sign-off figure (run record-12), release 1.3's
+run lp-full-1. Release 1.3's port-rate figure is from run rate298-1 (``make
+low-power-rate298-power``, ``signoff/hhd_1_3_rate298.toml``, every check
+passed but ``record`` before its row existed, goal ``power_mw`` 27.179 mW at
+most 30), and its figure with a read waiting from run
+poll-1.3 (``make low-power-poll-power``), both on the final DEF 1332054d....
+
+Where the saving comes from, by the reports:
+
+- The macro clock gates: 17.52 mW at the port's rate (40.49 to 22.97 mW)
+  and 13.18 mW with a read waiting (40.52 to 27.34 mW). At saturation the
+  macros draw the same 40.42 mW as in release 1.2, because nearly every
+  cycle reads or writes every lane there.
+- The gates themselves and the macros' own buffers cost little: the clock
+  tree part falls by 0.07 mW at the port's rate and by 0.04 mW with a read
+  waiting, and rises by 0.03 mW at saturation.
+- Registers and other gates move by less than 0.1 mW in every workload,
+  within the difference between two placements.
+
+With a read always waiting the block draws 31.42 mW, 1.4 mW above the goal
+that the port's traffic alone is held to. The 13.30 mW saved against release
+1.2 is smaller than at the port's rate without reads, because every read slot
+reads and writes back in all 13 lanes. The release does not restrict a read
+slot to the addressed lane's macro, so the figure stands as measured.
+
+Logic held in empty slots
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port-rate instance report (``power/instances.tsv`` of the lp-1 run) and
+its activity were read for registers that take new values in empty slots.
+Every lane register stage is already clocked through a gate enabled by its
+stage's valid, so those registers are clocked in 27.4% of the cycles, which
+is the share of slots that carry a packet, a read or a sweep. The registers
+clocked in empty slots are few and cheap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flops
+     - Clocked in
+     - Power (uW)
+   * - ``u_ingress.op_*`` (issue slot)
+     - 66
+     - every second cycle
+     - 66
+   * - ``u_axi.r_data``, ``u_axi.held_high``
+     - 60
+     - every AXI cycle
+     - 42
+   * - ``u_epoch.timer``
+     - 32
+     - every cycle (the epoch count)
+     - 47
+   * - ``u_sweeper.sweep_index``
+     - 8
+     - every cycle, working in empty slots
+     - 11
+
+Holding all of the first two groups would save at most about 0.1 mW, 0.4% of
+the port-rate figure, and the other two do their work in those slots, so no
+logic change was made. The SRAM address, data and enable pins do not toggle
+in empty slots, because their sources are the gated lane registers and the
+gated hash register.
+
+The port-rate configuration
+---------------------------
+
+``signoff/hhd_1_3_port.toml`` includes the locked port-rate limits, whose
+power check can't run on release 1.3:
+
+.. code-block:: text
+
+   error run: power.workload is plusargs, or one of the bench's runs: test=workload, test=collide,seed=1,
+     test=epoch, test=poll, test=rates, test=registers, test=resets, ...
+   error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+
+The locked workload ``test=rate298`` is a run of release 1.0's bench list.
+Release 1.2's list, which release 1.3 keeps, runs rate298 as the first part
+of ``test=rates``. The check also refuses the locked ``macro_mw`` of 0, which
+was meant to add nothing to the macro's own power. The power check, the IR
+check that runs at its figure and the goal ``power_mw`` are therefore on the
+pending list, and ``signoff/hhd_1_3_rate298.toml`` stands in: the same final
+files, ``+test=rate298`` by its plusargs over the same 20 to 100 us, the
+macro's own power with nothing added, and the goal of 30 mW.
+
+RTL equivalence and macro clocks
+--------------------------------
+
+``make low-power-rtl-equiv`` proves release 1.3's RTL against release 1.2's
+with registers paired by name. As written, the only points that differ are
+the 13 macro clock pins (``u_lane_gen[N].u_lane.u_sram.u_macro.clk``), and
+the only registers without a partner are the 13 new gates (3,235 registers
+against 3,248). With each macro clock pin taken back to ``clk`` the two are
+equal register by register. The pins differ only by the gate: with ``ce_in``
+low a macro does nothing, and a macro's output is taken only in the cycle
+after a read, whose edge the gate passes. The check's case, a copy whose lane
+4 SRAM never writes, fails at that macro's ``we_in``.
+
+The macro clock count run (``make low-power-macro-clocks`` and
+``-netlist``) gave 88,050 edges for 88,050 accesses at every macro on the
+RTL, the placed netlist and the final netlist, and its case with lane 4's
+gate held open fails for lane 4 alone (132,728 edges for 88,050 accesses).
+
+Margins and RC correlation
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst loss, lp-2 / lp-trial-2 (ps)
+     - Margin (ps)
+   * - Placement
+     - 279.1 / 309.0
+     - 360
+   * - Clock tree
+     - 104.1 / 105.9
+     - 125
+   * - Routing, on the ECO stage's database
+     - 9.3 / 9.8
+     - 15
+
+The trial's worst placement loss is the enable of lane 8's SRAM gate, which
+placement times on ideal clocks. With the grade's margins (335, 95 and
+15 ps) the tree stage would have failed on one endpoint of lp-2 and two of
+the trial (``u_axi.response_word``). The RC table reads 1.53% at worst and
+0.44% on average over the 500 worst setup paths of lp-2's ECO database, and
+its case with the M3 resistance in ohms fails.
+
+SRAM output hold (run sram-hold-3)
+----------------------------------
+
+``make low-power-sram-hold`` on lp-2, both modes, macro clock-to-output
+derated below its view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - 10%
+     - 20%
+     - 30%
+   * - FF
+     - +79.6
+     - +57.8
+     - +36.0
+   * - SS
+     - +13.7
+     - -8.1 (482 endpoints)
+     - -29.9 (754 endpoints)
+
+Hold at SS on the macro outputs fails at about 16% below the typical
+clock-to-output, as for release 1.0, against about 18% for the grade.
+
+Not checked
+-----------
+
+- No forced slot, epoch change during a CONTROL clear, reset in mid-traffic or
+  shift mode is in the macro clock count run, and it has no delays, so a
+  glitch from a late enable would not show. A gate wired to another lane's
+  enable would also pass it, since every slot accesses all lanes.
+- Read slots still read and write back in all 13 lanes.
+- Power and IR rest on the macro's typical-only view.
