@@ -53,6 +53,59 @@ hhd_1_2,setup_slack_ns,0.026668
 hhd_1_2,synth_cells,12072
 hhd_1_2,timed_endpoints,14836
 hhd_1_2,wire_length_um,175582
+hhd_1_3,bench_latency_cycles,8
+hhd_1_3,bench_mpps,550.06
+hhd_1_3,bench_mpps_298,298.02
+hhd_1_3,bench_mpps_floor_epochs,545.76
+hhd_1_3,bench_read_wait_cycles,32882
+hhd_1_3,cell_area_um2,2262.54
+hhd_1_3,core_area_um2,21029.3
+hhd_1_3,die_area_um2,21673.3
+hhd_1_3,excepted_endpoints,8
+hhd_1_3,exceptions,10
+hhd_1_3,hold_slack_ns,0.008954
+hhd_1_3,max_delays_ns,2.727
+hhd_1_3,period_ns,0.909
+hhd_1_3,power_mw,47.0044
+hhd_1_3,setup_slack_ns,0.025574
+hhd_1_3,synth_cells,12500
+hhd_1_3,timed_endpoints,14862
+hhd_1_3,wire_length_um,177831
+hhd_1_3_port,bench_latency_cycles,8
+hhd_1_3_port,bench_mpps,550.06
+hhd_1_3_port,bench_mpps_298,298.02
+hhd_1_3_port,bench_mpps_floor_epochs,545.76
+hhd_1_3_port,bench_read_wait_cycles,32882
+hhd_1_3_port,cell_area_um2,2262.54
+hhd_1_3_port,core_area_um2,21029.3
+hhd_1_3_port,die_area_um2,21673.3
+hhd_1_3_port,excepted_endpoints,8
+hhd_1_3_port,exceptions,10
+hhd_1_3_port,hold_slack_ns,0.008954
+hhd_1_3_port,max_delays_ns,2.727
+hhd_1_3_port,period_ns,0.909
+hhd_1_3_port,setup_slack_ns,0.025574
+hhd_1_3_port,synth_cells,12500
+hhd_1_3_port,timed_endpoints,14862
+hhd_1_3_port,wire_length_um,177831
+hhd_1_3_rate298,bench_latency_cycles,8
+hhd_1_3_rate298,bench_mpps,550.06
+hhd_1_3_rate298,bench_mpps_298,298.02
+hhd_1_3_rate298,bench_mpps_floor_epochs,545.76
+hhd_1_3_rate298,bench_read_wait_cycles,32882
+hhd_1_3_rate298,cell_area_um2,2262.54
+hhd_1_3_rate298,core_area_um2,21029.3
+hhd_1_3_rate298,die_area_um2,21673.3
+hhd_1_3_rate298,excepted_endpoints,8
+hhd_1_3_rate298,exceptions,10
+hhd_1_3_rate298,hold_slack_ns,0.008954
+hhd_1_3_rate298,max_delays_ns,2.727
+hhd_1_3_rate298,period_ns,0.909
+hhd_1_3_rate298,power_mw,27.1794
+hhd_1_3_rate298,setup_slack_ns,0.025574
+hhd_1_3_rate298,synth_cells,12500
+hhd_1_3_rate298,timed_endpoints,14862
+hhd_1_3_rate298,wire_length_um,177831
 hhd_400g,bench_latency_cycles,8
 hhd_400g,bench_mpps,605.33
 hhd_400g,bench_mpps_298,327.97
