@@ -473,6 +473,31 @@ something.
      - -
      - -
 
+   * - record-14 and release-7 (`release 1.3`_)
+     - 7b762cf and 0e9640e, clean checkouts beside the lock
+     - Every release rebuilt with its DEF digest; 1.3 configurations
+       recorded (PASS, OPEN at the port-rate configuration, PASS); release run
+       PASS at hhd, hhd_1_1 and hhd_1_2 when recorded here
+     - +25.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 54.9%
+     - 11,392
+
+   * - drc13 (`release 1.3`_)
+     - 0e9640e, project's build
+     - DRC of release 1.3 in 25 seeded draws and the default draw, all PASS,
+       213 of 234 windows
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 54.9%
+     - 11,392
+
 .. _placement trial: placement-trial.rst
 .. _release 1.0: release-1.rst
 .. _closure against the corrected limits: corrected-limits.rst

@@ -57,6 +57,15 @@ is high or not.
 First layout (run lp-1)
 -----------------------
 
+Synthesis gave 12,500 cells, 13 more clock gates than release 1.2. The
+placement stage left -9.8 ps of setup at SS on ideal clocks (1.1% of the
+period) before the tree, and its trial global route 2 tracks of overflow on 2
+gcell edges. Its report gives the tightest area at (52.4, 80.9) um at 120%
+of what detailed routing can fill, with 2.4% of the die above 100%, against
+(60.4, 84.4) um and 2.1% for the grade. The stage wrote no congestion map
+file, so the report's figures were read instead, with the final layout's
+picture.
+
 The first run took the patched sources through the flow with the grade's
 settings, with the tree stage hanging each gate's clock pin on its column
 branch and the spare flops on the nearest leaf after the tree. The tree stage
@@ -122,7 +131,9 @@ clock gates arrives a stage early.
    15 spare flops hung on the nearest leaf of their clock
    register tree delayed by 4 buffers, least SRAM lead 48.4 ps at FF, 75.9 ps at SS
 
-Routing read +2.3 ps of setup and +2.8 ps of hold, and the ECO stage changed
+The routing stage's global route ended with 1 track of overflow on 1 gcell
+edge, and detailed routing left no violation. Routing read +2.3 ps of setup
+and +2.8 ps of hold, and the ECO stage changed
 224 cells and routed 459 nets again, to +14.8 ps and +10.1 ps. The final DEF
 is 1332054d...dfb0, with 14,576 cells and macros and 11,392 um2 of cell and
 macro area (54.9% utilization). The trial without spares (run lp-trial-2)
@@ -145,7 +156,29 @@ run.
    figures: ... power_mw=47.004 period_ns=0.909 setup_slack_ns=0.025574 hold_slack_ns=0.008954
 
 Setup is +25.6 ps at SS and hold +9.0 ps at FF, against +26.7 and +4.0 ps
-for release 1.2. Static IR drop at saturation is 1.551% on VDD (10.9 mV, at
+for release 1.2. The worst setup path is the limit compare of lane 0, from
+an AXI limit register, and the worst hold paths are within the register file
+and the threshold unit:
+
+.. code-block:: text
+
+   timing/func/SS/setup.rpt
+   Startpoint: u_axi.u_limit_gen[0].byte_limit[3]$_SDFFE_PP1P_ (clocked by axi_clk)
+   Endpoint: u_lane_gen[0].u_lane.over_bytes$_DFF_P_ (clocked by clk)
+                             -0.0470    1.1671   inter-clock uncertainty
+                             -0.0174    1.1497   library setup time
+                                       -1.1242   data arrival time
+                                        0.0256   slack (MET)
+
+   timing/func/FF/hold.rpt
+   Startpoint: u_threshold.verdict_data[12]$_DFF_P_
+   Endpoint: u_threshold.source5[26]$_DFF_P_
+                                        0.2050   data required time
+                                       -0.2141   data arrival time
+                                        0.0090   slack (MET)
+
+The same +9.0 ps stands from ``u_axi.held_high[7]`` to
+``u_axi.u_limit_gen[4].packet_limit[10]`` on ``axi_clk``, and in shift mode. Static IR drop at saturation is 1.551% on VDD (10.9 mV, at
 lane 0's ``read_packets[0]``) and 1.525% on VSS (10.7 mV), with each SRAM at
 3.10 to 3.12 mW, above the specification's 3 mW.
 
@@ -338,6 +371,67 @@ derated below its view:
 Hold at SS on the macro outputs fails at about 16% below the typical
 clock-to-output, as for release 1.0, against about 18% for the grade.
 
+Release runs (record-14, release-7)
+-----------------------------------
+
+Run record-14 took a clean checkout of commit 7b762cf beside the lock and
+ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. It rebuilt every
+release from synthesis with the final DEF digests of record (1.0 c2e90451...,
+1.1 b81da225..., 1.2 8e39aca9..., grade 44741b58...) and release 1.3 with
+lp-2's (DEF 1332054d...dfb0, GDS bd923206...), with the views, the flow
+results and the trial layouts. It was stopped during release 1.0's sign-off,
+to leave time for the release run, and the three new configurations were
+recorded on that build by ``signoff run CONFIG -j 4 --record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS hhd_1_3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF OPEN hhd_1_3_port (not signed off): 25 passed; open: power, ir, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hhd_1_3_rate298: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The rows of releases 1.0 to 2.0 in ``runs/signoff.csv`` stay those of run
+record-13, whose layouts the checkout rebuilt byte for byte. Commit 0e9640e
+holds the new rows.
+
+Run release-7 took a clean checkout of commit 0e9640e beside the lock and
+runs ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``. It had given SIGNOFF PASS at hhd (30 passed) when this record was written;
+the configurations after it had not finished.
+
+The test command (``.ci/run``) in a fresh clone of commit 0e9640e with an
+empty HOME passed 35 steps with 0 failed, in 22 min 3 s while the release run
+and DRC draws shared the machine (run ci-20).
+
+DRC windows (run drc13)
+-----------------------
+
+Each sign-off run judges 47 of the die's 234 windows. The grade's 40 seeds
+would need 38 draws to reach 233 windows on this die, and one draw takes
+about 30 core-minutes. After the first nine of them in the grade's order, the
+seeds were taken in the order that adds the most windows first. That order
+came from surveys of the grade's 40 seeds and of seeds 7 to 120, which
+stopped each draw once
+it had written its clips (``--only drc --seed N``, about 2 minutes on one
+core) and counted them with ``scripts/drc_windows.py``. The surveys judged
+nothing. Release 1.3's GDS (bd923206..., the same in the project's build and
+in the clean checkouts) was then drawn with seeds 1, 2, 3, 4, 5, 6, 9, 22, 25, 28, 32, 38, 43, 46, 54, 55, 62, 64, 70, 85, 108, 114, 121, 129 and 133, each
+``signoff run signoff/hhd_1_3.toml --only drc --seed N`` on 3 cores, beside
+the default draw of run lp-full-1. All 26 draws passed with 0 violations,
+and 17,360 to 21,035 markers in the stock classes. The windows of
+their clips:
+
+.. code-block:: text
+
+   build/signoff/lp2-full: 47 clips, 47 windows, 47 new, union 47
+      ...
+   build/signoff/drc13-seed133: 47 clips, 47 windows, 4 new, union 213
+   union 213 of 234 windows
+
+21 windows were not judged by any draw when the draws were stopped
+for the end of the session, so the DRC of release 1.3 is clean on 213 of its 234 windows, not
+on all of them. The surveys put the seeds not yet drawn in this
+order: 103, 52, 66, 161, 153, 74, 118, 30, 31, 29, 83, 72, 128, 75. Together they still leave one window
+undrawn.
+
 Not checked
 -----------
 
@@ -347,3 +441,4 @@ Not checked
   enable would also pass it, since every slot accesses all lanes.
 - Read slots still read and write back in all 13 lanes.
 - Power and IR rest on the macro's typical-only view.
+- DRC windows not judged by any draw (section DRC windows).
