@@ -475,9 +475,9 @@ something.
 
    * - record-14 and release-7 (`release 1.3`_)
      - 7b762cf and 0e9640e, clean checkouts beside the lock
-     - Every release rebuilt with its DEF digest; 1.3 configurations
-       recorded (PASS, OPEN at the port-rate configuration, PASS); release run
-       PASS at hhd, hhd_1_1 and hhd_1_2 when recorded here
+     - Every release rebuilt with its DEF digest; release run PASS at hhd,
+       hhd_1_1, hhd_1_2, hhd_400g, hhd_1_3 and the stand-in, FAIL at
+       hhd_1_3_port on its three pending items
      - +25.6
      - 0
      - +9.0

@@ -394,8 +394,24 @@ record-13, whose layouts the checkout rebuilt byte for byte. Commit 0e9640e
 holds the new rows.
 
 Run release-7 took a clean checkout of commit 0e9640e beside the lock and
-runs ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``. It had given SIGNOFF PASS at hhd (30 passed) when this record was written;
-the configurations after it had not finished.
+runs ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``. It ran for about 3 hours, with DRC draws and CI sharing the machine. Every
+release was rebuilt with its final DEF digest, release 1.3's GDS was
+bd923206... again, and every check of the project's own passed with its
+planted fault caught (the margin, macro clock and RTL equivalence cases
+among them):
+
+.. code-block:: text
+
+   SIGNOFF PASS hhd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS hhd_1_1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS hhd_1_2: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS hhd_400g: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS hhd_1_3: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF FAIL hhd_1_3_port (not signed off): 26 passed; failed: power, ir, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hhd_1_3_rate298: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The port-rate configuration fails under the release bars on exactly the
+three items of its pending list, and passes the other 26.
 
 The test command (``.ci/run``) in a fresh clone of commit 0e9640e with an
 empty HOME passed 35 steps with 0 failed, in 22 min 3 s while the release run
