@@ -429,9 +429,9 @@ stopped each draw once
 it had written its clips (``--only drc --seed N``, about 2 minutes on one
 core) and counted them with ``scripts/drc_windows.py``. The surveys judged
 nothing. Release 1.3's GDS (bd923206..., the same in the project's build and
-in the clean checkouts) was then drawn with seeds 1, 2, 3, 4, 5, 6, 9, 22, 25, 28, 32, 38, 43, 46, 54, 55, 62, 64, 70, 85, 108, 114, 121, 129 and 133, each
+in the clean checkouts) was then drawn with seeds 1, 2, 3, 4, 5, 6, 9, 22, 25, 28, 32, 38, 43, 46, 52, 54, 55, 57, 62, 64, 70, 85, 103, 108, 114, 121, 129 and 133, each
 ``signoff run signoff/hhd_1_3.toml --only drc --seed N`` on 3 cores, beside
-the default draw of run lp-full-1. All 26 draws passed with 0 violations,
+the default draw of run lp-full-1. All 29 draws passed with 0 violations,
 and 17,360 to 21,035 markers in the stock classes. The windows of
 their clips:
 
@@ -439,13 +439,13 @@ their clips:
 
    build/signoff/lp2-full: 47 clips, 47 windows, 47 new, union 47
       ...
-   build/signoff/drc13-seed133: 47 clips, 47 windows, 4 new, union 213
-   union 213 of 234 windows
+   build/signoff/drc13-seed133: 47 clips, 47 windows, 2 new, union 218
+   union 218 of 234 windows
 
-21 windows were not judged by any draw when the draws were stopped
-for the end of the session, so the DRC of release 1.3 is clean on 213 of its 234 windows, not
+16 windows were not judged by any draw when the draws were stopped
+for the end of the session, so the DRC of release 1.3 is clean on 218 of its 234 windows, not
 on all of them. The surveys put the seeds not yet drawn in this
-order: 103, 52, 66, 161, 153, 74, 118, 30, 31, 29, 83, 72, 128, 75. Together they still leave one window
+order: 66, 161, 153, 74, 118, 30, 31, 29, 83, 72, 128, 75. Together they still leave one window
 undrawn.
 
 Not checked
