@@ -840,7 +840,8 @@ LOW_POWER_CHECK_MAKE = $(LOW_POWER_MAKE) $(foreach stage,synth/$(TOP).v floorpla
 LOW_POWER_OWN_CHECKS := low-power-check-floorplan low-power-check-floorplan-case low-power-check-final low-power-spare-case \
 	low-power-scan-shift low-power-scan-shift-case low-power-reset-xcheck \
 	low-power-rc-correlation low-power-rc-correlation-case low-power-margins low-power-margins-case low-power-view-signoff \
-	low-power-macro-clocks-netlist low-power-macro-clocks-case low-power-rtl-equiv low-power-rtl-equiv-case
+	low-power-macro-clocks-netlist low-power-macro-clocks-case low-power-gate-enables low-power-gate-enables-case \
+	low-power-rtl-equiv low-power-rtl-equiv-case
 
 .PHONY: $(LOW_POWER_OWN_CHECKS) low-power-spare-fault
 
@@ -877,6 +878,32 @@ low-power-macro-clocks-netlist low-power-macro-clocks-case: $(LOW_POWER_BUILD)/d
 	$(MAKE) --no-print-directory MACRO_CLOCKS_NETLIST=$(LOW_POWER_MACRO_CLOCKS_NETLIST) \
 		MACRO_CLOCKS_DESIGN=$(LOW_POWER_BUILD)/design.json MACRO_CLOCKS_DIR=build/verif/macro-clocks-1.3 \
 		$(patsubst low-power-%,%,$@)
+
+# GATE ENABLES
+# The macro clock run can't tell one lane's enable from another's, since every slot accesses every
+# lane. The wiring is traced instead, on the same netlist: each macro's clock pin through buffers to
+# a gate of its own, whose ENA has the same driver as the macro's ce_in and whose SE comes from
+# scan_en. A copy with the enables of lanes 4 and 5 swapped must fail for those two macros alone.
+GATE_ENABLES_DIR := build/verif/gate-enables-1.3
+GATE_ENABLES_SWAP := 4 5
+
+.PHONY: low-power-gate-enables low-power-gate-enables-case
+low-power-gate-enables: $(LOW_POWER_MACRO_CLOCKS_NETLIST)
+	@mkdir -p $(GATE_ENABLES_DIR)
+	python3 scripts/gate_enables.py $< --macros $(MACRO_CLOCKS_COUNT) > $(GATE_ENABLES_DIR)/gate_enables.log \
+		|| { cat $(GATE_ENABLES_DIR)/gate_enables.log; exit 1; }
+	@grep -v '^ok' $(GATE_ENABLES_DIR)/gate_enables.log
+
+low-power-gate-enables-case: $(LOW_POWER_MACRO_CLOCKS_NETLIST)
+	@mkdir -p $(GATE_ENABLES_DIR)/case
+	tclsh tests/cases/sram_gate_swapped.tcl $< $(GATE_ENABLES_SWAP) $(GATE_ENABLES_DIR)/case/$(TOP).v
+	! python3 scripts/gate_enables.py $(GATE_ENABLES_DIR)/case/$(TOP).v --macros $(MACRO_CLOCKS_COUNT) \
+		> $(GATE_ENABLES_DIR)/case/gate_enables.log
+	@cat $(GATE_ENABLES_DIR)/case/gate_enables.log | grep -v '^ok'
+	for lane in $(GATE_ENABLES_SWAP); do \
+		grep -q "^FAIL u_lane_gen\[$$lane\]\.u_lane\.u_sram\.u_macro: .*not enabled by the macro's ce_in driver" \
+			$(GATE_ENABLES_DIR)/case/gate_enables.log || exit 1; done
+	[ "$$(grep -c '^FAIL' $(GATE_ENABLES_DIR)/case/gate_enables.log)" -eq 2 ]
 
 # POWER WITH A COUNTER READ WAITING
 # The same measurement as for release 1.2, on the final files of 1.3.

@@ -57,6 +57,8 @@ step floorplan-1.3 make low-power-check-floorplan
 step macro-clocks-1.3 make low-power-macro-clocks
 step macro-clocks-netlist-1.3 make low-power-macro-clocks-netlist LOW_POWER_MACRO_CLOCKS_NETLIST=build/hhd-1.3/place/hhd.v
 step macro-clocks-1.3-bad-input make low-power-macro-clocks-case LOW_POWER_MACRO_CLOCKS_NETLIST=build/hhd-1.3/place/hhd.v
+step gate-enables-1.3 make low-power-gate-enables LOW_POWER_MACRO_CLOCKS_NETLIST=build/hhd-1.3/place/hhd.v
+step gate-enables-1.3-bad-input make low-power-gate-enables-case LOW_POWER_MACRO_CLOCKS_NETLIST=build/hhd-1.3/place/hhd.v
 step rtl-equivalence-1.3 make low-power-rtl-equiv
 step rtl-equivalence-1.3-bad-input make low-power-rtl-equiv-case
 
