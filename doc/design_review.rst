@@ -358,7 +358,10 @@ without reads held on reading.
      - The macro clock count run on the final netlist as well as the RTL,
        seen to fail with a gate held open (``make
        low-power-macro-clocks-netlist``, ``make low-power-macro-clocks-case``);
-       sign-off's clock checks at every corner; hold at the macro pins at FF
+       the gate trace in the final netlist, each macro on its own gate with
+       its own enable, seen to fail with two lanes' enables swapped (``make
+       low-power-gate-enables``, ``-case``); sign-off's clock checks at every
+       corner; hold at the macro pins at FF
    * - Counter reads add macro activity that the port-rate goal does not
        see. A read slot reads and writes back in all 13 lanes. With a
        low-half read always waiting, about one read slot in 17 cycles, the

@@ -572,8 +572,41 @@ RTL, the placed netlist and the case on it.
 The runs have no delays, so a late enable that would clip a clock pulse is
 left to the clock-gating checks of timing sign-off. A gate wired to another
 lane's enable would also pass, since all lanes access the macros in the
-same cycles. The run does not cover a ``CONTROL`` clear, a reset in
-mid-traffic or shift mode, in which ``scan_en`` opens every gate.
+same cycles; the gate trace below catches that. The run does not cover a
+``CONTROL`` clear, a reset in mid-traffic or shift mode, in which
+``scan_en`` opens every gate.
+
+Gate trace
+~~~~~~~~~~
+
+``scripts/gate_enables.py`` reads a netlist of the layout and, for each
+SRAM macro, follows the clock pin back through buffers (and pairs of
+inverters) to a clock gate, which must clock no other macro. It then follows
+the gate's ENA and the macro's ``ce_in`` back through buffers to the cell or
+port that drives them, which must be the same, and the gate's SE to the
+``scan_en`` port. A netlist line that it can't parse, a macro count other
+than 13, or a clock from anything but a gate fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Design
+   * - ``make low-power-gate-enables``
+     - The final netlist, or the one that ``LOW_POWER_MACRO_CLOCKS_NETLIST``
+       names
+   * - ``make low-power-gate-enables-case``
+     - The same netlist with the enables of the gates of lanes 4 and 5
+       swapped (``tests/cases/sram_gate_swapped.tcl``), which must fail for
+       those two macros alone
+
+All 13 macros pass on the placed and the final netlist of release 1.3, each
+gate enabled by the cell that drives its macro's ``ce_in``, and the case
+fails for lanes 4 and 5 and no other. With the RTL equivalence below, which
+proves ``ce_in`` equal to release 1.2's, this ties the gate to the cycles
+that access its own macro in every mode of operation; the run above shows
+it for one traffic pattern in simulation. Both targets are in the release's
+list of own checks for ``make signoff`` and in CI on the placed netlist.
 
 RTL against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -688,6 +721,12 @@ Release 1.2 adds two checks for its metal-only change:
   1.0 ps or is timed on one side only. In run views-timer-2 every arc of 1.2
   was within 1.0 ps. On the paths of 1.0's views at the router's default
   timing it fails on 28 arcs (run record Liberty views timed as sign-off).
+
+Release 1.3 adds three checks for its clock gates, each with its case
+(section Release 1.3): the macro clock run (a gate held open), the gate trace
+(two lanes' enables swapped) and the RTL equivalence against release 1.2 (a
+lane that never writes). All six are among 1.3's checks in ``make signoff``,
+and CI runs them on the RTL and the placed netlist.
 
 Each check also stands as a fault in the sign-off configuration, which the
 sign-off command plants in a copy of the project and shows the check failing

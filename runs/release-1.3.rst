@@ -302,6 +302,21 @@ pending list, and ``signoff/hhd_1_3_rate298.toml`` stands in: the same final
 files, ``+test=rate298`` by its plusargs over the same 20 to 100 us, the
 macro's own power with nothing added, and the goal of 30 mW.
 
+Both refusals were tried again with sign-off 1.6d. Run port-retry-1
+(``signoff run signoff/hhd_1_3_port.toml --only power``) stops on the
+workload as before. Run mw0-retry-1 ran a scratch copy of the stand-in with
+the locked line ``macro_mw.fakeram_256x64 = 0.0`` added after ``to_ns``
+(made by sed, not committed), so that the workload is found, and stops on
+the second refusal alone:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 200 s
+           error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+
+The macro is one of the layout's (the stand-in's power check counts its 13
+instances), so the pending rows stay as they are.
+
 RTL equivalence and macro clocks
 --------------------------------
 
@@ -319,6 +334,20 @@ The macro clock count run (``make low-power-macro-clocks`` and
 ``-netlist``) gave 88,050 edges for 88,050 accesses at every macro on the
 RTL, the placed netlist and the final netlist, and its case with lane 4's
 gate held open fails for lane 4 alone (132,728 edges for 88,050 accesses).
+
+Since every slot accesses every lane, the count can't tell one lane's enable
+from another's. ``make low-power-gate-enables`` therefore traces the wiring
+in the same netlist (``scripts/gate_enables.py``): from each macro's clock
+pin back through buffers to a clock gate that drives no other macro, and from
+the gate's ENA and the macro's ``ce_in`` back through buffers to their
+driver, which must be the same cell; the gate's SE must come from the
+``scan_en`` port. All 13 macros pass on the placed and the final netlist
+(run gate-enables-1). Its case (``make low-power-gate-enables-case``,
+``tests/cases/sram_gate_swapped.tcl``) swaps the enables of the gates of
+lanes 4 and 5 and fails for those two macros alone. The gate then opens in
+exactly the cycles in which ``ce_in`` is high, and ``ce_in`` is proved equal
+to release 1.2's by the RTL equivalence above; the final netlist is compared
+with the RTL by sign-off's ``rtl`` and ``equiv`` checks.
 
 Margins and RC correlation
 --------------------------
@@ -453,8 +482,9 @@ Not checked
 
 - No forced slot, epoch change during a CONTROL clear, reset in mid-traffic or
   shift mode is in the macro clock count run, and it has no delays, so a
-  glitch from a late enable would not show. A gate wired to another lane's
-  enable would also pass it, since every slot accesses all lanes.
+  glitch from a late enable would not show there; the enables are timed at
+  the gates by sign-off's timing check. The run alone would pass a gate
+  wired to another lane's enable, which the gate trace catches.
 - Read slots still read and write back in all 13 lanes.
 - Power and IR rest on the macro's typical-only view.
 - DRC windows not judged by any draw (section DRC windows).
