@@ -488,8 +488,8 @@ something.
 
    * - drc13 (`release 1.3`_)
      - 0e9640e, project's build
-     - DRC of release 1.3 in 28 seeded draws and the default draw, all
-       PASS, 218 of 234 windows
+     - DRC of release 1.3 in 41 seeded draws and the default draw, all
+       PASS, 234 of 234 windows
      - -
      - -
      - -

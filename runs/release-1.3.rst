@@ -458,24 +458,42 @@ stopped each draw once
 it had written its clips (``--only drc --seed N``, about 2 minutes on one
 core) and counted them with ``scripts/drc_windows.py``. The surveys judged
 nothing. Release 1.3's GDS (bd923206..., the same in the project's build and
-in the clean checkouts) was then drawn with seeds 1, 2, 3, 4, 5, 6, 9, 22, 25, 28, 32, 38, 43, 46, 52, 54, 55, 57, 62, 64, 70, 85, 103, 108, 114, 121, 129 and 133, each
-``signoff run signoff/hhd_1_3.toml --only drc --seed N`` on 3 cores, beside
-the default draw of run lp-full-1. All 29 draws passed with 0 violations,
-and 17,360 to 21,035 markers in the stock classes. The windows of
-their clips:
+in the clean checkouts) was then drawn with seeds 1, 2, 3, 4, 5, 6, 9, 22,
+25, 28, 32, 38, 43, 46, 52, 54, 55, 57, 62, 64, 70, 85, 103, 108, 114, 121,
+129 and 133, each ``signoff run signoff/hhd_1_3.toml --only drc --seed N``
+on 3 cores, beside the default draw of run lp-full-1. That gave 218 windows.
+
+The remaining seeds of the surveys covered all of the last 16 windows but
+the north-west corner (0, 17), which none of 94 surveyed seeds from 2 to 161
+drew. Further surveys from seed 162 on found it at seed 172. Seeds 66, 153,
+161, 118, 172, 128, 29, 30, 31, 72, 74, 75 and 83 were then drawn the same
+way, on the same GDS (each report names its digest). All 42 draws passed
+with 0 violations, and 17,360 to 21,973 markers in the stock classes. The
+windows of their clips (``scripts/drc_windows.py``, in the order drawn):
 
 .. code-block:: text
 
    build/signoff/lp2-full: 47 clips, 47 windows, 47 new, union 47
+   build/signoff/drc13-seed1: 47 clips, 47 windows, 23 new, union 70
       ...
    build/signoff/drc13-seed133: 47 clips, 47 windows, 2 new, union 218
-   union 218 of 234 windows
+   build/signoff/drc13-seed66: 47 clips, 47 windows, 2 new, union 220
+   build/signoff/drc13-seed153: 47 clips, 47 windows, 2 new, union 222
+   build/signoff/drc13-seed161: 47 clips, 47 windows, 2 new, union 224
+   build/signoff/drc13-seed118: 47 clips, 47 windows, 1 new, union 225
+   build/signoff/drc13-seed172: 47 clips, 47 windows, 2 new, union 227
+   build/signoff/drc13-seed128: 47 clips, 47 windows, 1 new, union 228
+   build/signoff/drc13-seed29: 47 clips, 47 windows, 0 new, union 228
+   build/signoff/drc13-seed30: 47 clips, 47 windows, 1 new, union 229
+   build/signoff/drc13-seed31: 47 clips, 47 windows, 1 new, union 230
+   build/signoff/drc13-seed72: 47 clips, 47 windows, 1 new, union 231
+   build/signoff/drc13-seed74: 47 clips, 47 windows, 1 new, union 232
+   build/signoff/drc13-seed75: 47 clips, 47 windows, 1 new, union 233
+   build/signoff/drc13-seed83: 47 clips, 47 windows, 1 new, union 234
+   union 234 of 234 windows
 
-16 windows were not judged by any draw when the draws were stopped
-for the end of the session, so the DRC of release 1.3 is clean on 218 of its 234 windows, not
-on all of them. The surveys put the seeds not yet drawn in this
-order: 66, 161, 153, 74, 118, 30, 31, 29, 83, 72, 128, 75. Together they still leave one window
-undrawn.
+Every window of release 1.3 is judged clean by at least one draw. Seed 29
+added nothing, because seed 172 had drawn its window (12, 11) first.
 
 Not checked
 -----------
@@ -487,4 +505,3 @@ Not checked
   wired to another lane's enable, which the gate trace catches.
 - Read slots still read and write back in all 13 lanes.
 - Power and IR rest on the macro's typical-only view.
-- DRC windows not judged by any draw (section DRC windows).
