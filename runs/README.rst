@@ -498,6 +498,34 @@ something.
      - 54.9%
      - 11,392
 
+   * - port-retry-1, mw0-retry-1 and gate-enables-1 (`release 1.3`_)
+     - 651a2d7 and f1493de, project's build, final layout lp-2
+     - Port-rate power check tried again with sign-off 1.6d, both refusals
+       stand; gate trace PASS on the placed and final netlists, its case
+       fails for lanes 4 and 5
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 54.9%
+     - 11,392
+
+   * - record-15 and release-8 (`release 1.3`_)
+     - 651a2d7 (empty build) and 4079b0f (release-7's build), clean
+       checkouts beside the lock
+     - Whole ``make signoff`` with --record, every layout rebuilt with its
+       DEF digest and the record unchanged; release run PASS at hhd,
+       hhd_1_1, hhd_1_2, hhd_400g, hhd_1_3 and the stand-in, FAIL at
+       hhd_1_3_port on its three pending items
+     - +25.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 54.9%
+     - 11,392
+
 .. _placement trial: placement-trial.rst
 .. _release 1.0: release-1.rst
 .. _closure against the corrected limits: corrected-limits.rst

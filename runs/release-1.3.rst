@@ -446,6 +446,42 @@ The test command (``.ci/run``) in a fresh clone of commit 0e9640e with an
 empty HOME passed 35 steps with 0 failed, in 22 min 3 s while the release run
 and DRC draws shared the machine (run ci-20).
 
+Record and release runs to the end (record-15, release-8)
+---------------------------------------------------------
+
+Run record-15 took a clean checkout of commit 651a2d7 beside the lock, with
+an empty build folder, and ran ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` to its end in 3 h 9 min. It rebuilt every layout
+with the same final DEF digests (1.0 c2e90451..., 1.1 b81da225..., 1.2
+8e39aca9..., grade 44741b58..., 1.3 1332054d... with GDS bd923206...), every
+check of the project's own passed with its planted fault caught, and every
+configuration renewed its rows of ``runs/signoff.csv`` with the same values,
+so the file came out unchanged:
+
+.. code-block:: text
+
+   SIGNOFF PASS hhd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS hhd_1_1: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS hhd_1_2: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS hhd_400g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS hhd_1_3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF OPEN hhd_1_3_port (not signed off): 25 passed; open: power, ir, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hhd_1_3_rate298: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run release-8 took a clean checkout of commit 4079b0f, which adds the gate
+trace and its case to release 1.3's own checks, and ran ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`` on the build folder of release-7 at the
+same time as record-15 (2 h 49 min). Every layout input was unchanged since
+release-7, so no layout stage ran again and every final DEF kept its
+digest. The verdicts are release-7's, and every own check passed with its
+fault caught, the gate trace (``GATE ENABLES PASS: 13 macros``) and its case
+(``GATE ENABLES FAIL: 2 problems``, lanes 4 and 5) among them. The make
+command ends with an error, because the port-rate configuration fails.
+
+The test command (``.ci/run``) in a fresh clone of commit b6b10ff with an
+empty HOME passed 37 steps with 0 failed, the gate trace and its case among
+them, in 20 min 14 s with nothing else running (run ci-22).
+
 DRC windows (run drc13)
 -----------------------
 
