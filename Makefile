@@ -179,7 +179,7 @@ signoff: layout views $(ANALYSIS)/extract/route.spef $(MARGIN_SLACKS) eco-views 
 	$(call signoff_level,signoff/$(TOP)_1_2.toml,build/signoff/$(TOP)_1_2,$(METAL_OWN_CHECKS)) \
 	$(call signoff_level,$(GRADE_CONFIG),build/signoff/$(TOP)_400g,$(GRADE_OWN_CHECKS)) \
 	$(call signoff_level,$(LOW_POWER_CONFIG),build/signoff/$(TOP)_1_3,$(LOW_POWER_OWN_CHECKS)) \
-	$(call signoff_level,$(LOW_POWER_PORT_CONFIG),build/signoff/$(TOP)_1_3_port,low-power-rate298-power) \
+	$(call signoff_level,$(LOW_POWER_PORT_CONFIG),build/signoff/$(TOP)_1_3_port,) \
 	exit $$status
 
 # RELEASE 1.1 ECO
@@ -933,18 +933,13 @@ low-power-rtl-equiv-case: $(METAL_BUILD)/design.json $(LOW_POWER_BUILD)/design.j
 low-power-sram-hold: $(LOW_POWER_BUILD)/design.json
 	$(LOW_POWER_CHECK_MAKE) -o $(LOW_POWER_BUILD)/views/$(TOP)_ss.spef sram-hold
 
-# POWER AT THE PORT'S RATE
-# The port-rate configuration can't run its power check as locked (signoff/pending), so the same
-# bench run, window and SRAM power are judged by signoff/hhd_1_3_rate298.toml, with the goal of
-# 30 mW. Release 1.2 is measured the same way, and at saturation over release 1.3's window, for the
+# POWER FIGURES
+# Release 1.3's power at the port's rate is judged by signoff/hhd_1_3_port.toml in make signoff.
+# Release 1.2 is measured at the port's rate, and at saturation over release 1.3's window, for the
 # power report. The configurations read the final files as they stand.
 POWER_THREADS ?= 4
 
-.PHONY: low-power-rate298-power metal-rate298-power metal-saturated-power power-figures
-# The goals check needs every figure of its limits, so the stand-in is a whole run.
-low-power-rate298-power:
-	signoff run signoff/$(TOP)_1_3_rate298.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_1_3_rate298
-
+.PHONY: metal-rate298-power metal-saturated-power power-figures
 metal-rate298-power:
 	signoff run signoff/$(TOP)_1_2_rate298.toml --only power -j $(POWER_THREADS) --out build/signoff/rate298-1.2
 
@@ -952,7 +947,7 @@ metal-saturated-power:
 	signoff run signoff/$(TOP)_1_2_saturated.toml --only power -j $(POWER_THREADS) --out build/signoff/saturated-1.2
 
 # Every figure of the power report that the sign-off runs of release 1.3 do not give.
-power-figures: metal-saturated-power metal-rate298-power metal-poll-power low-power-rate298-power low-power-poll-power
+power-figures: metal-saturated-power metal-rate298-power metal-poll-power low-power-poll-power
 
 # The README's picture of release 1.3 is a small palette copy of its layout picture.
 .PHONY: low-power-doc-image

@@ -388,5 +388,18 @@ without reads held on reading.
      - IR drop is signed off by the saturated configuration alone and never
        quoted from the port-rate one. Both limits files fix their window:
        20 to 100 us of ``test=rate298`` and 2 to 22 us of ``test=workload``
-     - Both configurations' sign-off runs; the README quotes IR from
-       ``signoff/hhd_1_3.toml``
+     - The sign-off runs of ``signoff/hhd_1_3.toml`` at saturation, with
+       the IR drop, and of ``signoff/hhd_1_3_port.toml`` at the port's rate,
+       with the 30 mW goal over the fixed window; the README quotes IR from
+       ``signoff/hhd_1_3.toml`` alone
+
+The port-rate limits were corrected after the first runs of release 1.3. As
+first given, they named the run as ``test=rate298``, a run of release 1.0's
+bench list that release 1.2's list, kept by release 1.3, runs only as the
+first part of ``test=rates``, and they added a ``macro_mw`` of 0 to each SRAM,
+a value that the sign-off command's power check refuses. The power check,
+the IR check at its figure and the power goal could therefore not run. The
+corrected limits give the run by its plusargs (``+test=rate298``) and leave
+``macro_mw`` out, so that the SRAMs draw their own view's power, and keep the
+window and the goal above (run record Release 1.3, section The port-rate
+configuration).

@@ -130,8 +130,9 @@ synthesis onward on release 1.0's outline, pins, macro placement rules and
 supply grid, with 135 spare cells as in the grade. For chip integration it
 differs from release 1.2 as follows:
 
-- It draws less power at a 200GbE port's rate, and about the same at
-  saturation (see Power).
+- It draws less power at a 200GbE port's rate, 27.18 mW against the
+  specification's 30 mW, signed off by its port-rate configuration, and
+  about the same at saturation (see Power).
 - The netlist, the Liberty views, the parasitics and the GDS are release
   1.3's own. The chip must be timed with its views.
 - The scan chains hold other flops in another order (see Scan). Scan test
@@ -723,8 +724,12 @@ Release 1.3):
      - 44.72 (40.52, 1.68, 1.86, 0.66)
      - 31.42 (27.34, 1.64, 1.77, 0.68)
 
-Software polling raises release 1.3's figure, because a counter read reads
-and writes back its word in all 13 lanes. The SRAM power comes from the
+Release 1.3's figure at the port's rate is signed off: the sign-off
+configuration ``signoff/hhd_1_3_port.toml`` judges it against the
+specification's 30 mW over that window in every release run (runs
+port-record-2 and release-9). The other figures are measurements for this
+table. Software polling raises release 1.3's figure, because a counter read
+reads and writes back its word in all 13 lanes. The SRAM power comes from the
 macro's typical-only view, so these figures are estimates.
 
 The specification's limit is 3% static drop on each rail, and the drops of

@@ -526,6 +526,20 @@ something.
      - 54.9%
      - 11,392
 
+   * - port-record-1 and port-record-2 (`release 1.3`_)
+     - d1931ee with the corrected port-rate limits, project's build, final
+       layout lp-2
+     - Port-rate configuration with --record: port-record-1 stopped after
+       its IR check failed on a stale pending row; port-record-2 SIGNOFF
+       PASS, 27.18 mW against 30, row ``power_mw`` recorded
+     - +25.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 54.9%
+     - 11,392
+
 .. _placement trial: placement-trial.rst
 .. _release 1.0: release-1.rst
 .. _closure against the corrected limits: corrected-limits.rst

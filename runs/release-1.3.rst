@@ -217,11 +217,12 @@ Power report
      -
 
 Release 1.2's IR drop is its sign-off figure (run record-12), release 1.3's
-run lp-full-1. Release 1.3's port-rate figure is from run rate298-1 (``make
-low-power-rate298-power``, ``signoff/hhd_1_3_rate298.toml``, every check
-passed but ``record`` before its row existed, goal ``power_mw`` 27.179 mW at
-most 30), and its figure with a read waiting from run
-poll-1.3 (``make low-power-poll-power``), both on the final DEF 1332054d....
+run lp-full-1. Release 1.3's port-rate figure was first measured by run
+rate298-1, the stand-in configuration of section The port-rate configuration
+(goal ``power_mw`` 27.179 mW at most 30), and is signed off by the port-rate
+configuration itself (runs port-record-2 and release-9), and its figure
+with a read waiting is from run poll-1.3 (``make low-power-poll-power``), all
+on the final DEF 1332054d....
 
 Where the saving comes from, by the reports:
 
@@ -284,8 +285,8 @@ gated hash register.
 The port-rate configuration
 ---------------------------
 
-``signoff/hhd_1_3_port.toml`` includes the locked port-rate limits, whose
-power check can't run on release 1.3:
+``signoff/hhd_1_3_port.toml`` includes the port-rate limits. As first given,
+their power check could not run on release 1.3:
 
 .. code-block:: text
 
@@ -293,29 +294,62 @@ power check can't run on release 1.3:
      test=epoch, test=poll, test=rates, test=registers, test=resets, ...
    error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
 
-The locked workload ``test=rate298`` is a run of release 1.0's bench list.
-Release 1.2's list, which release 1.3 keeps, runs rate298 as the first part
-of ``test=rates``. The check also refuses the locked ``macro_mw`` of 0, which
-was meant to add nothing to the macro's own power. The power check, the IR
-check that runs at its figure and the goal ``power_mw`` are therefore on the
-pending list, and ``signoff/hhd_1_3_rate298.toml`` stands in: the same final
-files, ``+test=rate298`` by its plusargs over the same 20 to 100 us, the
-macro's own power with nothing added, and the goal of 30 mW.
+Both refusals came from the limits, not from the sign-off command. The
+locked workload ``test=rate298`` named a run of release 1.0's bench list.
+Release 1.2's list, which release 1.3 keeps, runs rate298 only as the first
+part of ``test=rates``, and the check takes plusargs or a run of the list.
+The locked ``macro_mw`` of 0 was meant to add nothing to the macro's own
+power, but the check takes a ``macro_mw`` only above zero, as its message
+says. The pending list's power row gave a reason that began with 'tool:'
+(the check stops on the locked value), which was not true: the command did
+what it states, and the limits asked for what it does not take.
 
-Both refusals were tried again with sign-off 1.6d. Run port-retry-1
-(``signoff run signoff/hhd_1_3_port.toml --only power``) stops on the
-workload as before. Run mw0-retry-1 ran a scratch copy of the stand-in with
-the locked line ``macro_mw.fakeram_256x64 = 0.0`` added after ``to_ns``
-(made by sed, not committed), so that the workload is found, and stops on
-the second refusal alone:
+Until the limits were corrected, the power check, the IR check that runs at
+its figure and the goal ``power_mw`` stood on the pending list, and a stand-in
+configuration (``signoff/hhd_1_3_rate298.toml``) judged the same final files
+with ``+test=rate298`` by its plusargs over the same 20 to 100 us, the
+macro's own power with nothing added, and the goal of 30 mW. Its run
+rate298-1 passed every check but ``record`` (before its row existed), with
+``power_mw`` 27.179 mW, and it passed whole in every later record and release
+run up to release-8. Runs port-retry-1 and mw0-retry-1 tried both refusals
+again with sign-off 1.6d and met them as before:
 
 .. code-block:: text
 
    ERROR power        0 of 1 items passed, 200 s
            error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
 
-The macro is one of the layout's (the stand-in's power check counts its 13
-instances), so the pending rows stay as they are.
+The corrected limits give the run by its plusargs (``workload =
+"+test=rate298"``), keep the window of 20 to 100 us and the goal
+``power_mw`` at most 30.0, and leave ``macro_mw`` out, so that the SRAMs draw
+their own view's power with nothing added. Nothing else in them changed, and
+their power section and goal are now those of the stand-in. The three
+pending rows were taken off, and the stand-in and its make target were
+retired, since the port-rate configuration now judges the same run, window
+and goal. The measurement configurations of the power report (release 1.2's
+``_saturated``, ``_poll`` and ``_rate298``, release 1.3's ``_poll``) stay.
+
+Run port-record-1 (``signoff run signoff/hhd_1_3_port.toml -j 8 --record``
+on the delivered layout) had read the pending list before its three rows
+were taken off. Its power check passed, and its IR check then failed on the
+stale row (``nothing fails under the pending row hhd_1_3_port:ir: remove the
+row``), so it was stopped. Run port-record-2 ran the same command with the
+rows gone, on the delivered layout (DEF 1332054d..., GDS bd923206...), in
+17 min:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 491 s
+   PASS  ir           2 of 2 items passed, 743 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS hhd_1_3_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its ``power_mw`` is 27.179 mW against 30, the stand-in's figure to the last
+digit, and it wrote the configuration's 18 rows to ``runs/signoff.csv``, of
+which only ``power_mw`` is new. The stand-in's rows were taken out of the
+file with the stand-in. Release 1.3 is signed off at the port's rate by this
+configuration; the IR drop that it also passes is at the port-rate power
+and is never quoted (the saturated configuration's is).
 
 RTL equivalence and macro clocks
 --------------------------------
@@ -541,3 +575,11 @@ Not checked
   wired to another lane's enable, which the gate trace catches.
 - Read slots still read and write back in all 13 lanes.
 - Power and IR rest on the macro's typical-only view.
+- The ``clk`` skew of 23.3 ps is the tree builder's own on this placement.
+  The spare flops no longer raise it (24.8 ps without them), but it is not
+  back at the grade trial's 9.9 ps; nothing here lowers it further.
+- Scan is checked in shift mode only, no test patterns were generated, and
+  the spread of the H3 hashes is not measured.
+- The counting model of the macro clock count run (``tests/counting_fakeram.sv``)
+  repeats the read and write lines of the project's SRAM model instead of
+  taking them from it, so a change to one is not carried to the other.

@@ -84,28 +84,11 @@ hhd_1_3_port,exceptions,10
 hhd_1_3_port,hold_slack_ns,0.008954
 hhd_1_3_port,max_delays_ns,2.727
 hhd_1_3_port,period_ns,0.909
+hhd_1_3_port,power_mw,27.1794
 hhd_1_3_port,setup_slack_ns,0.025574
 hhd_1_3_port,synth_cells,12500
 hhd_1_3_port,timed_endpoints,14862
 hhd_1_3_port,wire_length_um,177831
-hhd_1_3_rate298,bench_latency_cycles,8
-hhd_1_3_rate298,bench_mpps,550.06
-hhd_1_3_rate298,bench_mpps_298,298.02
-hhd_1_3_rate298,bench_mpps_floor_epochs,545.76
-hhd_1_3_rate298,bench_read_wait_cycles,32882
-hhd_1_3_rate298,cell_area_um2,2262.54
-hhd_1_3_rate298,core_area_um2,21029.3
-hhd_1_3_rate298,die_area_um2,21673.3
-hhd_1_3_rate298,excepted_endpoints,8
-hhd_1_3_rate298,exceptions,10
-hhd_1_3_rate298,hold_slack_ns,0.008954
-hhd_1_3_rate298,max_delays_ns,2.727
-hhd_1_3_rate298,period_ns,0.909
-hhd_1_3_rate298,power_mw,27.1794
-hhd_1_3_rate298,setup_slack_ns,0.025574
-hhd_1_3_rate298,synth_cells,12500
-hhd_1_3_rate298,timed_endpoints,14862
-hhd_1_3_rate298,wire_length_um,177831
 hhd_400g,bench_latency_cycles,8
 hhd_400g,bench_mpps,605.33
 hhd_400g,bench_mpps_298,327.97

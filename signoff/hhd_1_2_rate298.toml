@@ -1,6 +1,6 @@
 # Release 1.2 measured at a 200GbE port's rate, run with --only power. It is a measurement for the
 # power report, not a sign-off of release 1.2. The bench run, its window and the SRAM power are
-# those of signoff/hhd_1_3_rate298.toml.
+# those of release 1.3's port-rate limits (signoff/hhd_1_3_port.limits.toml).
 include = "signoff/hhd.limits.toml"
 design = "build/hhd-1.2/design.json"
 
