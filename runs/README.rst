@@ -540,6 +540,19 @@ something.
      - 54.9%
      - 11,392
 
+   * - release-9 (`release 1.3`_)
+     - c04a7b7, clean checkout beside the lock, empty build
+     - Whole ``make signoff`` with --release, every layout rebuilt with its
+       DEF and GDS digest; SIGNOFF PASS at hhd, hhd_1_1, hhd_1_2,
+       hhd_400g, hhd_1_3 and hhd_1_3_port, make exit 0
+     - +25.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 54.9%
+     - 11,392
+
 .. _placement trial: placement-trial.rst
 .. _release 1.0: release-1.rst
 .. _closure against the corrected limits: corrected-limits.rst

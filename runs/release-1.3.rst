@@ -516,6 +516,42 @@ The test command (``.ci/run``) in a fresh clone of commit b6b10ff with an
 empty HOME passed 37 steps with 0 failed, the gate trace and its case among
 them, in 20 min 14 s with nothing else running (run ci-22).
 
+Release run with the corrected port-rate limits (release-9)
+-----------------------------------------------------------
+
+Run release-9 took a clean checkout of commit c04a7b7 (the corrected
+port-rate limits, the stand-in retired, the short README) beside the lock,
+with an empty build folder, and ran ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` to its end in 2 h 57 min, with nothing else
+running. Make exited 0. Every layout was rebuilt from synthesis with the same
+final digests:
+
+.. code-block:: text
+
+   release 1.0   DEF c2e90451fc3c7289...  GDS 4ce01e833234bb10...
+   release 1.1   DEF b81da2250e8d4d7e...  GDS aa56f7ece233b3d4...
+   release 1.2   DEF 8e39aca9f26f1c5a...  GDS 1bee21a7dedb0afd...
+   grade (2.0)   DEF 44741b5895944174...  GDS 2c77bd29dadbe70c...
+   release 1.3   DEF 1332054d58bbcee5...  GDS bd9232060046b939...
+
+Every check of the project's own passed with its planted fault caught (the
+make log has no ``FAILED`` line), the gate trace (``GATE ENABLES PASS: 13
+macros``) and its case (``GATE ENABLES FAIL: 2 problems``) among them. The
+verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS hhd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS hhd_1_1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS hhd_1_2: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS hhd_400g: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS hhd_1_3: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS hhd_1_3_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.3 is signed off at saturation and at the port's rate, and all six
+configurations give SIGNOFF PASS under the release bars, with the record
+check passing against ``runs/signoff.csv`` as recorded by run port-record-2.
+
 DRC windows (run drc13)
 -----------------------
 
