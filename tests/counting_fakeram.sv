@@ -40,6 +40,16 @@ module fakeram_256x64 (
 
   always @(posedge clk) cycle_edges++;
 
+  // LANE ACTIVITY
+  // The testbench compares the macros cycle by cycle for counter reads, so each macro hands it the
+  // activity of the cycle just ended, under the lane number of its instance name.
+  int lane = -1;
+
+  initial begin
+    lane = lane_number(macro_name($sformatf("%m")));
+    if (lane >= 0) line_rate_tb.macro_names[lane] = macro_name($sformatf("%m"));
+  end
+
   always @(clk) if (counting && clk !== 1'b0 && clk !== 1'b1) unknown++;
 
   always @(negedge dut.clk) begin
@@ -50,6 +60,7 @@ module fakeram_256x64 (
       if (cycle_edges == 0 && access_due) access_only++;
       if (cycle_edges > 1) repeated++;
     end
+    if (lane >= 0) line_rate_tb.macro_active[lane] = counting && (cycle_edges > 0 || access_due);
     cycle_edges = 0;
 
     // from the end of the core reset on
@@ -75,6 +86,20 @@ module fakeram_256x64 (
       if (path[i] != "\\" && path[i] != " ") name = {name, path[i]};
     end
     return name;
+  endfunction
+
+  function automatic int lane_number(string name);
+    string key;
+    int number;
+    key = "u_lane_gen[";
+    for (int i = 0; i + key.len() < name.len(); i++) begin
+      if (name.substr(i, i + key.len() - 1) != key) continue;
+      number = 0;
+      for (int j = i + key.len(); j < name.len() && name[j] >= "0" && name[j] <= "9"; j++)
+        number = number * 10 + (name[j] - "0");
+      return number < 16 ? number : -1;
+    end
+    return -1;
   endfunction
 
   final begin

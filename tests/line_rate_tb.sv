@@ -14,10 +14,13 @@ module line_rate_tb;
   // cycles, as the locked bench's rate298 run offers them, and each must be taken in its own issue
   // cycle. +epoch_changes=N ends the run after N epoch changes, +until_ns=T once time T has
   // passed, whichever comes first. +bench closes a passing run with BENCH PASS for sign-off.
+  // +addressed_reads steps the counter reads through the lanes and checks that a read slot clocks
+  // the addressed lane's macro alone (release 1.4).
   int slot_share = 0;
   int epoch_target = EPOCH_CHANGES;
   real until_ns = 0.0;
   bit bench_pass = 0;
+  bit addressed_reads = 0;
 
   // CLOCKS
   // axi_clk is clk divided by two, toggled in the same time step as every
@@ -39,6 +42,7 @@ module line_rate_tb;
     void'($value$plusargs("epoch_changes=%d", epoch_target));
     void'($value$plusargs("until_ns=%f", until_ns));
     bench_pass = $test$plusargs("bench");
+    addressed_reads = $test$plusargs("addressed_reads");
     low_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
     high_ps = $rtoi(period_ns * 1000.0 + 0.5) - low_ps;
     forever begin
@@ -236,6 +240,74 @@ module line_rate_tb;
     if (s_axi_rresp !== 2'b00) fail($sformatf("read of 0x%04h answered %b", address, s_axi_rresp));
   endtask
 
+  // ADDRESSED READS
+  // A cycle in which some macros have an edge or ce_in, but not all, can only come from a counter
+  // read slot, since every other slot acts in every lane. Such a cycle must clock the lane that the
+  // waiting read addresses and no other, twice for each read (the read and the write-back). The
+  // lane comes from the read address that the bench issues, never from the design.
+  int lanes = 0;                            // from the ID register
+  string macro_names [16];                  // set by each macro
+  bit macro_active [16];                    // set by each macro at every falling edge of clk
+  int read_lane = -1;
+  longint read_mark = 0;
+  longint lane_reads [16];
+  longint lane_read_cycles [16];            // in reads of its own lane
+  longint lane_foreign_cycles [16];         // in reads of another lane, or with no read waiting
+  longint lane_short_reads [16];
+  longint checked_cycles = 0;
+
+  always @(posedge clk) begin
+    int active;
+    if (addressed_reads && lanes > 0) begin
+      active = 0;
+      for (int k = 0; k < lanes; k++) active += macro_active[k];
+      checked_cycles++;
+      if (active > 0 && active < lanes) begin
+        for (int k = 0; k < lanes; k++) begin
+          if (macro_active[k] && k == read_lane) lane_read_cycles[k]++;
+          else if (macro_active[k]) lane_foreign_cycles[k]++;
+        end
+      end
+    end
+  end
+
+  function automatic void open_read(int lane);
+    close_read();
+    read_lane = lane;
+    read_mark = lane_read_cycles[lane];
+    lane_reads[lane]++;
+  endfunction
+
+  function automatic void close_read();
+    if (read_lane >= 0 && lane_read_cycles[read_lane] - read_mark != 2) lane_short_reads[read_lane]++;
+    read_lane = -1;
+  endfunction
+
+  // Failures are printed as the macro counts are, beside the bench's own verdict.
+  function automatic void report_addressed_reads();
+    int named;
+    named = 0;
+    for (int k = 0; k < lanes; k++) if (macro_names[k] != "") named++;
+    $display("addressed reads: %0d counter reads over %0d lanes, %0d cycles compared", counter_reads, lanes,
+             checked_cycles);
+    if (lanes == 0 || named != lanes) begin
+      $display("MACRO CLOCKS FAIL addressed reads: %0d of %0d lanes have a counting macro", named, lanes);
+      return;
+    end
+    for (int k = 0; k < lanes; k++) begin
+      $display("lane %0d %s: %0d reads, %0d cycles clocked for them without every macro, %0d for other lanes",
+               k, macro_names[k], lane_reads[k], lane_read_cycles[k], lane_foreign_cycles[k]);
+      if (lane_foreign_cycles[k] > 0)
+        $display("MACRO CLOCKS FAIL %s: clocked in %0d cycles of counter reads to other lanes", macro_names[k],
+                 lane_foreign_cycles[k]);
+      else if (lane_reads[k] == 0)
+        $display("MACRO CLOCKS FAIL %s: no counter read addressed lane %0d", macro_names[k], k);
+      else if (lane_short_reads[k] > 0)
+        $display("MACRO CLOCKS FAIL %s: %0d of %0d reads of lane %0d did not clock it alone twice", macro_names[k],
+                 lane_short_reads[k], lane_reads[k], k);
+    end
+  endfunction
+
   // COUNTER READS
   // Every source falls on one lane 0 word, so its packet count falls at each
   // epoch change, once the sweep pass has let the waiting read through.
@@ -246,10 +318,19 @@ module line_rate_tb;
     logic [31:0] data;
     logic [25:0] packets;
     logic [25:0] last_packets;
+    int lane;
     last_packets = '0;
     while (epoch_changes < epoch_target && !(until_ns > 0.0 && $realtime >= until_ns)) begin
-      axi_read(COUNTED_ADDRESS, data);
+      if (addressed_reads) begin
+        lane = lanes > 0 ? counter_reads % lanes : 0;
+        open_read(lane);
+        axi_read({COUNTED_ADDRESS[15], 4'(lane), COUNTED_ADDRESS[10:0]}, data);
+      end else begin
+        lane = 0;
+        axi_read(COUNTED_ADDRESS, data);
+      end
       counter_reads++;
+      if (lane != 0) continue;
       packets = data[25:0];
       if (packets < last_packets) begin
         epoch_changes++;
@@ -280,6 +361,12 @@ module line_rate_tb;
     axi_write(16'h0008, EPOCH_FLOOR);
     axi_read(16'h0008, data);
     if (data !== EPOCH_FLOOR) fail($sformatf("EPOCH_LENGTH reads 0x%08h after a write of the floor", data));
+    if (addressed_reads) begin
+      axi_read(16'h0000, data);
+      if (data[31:16] !== 16'h4844 || data[7:0] < 5 || data[7:0] > 7)
+        fail($sformatf("ID reads 0x%08h", data));
+      else lanes = 2 * data[7:0] - 1;
+    end
     axi_step();
     rst_n = 1'b1;
     do axi_read(16'h0004, data); while (data[3] !== 1'b0);
@@ -297,6 +384,10 @@ module line_rate_tb;
     // drain
     while (arrivals.size() > 0) @(posedge clk);
     repeat (16) @(posedge clk);
+    if (addressed_reads) begin
+      close_read();
+      report_addressed_reads();
+    end
 
     accepted_mpps = accepted_offering * 1000.0 / (stop_ns - start_ns);
     offered_mpps = slot_share > 0 ? slot_share * 500.0 / (550.0 * period_ns) : LINE_MPPS;
