@@ -110,17 +110,22 @@ line-rate-case:
 # reads or writes it and none in any other. The RTL run takes the sources that RTL names, the
 # netlist run MACRO_CLOCKS_NETLIST in Poppy with the kit's cell models, without specify blocks and
 # from X. The kit models its RVT cells only, so the LVT and SLVT cells take the RVT models of the
-# same function, and cells without connections (fill) are left out.
+# same function, and cells without connections (fill) are left out. With MACRO_CLOCKS_ADDRESSED=1
+# (release 1.4) the reads step through the lanes, and each read slot must clock the addressed
+# lane's macro alone, in its read and its write-back.
 MACRO_CLOCKS_DIR ?= build/verif/macro-clocks
 MACRO_CLOCKS_DESIGN ?= design.json
 MACRO_CLOCKS_NETLIST ?= $(BUILD)/final/$(TOP).v
 MACRO_CLOCKS_PERIOD = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(MACRO_CLOCKS_DESIGN))
-MACRO_CLOCKS_RUN := +slots=298 +epoch_changes=2
+MACRO_CLOCKS_ADDRESSED ?=
+MACRO_CLOCKS_RUN = +slots=298 +epoch_changes=2 $(if $(MACRO_CLOCKS_ADDRESSED),+addressed_reads)
 MACRO_CLOCKS_COUNT = $(shell echo $$((2 * $(LEVELS) - 1)))
 MACRO_CLOCKS_CELLS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
 MACRO_CLOCKS_OPEN_LANE := 4
+MACRO_CLOCKS_LEFT_OUT_LANE := 5
+MACRO_CLOCKS_LEFT_OUT_PATCH := tests/cases/addressed_lane_left_out.patch
 
-.PHONY: macro-clocks macro-clocks-netlist macro-clocks-case
+.PHONY: macro-clocks macro-clocks-netlist macro-clocks-case macro-clocks-lane-case
 
 # $1 netlist, $2 folder
 define prepare_macro_clocks_netlist
@@ -135,8 +140,11 @@ run_macro_clocks = poppy sim -f $1/files.f --top line_rate_tb $2 --threads $(BEN
 
 # $1 folder
 define check_macro_clocks
-	@grep -e '^period' -e '^accepted' -e '^macro ' -e 'MACRO CLOCKS FAIL' -e 'RATE FAIL' -e '^failure' $1/macro_clocks.log
+	@grep -e '^period' -e '^accepted' -e '^macro ' -e '^addressed reads' -e '^lane ' -e 'MACRO CLOCKS FAIL' -e 'RATE FAIL' \
+		-e '^failure' $1/macro_clocks.log
 	@grep -q '^LINE RATE PASS' $1/macro_clocks.log
+	$(if $(MACRO_CLOCKS_ADDRESSED),@grep -q '^addressed reads: [1-9][0-9]* counter reads over $(MACRO_CLOCKS_COUNT) lanes' \
+		$1/macro_clocks.log || { echo "no addressed read check in $1/macro_clocks.log"; exit 1; })
 	@[ "$$(grep -c '^macro .* clock edges' $1/macro_clocks.log)" -eq $(MACRO_CLOCKS_COUNT) ] || \
 		{ echo "$(MACRO_CLOCKS_COUNT) macros expected in $1/macro_clocks.log"; exit 1; }
 	@! grep -q 'MACRO CLOCKS FAIL' $1/macro_clocks.log
@@ -168,3 +176,91 @@ macro-clocks-case: $(MACRO_CLOCKS_NETLIST)
 		$(MACRO_CLOCKS_DIR)/case/macro_clocks.log
 	[ "$$(grep -c 'MACRO CLOCKS FAIL' $(MACRO_CLOCKS_DIR)/case/macro_clocks.log)" -eq 1 ]
 	grep -q '^LINE RATE PASS' $(MACRO_CLOCKS_DIR)/case/macro_clocks.log
+
+# A copy of the RTL in which one lane still acts in every counter read slot, as in release 1.3, must
+# fail for that lane's macro alone, on the reads of the other lanes.
+macro-clocks-lane-case:
+	@rm -rf $(MACRO_CLOCKS_DIR)/lane-case && mkdir -p $(MACRO_CLOCKS_DIR)/lane-case/rtl
+	cp $(RTL) $(MACRO_CLOCKS_DIR)/lane-case/rtl/
+	patch -d $(MACRO_CLOCKS_DIR)/lane-case -p1 --batch --quiet < $(MACRO_CLOCKS_LEFT_OUT_PATCH)
+	@printf '%s\n' $(addprefix $(MACRO_CLOCKS_DIR)/lane-case/rtl/,$(notdir $(RTL))) tests/counting_fakeram.sv $(BENCH_CELLS) \
+		tests/line_rate_tb.sv > $(MACRO_CLOCKS_DIR)/lane-case/files.f
+	$(call run_macro_clocks,$(MACRO_CLOCKS_DIR)/lane-case,+addressed_reads)
+	grep -m 1 'MACRO CLOCKS FAIL u_lane_gen\[$(MACRO_CLOCKS_LEFT_OUT_LANE)\]\.u_lane\.u_sram\.u_macro: clocked in [1-9][0-9]* cycles of counter reads to other lanes' \
+		$(MACRO_CLOCKS_DIR)/lane-case/macro_clocks.log
+	[ "$$(grep -c 'MACRO CLOCKS FAIL' $(MACRO_CLOCKS_DIR)/lane-case/macro_clocks.log)" -eq 1 ]
+	grep -q '^LINE RATE PASS' $(MACRO_CLOCKS_DIR)/lane-case/macro_clocks.log
+
+# LOCKSTEP
+# Release 1.4 against release 1.3 in one simulation, on the copies that LOCKSTEP_NEW_DESIGN and
+# LOCKSTEP_OLD_DESIGN describe. scripts/rename_modules.py writes a copy of the old release's RTL
+# and SRAM model with every module and package given _r13, and tests/lockstep_tb.sv drives both
+# designs from one stimulus and compares every output port of the two twice in every clk cycle
+# (axi_clk at half its rate). The run takes the first clock's period of the new design.json and
+# LOCKSTEP_EPOCHS epoch changes at the floor length in each of its three traffic stretches: at 2,
+# about 476,000 clk cycles, 45 seconds with 4 threads. A run passes when Poppy exits 0, nothing
+# reads LOCKSTEP FAIL or MISMATCH, and its last line is LOCKSTEP PASS.
+LOCKSTEP_DIR ?= build/verif/lockstep-1.4
+LOCKSTEP_NEW_DESIGN ?= build/$(TOP)-1.4/design.json
+LOCKSTEP_OLD_DESIGN ?= build/$(TOP)-1.3/design.json
+LOCKSTEP_SEED ?= 1
+LOCKSTEP_EPOCHS ?= 2
+LOCKSTEP_CASES := skip_forwards held_select
+LOCKSTEP_NEW_SRC = $(patsubst %/,%,$(dir $(LOCKSTEP_NEW_DESIGN)))/src
+LOCKSTEP_OLD_SRC = $(patsubst %/,%,$(dir $(LOCKSTEP_OLD_DESIGN)))/src
+LOCKSTEP_NEW_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LOCKSTEP_NEW_DESIGN))
+LOCKSTEP_PERIOD = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(LOCKSTEP_NEW_DESIGN))
+
+.PHONY: lockstep lockstep-case lockstep-old
+
+# The renamed copy of the old release, made anew for every run.
+lockstep-old:
+	@[ -f $(LOCKSTEP_NEW_DESIGN) ] && [ -f $(LOCKSTEP_OLD_DESIGN) ] || \
+		{ echo "lockstep needs $(LOCKSTEP_NEW_DESIGN) and $(LOCKSTEP_OLD_DESIGN)"; exit 1; }
+	@rm -rf $(LOCKSTEP_DIR)/r13
+	python3 scripts/rename_modules.py --design $(LOCKSTEP_OLD_DESIGN) --suffix _r13 \
+		--extra $(LOCKSTEP_OLD_SRC)/sim/fakeram_256x64.sv --out $(LOCKSTEP_DIR)/r13
+
+# $1 folder, $2 the new release's RTL files
+define prepare_lockstep
+	@mkdir -p $1
+	@{ cat $(LOCKSTEP_DIR)/r13/files.f; printf '%s\n' $2 $(LOCKSTEP_NEW_SRC)/sim/fakeram_256x64.sv $(BENCH_CELLS) \
+		tests/lockstep_tb.sv; } > $1/files.f
+endef
+
+# $1 folder
+run_lockstep = poppy sim -f $1/files.f --top lockstep_tb --threads $(BENCH_THREADS) +period_ns=$(LOCKSTEP_PERIOD) \
+	+seed=$(LOCKSTEP_SEED) +epochs=$(LOCKSTEP_EPOCHS) > $1/lockstep.log 2>&1
+lockstep_last = grep -v -e '^- ' -e '^[[:space:]]*$$' $1/lockstep.log | tail -n 1
+show_lockstep = grep -v -i -e 'warning' -e '^- ' -e '^[[:space:]]*$$' $1/lockstep.log
+
+lockstep: lockstep-old
+	$(call prepare_lockstep,$(LOCKSTEP_DIR),$(LOCKSTEP_NEW_RTL))
+	@echo "lockstep run of $(LOCKSTEP_NEW_DESIGN) against $(LOCKSTEP_OLD_DESIGN), log $(LOCKSTEP_DIR)/lockstep.log"
+	@status=0; $(call run_lockstep,$(LOCKSTEP_DIR)) || status=$$?; \
+	$(call show_lockstep,$(LOCKSTEP_DIR)); \
+	[ $$status -eq 0 ] || { echo "Poppy exited $$status"; exit 1; }; \
+	! grep -q -e 'LOCKSTEP FAIL' -e '^MISMATCH' $(LOCKSTEP_DIR)/lockstep.log || exit 1; \
+	[ "$$($(call lockstep_last,$(LOCKSTEP_DIR)))" = "LOCKSTEP PASS" ]
+
+# Each planted fault is a patch on a copy of the new release's RTL, and its run must end on port
+# mismatches, with LOCKSTEP FAIL as its last line and a failing exit. The good run comes first and
+# must pass, so that a failing case can't come from a bench that fails on anything.
+# $1 case name
+define lockstep_case
+	@rm -rf $(LOCKSTEP_DIR)/case/$1 && mkdir -p $(LOCKSTEP_DIR)/case/$1/src
+	@cp -r $(LOCKSTEP_NEW_SRC)/rtl $(LOCKSTEP_DIR)/case/$1/src/
+	patch -d $(LOCKSTEP_DIR)/case/$1/src -p1 --batch --quiet < tests/cases/lockstep_$1.patch
+	$(call prepare_lockstep,$(LOCKSTEP_DIR)/case/$1,$(patsubst $(LOCKSTEP_NEW_SRC)/%,$(LOCKSTEP_DIR)/case/$1/src/%,$(LOCKSTEP_NEW_RTL)))
+	@! grep -q '^$(LOCKSTEP_NEW_SRC)/rtl/' $(LOCKSTEP_DIR)/case/$1/files.f
+	@echo "lockstep run with tests/cases/lockstep_$1.patch, log $(LOCKSTEP_DIR)/case/$1/lockstep.log"
+	! $(call run_lockstep,$(LOCKSTEP_DIR)/case/$1)
+	@grep -m 3 '^MISMATCH' $(LOCKSTEP_DIR)/case/$1/lockstep.log
+	@$(call lockstep_last,$(LOCKSTEP_DIR)/case/$1) | grep -x 'LOCKSTEP FAIL [0-9]* mismatches, the first at cycle [0-9]* on [a-z_]*'
+	@! grep -q 'LOCKSTEP PASS' $(LOCKSTEP_DIR)/case/$1/lockstep.log
+endef
+
+lockstep-case: lockstep
+	$(call lockstep_case,skip_forwards)
+	$(call lockstep_case,held_select)
+	@echo "LOCKSTEP CASES PASS: $(LOCKSTEP_CASES) fail on port mismatches"
