@@ -69,6 +69,9 @@ define run_equiv
 	@tail -3 $1/equiv.log
 endef
 
+# $1 equivalence folder: the checker gave a verdict, and it is not equivalence.
+equiv_refused = grep -m 1 "Verdict: " $1/equiv.log | grep -v "Verdict: EQUIVALENT"
+
 comma := ,
 empty :=
 space := $(empty) $(empty)

@@ -155,7 +155,8 @@ define signoff_slack
 $(ANALYSIS)/margins/$1.slack: $2 $3 flow/stage_slack.tcl $(FLOW_COMMON) $(SDC_FUNC)
 	@mkdir -p $$(@D) && rm -f $$@
 	FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) STAGE_INPUT=$2 STAGE_DIR=$$(@D) MARGIN_STAGE=$1 SDC=$(SDC_FUNC) \
-		SPEF=$3 openroad -no_init -exit -threads $(ANALYSIS_THREADS) flow/stage_slack.tcl \
+		SPEF=$3 $(if $(MARGIN_CONE_DEPTH),MARGIN_CONE_DEPTH=$(MARGIN_CONE_DEPTH)) \
+		openroad -no_init -exit -threads $(ANALYSIS_THREADS) flow/stage_slack.tcl \
 		> $$(@D)/$1.log 2>&1 || (tail -30 $$(@D)/$1.log; exit 1)
 	@test -s $$@ -a -s $$(@D)/$1.nets || (echo "no $$@ or $1.nets written"; exit 1)
 endef
