@@ -21,10 +21,11 @@ include tools/flow.mk
 # STAMPS
 # A stage runs again only when the digest of its inputs changes, so that a rebuilt database with
 # the same content leaves the stages after it alone. $1 stamp, $2 input files, $3 settings.
+# The new digest goes to a file of the shell's own, since levels of sign-off that run side by side
+# may stamp one stage at the same time.
 define stamp
 	@mkdir -p $(dir $1)
-	@{ sha256sum $2; echo "$3"; } > $1.new
-	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+	@{ sha256sum $2; echo "$3"; } > $1.new$$$$ && if cmp -s $1.new$$$$ $1; then rm $1.new$$$$; else mv $1.new$$$$ $1; fi
 endef
 
 # SYNTHESIS
@@ -149,9 +150,9 @@ check-final: $(BUILD)/final/$(TOP).def
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command, then the project's own checks,
-# each run even when an earlier one fails. Release 1.0 is signed off first, then the functional ECO
-# of release 1.1 on it, then the metal-only ECO of release 1.2 on that, then the 400G grade, then release 1.3 at both
-# workloads.
+# each run even when an earlier one fails. Every release is built first: release 1.0, the functional
+# ECO of release 1.1 on it, the metal-only ECO of release 1.2 on that, the 400G grade, release 1.3,
+# and the functional ECO of release 1.4 on release 1.3. The levels are then signed off, two at a time.
 OWN_CHECKS := check-floorplan check-floorplan-case check-final reset-xcheck reset-xcheck-case scan-shift scan-shift-case \
 	rc-correlation rc-correlation-case margins margins-case
 ECO_OWN_CHECKS := eco-frozen-list eco-check-final eco-spare-case eco-scan-shift eco-scan-shift-case eco-reset-xcheck \
@@ -160,26 +161,46 @@ METAL_OWN_CHECKS := metal-frozen-list metal-check-final metal-spare-case metal-s
 	metal-reset-xcheck metal-rc-correlation metal-rc-correlation-case metal-margins metal-margins-case \
 	metal-clock-spacing metal-clock-spacing-case view-signoff
 
+ADDRESSED_OWN_CHECKS := addressed-frozen-list addressed-check-final addressed-spare-case addressed-scan-shift \
+	addressed-scan-shift-case addressed-reset-xcheck addressed-rc-correlation addressed-rc-correlation-case \
+	addressed-margins addressed-margins-case addressed-view-signoff \
+	addressed-equiv addressed-equiv-case addressed-lockstep addressed-lockstep-case addressed-macro-clocks \
+	addressed-macro-clocks-netlist addressed-macro-clocks-case addressed-gate-enables addressed-gate-enables-case \
+	addressed-lane-timing
+
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
-# $1 configuration, $2 output folder, $3 own checks
-define signoff_level
-	signoff run $1 -j $(THREADS) $(SIGNOFF_FLAGS) --out $2 || status=1; \
-	for check in $3; do $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done;
-endef
+# Each level is the sign-off command on its configuration, then the project's own checks of that
+# release, each run even when an earlier one fails. The levels run SIGNOFF_JOBS at a time, each on
+# THREADS cores, once every layout, view and analysis file is built, and each leaves its status in
+# build/signoff/NAME.status, since the sign-off command empties its own folder.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_LEVELS := $(TOP) $(TOP)_1_1 $(TOP)_1_2 $(TOP)_400g $(TOP)_1_3 $(TOP)_1_4 $(TOP)_1_3_port $(TOP)_1_4_port
+SIGNOFF_CHECKS_$(TOP) := $(OWN_CHECKS)
+SIGNOFF_CHECKS_$(TOP)_1_1 := $(ECO_OWN_CHECKS)
+SIGNOFF_CHECKS_$(TOP)_1_2 := $(METAL_OWN_CHECKS)
+SIGNOFF_CHECKS_$(TOP)_400g = $(GRADE_OWN_CHECKS)
+SIGNOFF_CHECKS_$(TOP)_1_3 = $(LOW_POWER_OWN_CHECKS)
+SIGNOFF_CHECKS_$(TOP)_1_4 = $(ADDRESSED_OWN_CHECKS)
+
+.PHONY: $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
+$(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
+	@status=0; \
+	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$* || status=1; \
+	for check in $(SIGNOFF_CHECKS_$*); do $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
+	echo $$status > build/signoff/$*.status
 
 # The extraction and slack files that the RC and margin checks read are built first, because the
 # sign-off command plants those checks' faults into copies of them.
 signoff: layout views $(ANALYSIS)/extract/route.spef $(MARGIN_SLACKS) eco-views eco-analysis metal-views metal-analysis \
-	grade-views grade-analysis grade-trial-analysis low-power-views low-power-analysis low-power-trial-analysis
-	@status=0; \
-	$(call signoff_level,signoff/$(TOP).toml,build/signoff/$(TOP),$(OWN_CHECKS)) \
-	$(call signoff_level,signoff/$(TOP)_1_1.toml,build/signoff/$(TOP)_1_1,$(ECO_OWN_CHECKS)) \
-	$(call signoff_level,signoff/$(TOP)_1_2.toml,build/signoff/$(TOP)_1_2,$(METAL_OWN_CHECKS)) \
-	$(call signoff_level,$(GRADE_CONFIG),build/signoff/$(TOP)_400g,$(GRADE_OWN_CHECKS)) \
-	$(call signoff_level,$(LOW_POWER_CONFIG),build/signoff/$(TOP)_1_3,$(LOW_POWER_OWN_CHECKS)) \
-	$(call signoff_level,$(LOW_POWER_PORT_CONFIG),build/signoff/$(TOP)_1_3_port,) \
+	grade-views grade-analysis grade-trial-analysis low-power-views low-power-analysis low-power-trial-analysis \
+	addressed-views addressed-analysis
+	@mkdir -p build/signoff && rm -f $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).status)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+		result=$$(cat build/signoff/$$level.status 2>/dev/null || echo "no status"); \
+		[ "$$result" = 0 ] || { echo "FAILED sign-off level $$level: $$result"; status=1; }; done; \
 	exit $$status
 
 # RELEASE 1.1 ECO
@@ -953,3 +974,312 @@ power-figures: metal-saturated-power metal-rate298-power metal-poll-power low-po
 .PHONY: low-power-doc-image
 low-power-doc-image: $(LOW_POWER_BUILD)/final/$(TOP).png
 	convert $< -resize 360x -colors 128 doc/images/hhd_1_3_layout.png
+
+# RELEASE 1.4, COUNTER READS CLOCKING ONLY THE ADDRESSED LANE
+# Release 1.4 is release 1.3's function with a counter read slot taken as idle by every lane but
+# the addressed one, made as an ECO on release 1.3's routed, filled layout. Its sources are the 1.1,
+# 1.2 and 1.3 patches followed by its own, in a copy and a build folder of their own. Two
+# configurations judge the same final files: signoff/hhd_1_4.toml at saturation, with the IR drop,
+# and signoff/hhd_1_4_port.toml at a 200GbE port's rate with a counter read always waiting.
+ADDRESSED_BUILD := build/$(TOP)-1.4
+ADDRESSED_PATCHES := $(LOW_POWER_PATCHES) $(sort $(wildcard eco/1.4-*.patch))
+ADDRESSED_CONFIG := signoff/$(TOP)_1_4.toml
+ADDRESSED_PORT_CONFIG := signoff/$(TOP)_1_4_port.toml
+ADDRESSED_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ADDRESSED_BUILD)/design.json"))["files"]))')
+ADDRESSED_MAKE := $(MAKE) --no-print-directory BUILD=$(ADDRESSED_BUILD) -o $(ADDRESSED_BUILD)/final/$(TOP).odb \
+	ROUTER_SETUP=tools/router_setup_joint_off.tcl
+
+$(ADDRESSED_BUILD)/floorplan/inputs.sha256: eco-guard
+ifeq ($(filter $(ADDRESSED_BUILD)/src/%,$(RTL)),)
+$(ADDRESSED_BUILD)/synth/inputs.sha256: eco-guard
+endif
+
+# SOURCES AND SYNTHESIS
+.PHONY: addressed-source addressed-synth
+addressed-source: $(ADDRESSED_BUILD)/design.json
+
+$(eval $(call release_source,$(ADDRESSED_BUILD),$(ADDRESSED_PATCHES)))
+
+addressed-synth: $(ADDRESSED_BUILD)/design.json
+	$(ADDRESSED_MAKE) RTL="$(ADDRESSED_RTL)" $(ADDRESSED_BUILD)/synth/$(TOP).v
+
+.PHONY: addressed-reset-xcheck
+addressed-reset-xcheck: $(ADDRESSED_BUILD)/design.json
+	$(MAKE) --no-print-directory RTL="$(ADDRESSED_RTL)" XCHECK_DIR=build/verif/xcheck-1.4 reset-xcheck
+
+# START
+# The start database must be release 1.3's, so the rebuilt final DEF is held to its digest before
+# anything is changed.
+ADDRESSED_START := $(LOW_POWER_BUILD)/final
+ADDRESSED_START_SYNTH := $(LOW_POWER_BUILD)/synth
+ADDRESSED_START_DIGEST := 1332054d58bbcee541eb5ca32d335f70808d3b0035a33e6bad31c4d9dd1adfb0
+ADDRESSED_STAGE := $(ADDRESSED_BUILD)/final
+
+.PHONY: addressed-start addressed-eco addressed-layout
+addressed-start: $(ADDRESSED_BUILD)/start.sha256
+
+$(ADDRESSED_BUILD)/start.sha256: FORCE
+	@mkdir -p $(@D)
+	echo "$(ADDRESSED_START_DIGEST)  $(ADDRESSED_START)/$(TOP).def" > $@.new
+	@sha256sum --check --strict $@.new || (echo "$(ADDRESSED_START)/$(TOP).def is not release 1.3's final DEF"; rm -f $@.new; exit 1)
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# METAL-ONLY ATTEMPT
+# The metal-only stage of release 1.2, with a comparison that patches a changed net with several
+# loads from one spare gate: a net of the start is replaced by the new one at every load whose
+# endpoints the change reaches, and endpoints left over take a gate of their own. Its layout missed
+# timing (run record Release 1.4), so release 1.4 is the functional ECO below, and this stage is
+# kept in a folder of its own for its figures.
+ADDRESSED_METAL_STAGE := build/$(TOP)-1.4-metal/final
+ADDRESSED_METAL_SCRIPTS := scripts/net_patch.py scripts/metal_patch.py $(METAL_SCRIPTS)
+# A start net that gains more cells than this is routed anew rather than given branches.
+ADDRESSED_BRANCH_LIMIT := 4
+# Attempts on each layer range. After an attempt with markers, the held nets in those markers are
+# freed and routed anew with the changed nets in the next one. The range starts at M4, since the
+# freed nets include macro outputs, whose pins are on M4.
+ADDRESSED_ROUTE_ROUNDS := 1 2 3
+ADDRESSED_METAL_LAYERS := M4 M5 M6 M7
+
+# The start is built by release 1.3's own stages first, in their folder.
+.PHONY: addressed-metal-attempt
+addressed-metal-attempt: low-power-layout
+	$(MAKE) --no-print-directory $(ADDRESSED_METAL_STAGE)/changes.rpt
+
+$(ADDRESSED_METAL_STAGE)/eco_inputs.sha256: $(ADDRESSED_BUILD)/start.sha256 addressed-synth FORCE
+	$(call stamp,$@,$(ADDRESSED_START)/$(TOP).odb $(ADDRESSED_START)/$(TOP).def $(ADDRESSED_START)/$(TOP).v \
+		$(ADDRESSED_START_SYNTH)/$(TOP).v $(ADDRESSED_START_SYNTH)/registers.tsv $(ADDRESSED_BUILD)/synth/$(TOP).v \
+		$(ADDRESSED_BUILD)/synth/registers.tsv $(FLOW_COMMON) $(ROUTER_SETUP) $(SDC_FUNC) flow/clocks.tcl $(ADDRESSED_METAL_SCRIPTS), \
+		$(ROUTER_VERSION) $(PLATFORM_DIR) $(ADDRESSED_METAL_LAYERS) $(METAL_FROZEN_LAYERS) $(METAL_TIMER_SETTINGS) \
+		$(ADDRESSED_BRANCH_LIMIT) $(ADDRESSED_ROUTE_ROUNDS))
+
+define addressed_step
+	@echo "$1 $$(( $$(date +%s%N) / 1000000 - $$(cat $(ADDRESSED_METAL_STAGE)/clock) ))" >> $(ADDRESSED_METAL_STAGE)/times.txt
+	@date +%s%N | awk '{ print int($$1 / 1000000) }' > $(ADDRESSED_METAL_STAGE)/clock
+endef
+
+$(ADDRESSED_METAL_STAGE)/changes.rpt: $(ADDRESSED_METAL_STAGE)/eco_inputs.sha256
+	@mkdir -p $(@D) && cd $(@D) && rm -f changes.rpt times.txt $(TOP).* routed*.def route_*.rpt branches*.txt spliced.* patched.def \
+		wiring.rpt free_nets.txt blocking_*.txt routed_nets_*.txt rerouted_*.txt patched_nets.txt
+	@date +%s%N | awk '{ print int($$1 / 1000000) }' > $(ADDRESSED_METAL_STAGE)/clock
+	python3 scripts/net_patch.py --start-synth $(ADDRESSED_START_SYNTH) --synth $(ADDRESSED_BUILD)/synth \
+		--layout $(ADDRESSED_START)/$(TOP).v --def $(ADDRESSED_START)/$(TOP).def --platform $(PLATFORM_DIR) --out $(ADDRESSED_METAL_STAGE) \
+		> $(ADDRESSED_METAL_STAGE)/net_patch.log 2>&1 || (tail -20 $(ADDRESSED_METAL_STAGE)/net_patch.log; exit 1)
+	$(call addressed_step,comparison)
+	$(call run_script,flow/metal_eco.tcl,$(ADDRESSED_METAL_STAGE),metal_eco,STAGE_INPUT=$(ADDRESSED_START)/$(TOP).odb BRANCH_LIMIT=$(ADDRESSED_BRANCH_LIMIT))
+	@cat $(ADDRESSED_METAL_STAGE)/patch.rpt
+	$(call addressed_step,patch)
+	@rm -f $(ADDRESSED_METAL_STAGE)/route_attempts.rpt $(ADDRESSED_METAL_STAGE)/free_nets.txt && touch $(ADDRESSED_METAL_STAGE)/free_nets.txt; \
+	for layer in $(ADDRESSED_METAL_LAYERS); do for round in $(ADDRESSED_ROUTE_ROUNDS); do \
+		$(call run_script,flow/metal_route.tcl,$(ADDRESSED_METAL_STAGE),metal_route_$$layer,ALLOW_CONGESTION=1 \
+			FREE_NETS=$(ADDRESSED_METAL_STAGE)/free_nets.txt PATCHED_DEF=$(ADDRESSED_METAL_STAGE)/patched.def \
+			CHANGED_NETS=$(ADDRESSED_METAL_STAGE)/changed_nets.txt EXTENDED_NETS=$(ADDRESSED_METAL_STAGE)/extended_nets.txt TOP_LAYER=$$layer) || exit 1; \
+		cat $(ADDRESSED_METAL_STAGE)/route_$$layer.rpt >> $(ADDRESSED_METAL_STAGE)/route_attempts.rpt; \
+		echo "attempt up to $$layer, round $$round: $$(grep '^violations' $(ADDRESSED_METAL_STAGE)/route_$$layer.rpt), $$(grep -c . $(ADDRESSED_METAL_STAGE)/free_nets.txt) held nets freed"; \
+		if grep -q "^unrouted 0" $(ADDRESSED_METAL_STAGE)/route_$$layer.rpt && grep -q "^violations 0" $(ADDRESSED_METAL_STAGE)/route_$$layer.rpt; then \
+			cp $(ADDRESSED_METAL_STAGE)/routed_$$layer.def $(ADDRESSED_METAL_STAGE)/routed.def; \
+			cp $(ADDRESSED_METAL_STAGE)/branches_$$layer.txt $(ADDRESSED_METAL_STAGE)/branches.txt; \
+			cp $(ADDRESSED_METAL_STAGE)/changed_nets.txt $(ADDRESSED_METAL_STAGE)/patched_nets.txt; \
+			cp $(ADDRESSED_METAL_STAGE)/routed_nets_$$layer.txt $(ADDRESSED_METAL_STAGE)/changed_nets.txt; break 2; fi; \
+		before=$$(grep -c . $(ADDRESSED_METAL_STAGE)/free_nets.txt); \
+		sort -u $(ADDRESSED_METAL_STAGE)/free_nets.txt $(ADDRESSED_METAL_STAGE)/blocking_$$layer.txt | grep . > $(ADDRESSED_METAL_STAGE)/free_nets.new; \
+		mv $(ADDRESSED_METAL_STAGE)/free_nets.new $(ADDRESSED_METAL_STAGE)/free_nets.txt; \
+		[ "$$(grep -c . $(ADDRESSED_METAL_STAGE)/free_nets.txt)" -gt "$$before" ] || break; \
+	done; done; test -s $(ADDRESSED_METAL_STAGE)/routed.def || (echo "the changed nets route cleanly on no layer range"; exit 1)
+	$(call addressed_step,routing)
+	python3 scripts/splice_def.py --patched $(ADDRESSED_METAL_STAGE)/patched.def --routed $(ADDRESSED_METAL_STAGE)/routed.def \
+		--changed $(ADDRESSED_METAL_STAGE)/changed_nets.txt --branches $(ADDRESSED_METAL_STAGE)/branches.txt --start $(ADDRESSED_START)/$(TOP).def \
+		--out $(ADDRESSED_METAL_STAGE)/spliced.def
+	$(call run_script,flow/metal_load.tcl,$(ADDRESSED_METAL_STAGE),metal_load,SPLICED_DEF=$(ADDRESSED_METAL_STAGE)/spliced.def DONT_TOUCH=$(ADDRESSED_METAL_STAGE)/dont_touch.txt)
+	$(call addressed_step,splice)
+	$(call run_script,flow/metal_final.tcl,$(ADDRESSED_METAL_STAGE),metal_final,STAGE_INPUT=$(ADDRESSED_METAL_STAGE)/spliced.odb TIMER_SETTINGS='$(METAL_TIMER_SETTINGS)')
+	$(call addressed_step,reports)
+	python3 scripts/metal_changes.py --stage $(ADDRESSED_METAL_STAGE) --start $(ADDRESSED_START) --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		--layers "$(METAL_FROZEN_LAYERS)" --frozen $(ADDRESSED_METAL_STAGE)/frozen.toml --copy none --check none > $@.new && mv $@.new $@
+	@cat $(ADDRESSED_METAL_STAGE)/summary.rpt $@
+
+# ECO STAGE
+# A functional ECO like 1.1's: the comparison above writes its gates as new cells, which are placed
+# beside the loads that they take over, legalized with every start cell held, repaired and routed.
+# Release 1.3 carries spare cells of its own, so the stage adds none.
+ADDRESSED_SCRIPTS := scripts/net_patch.py scripts/metal_patch.py scripts/eco_diff.py flow/functional_eco.tcl \
+	flow/eco_cells.tcl flow/spares.tcl
+ADDRESSED_ROUTER_SETUP := tools/router_setup_joint_off.tcl
+
+.PHONY: addressed-start addressed-eco addressed-layout
+addressed-eco: low-power-layout
+	$(MAKE) --no-print-directory $(ADDRESSED_STAGE)/changes.rpt
+
+$(ADDRESSED_STAGE)/eco_inputs.sha256: $(ADDRESSED_BUILD)/start.sha256 addressed-synth FORCE
+	$(call stamp,$@,$(ADDRESSED_START)/$(TOP).odb $(ADDRESSED_START)/$(TOP).def $(ADDRESSED_START)/$(TOP).v \
+		$(ADDRESSED_START_SYNTH)/$(TOP).v $(ADDRESSED_START_SYNTH)/registers.tsv $(ADDRESSED_BUILD)/synth/$(TOP).v \
+		$(ADDRESSED_BUILD)/synth/registers.tsv $(FLOW_COMMON) $(ADDRESSED_ROUTER_SETUP) $(SDC_FUNC) flow/clocks.tcl flow/scan.tcl \
+		$(ADDRESSED_SCRIPTS),$(ROUTER_VERSION) $(PLATFORM_DIR))
+
+$(ADDRESSED_STAGE)/changes.rpt: export ECO_SPARES := 0
+$(ADDRESSED_STAGE)/changes.rpt: export ECO_RELEASE := 1.4
+$(ADDRESSED_STAGE)/changes.rpt: export ECO_FROZEN_COPY := signoff/hhd_1_4.frozen.toml
+$(ADDRESSED_STAGE)/changes.rpt: export ECO_FROZEN_CHECK := addressed-frozen-list
+$(ADDRESSED_STAGE)/changes.rpt: ROUTER_SETUP := $(ADDRESSED_ROUTER_SETUP)
+$(ADDRESSED_STAGE)/changes.rpt: $(ADDRESSED_STAGE)/eco_inputs.sha256
+	@mkdir -p $(@D) && rm -f $@ $(ADDRESSED_STAGE)/$(TOP).gds $(ADDRESSED_STAGE)/$(TOP).png $(ADDRESSED_STAGE)/wiring.rpt
+	python3 scripts/net_patch.py --functional --start-synth $(ADDRESSED_START_SYNTH) --synth $(ADDRESSED_BUILD)/synth \
+		--layout $(ADDRESSED_START)/$(TOP).v --def $(ADDRESSED_START)/$(TOP).def --platform $(PLATFORM_DIR) --out $(ADDRESSED_STAGE) \
+		> $(ADDRESSED_STAGE)/net_patch.log 2>&1 || (tail -20 $(ADDRESSED_STAGE)/net_patch.log; exit 1)
+	@cat $(ADDRESSED_STAGE)/endpoints.rpt
+	$(call run_stage,flow/functional_eco.tcl,$(ADDRESSED_START)/$(TOP).odb,$(ADDRESSED_STAGE))
+	@cat $(ADDRESSED_STAGE)/summary.rpt $(ADDRESSED_STAGE)/changes.rpt
+
+# GDS AND PICTURE
+addressed-layout: addressed-eco
+	$(ADDRESSED_MAKE) $(ADDRESSED_STAGE)/wiring.rpt $(ADDRESSED_STAGE)/$(TOP).gds $(ADDRESSED_STAGE)/$(TOP).png
+
+# LOCKSTEP
+# Release 1.4 against release 1.3 in one simulation, every output port in every cycle of both
+# clocks, and the two planted faults that the run must catch.
+.PHONY: addressed-lockstep addressed-lockstep-case
+addressed-lockstep addressed-lockstep-case: $(ADDRESSED_BUILD)/design.json $(LOW_POWER_BUILD)/design.json
+	$(MAKE) --no-print-directory LOCKSTEP_NEW_DESIGN=$(ADDRESSED_BUILD)/design.json \
+		LOCKSTEP_OLD_DESIGN=$(LOW_POWER_BUILD)/design.json LOCKSTEP_DIR=build/verif/lockstep-1.4 \
+		$(patsubst addressed-%,%,$@)
+
+# MACRO CLOCKS
+# In a counter read slot only the addressed lane's macro gets an edge, on the RTL and on the final
+# netlist. The case leaves lane 5 as in release 1.3 and must fail for that lane alone.
+ADDRESSED_MACRO_CLOCKS_NETLIST ?= $(ADDRESSED_BUILD)/final/$(TOP).v
+ADDRESSED_MACRO_CLOCKS := MACRO_CLOCKS_DESIGN=$(ADDRESSED_BUILD)/design.json MACRO_CLOCKS_DIR=build/verif/macro-clocks-1.4
+
+.PHONY: addressed-macro-clocks addressed-macro-clocks-netlist addressed-macro-clocks-case
+addressed-macro-clocks: $(ADDRESSED_BUILD)/design.json
+	$(MAKE) --no-print-directory RTL="$(ADDRESSED_RTL)" $(ADDRESSED_MACRO_CLOCKS) MACRO_CLOCKS_ADDRESSED=1 macro-clocks
+
+addressed-macro-clocks-netlist: $(ADDRESSED_BUILD)/design.json
+	$(MAKE) --no-print-directory MACRO_CLOCKS_NETLIST=$(ADDRESSED_MACRO_CLOCKS_NETLIST) $(ADDRESSED_MACRO_CLOCKS) \
+		MACRO_CLOCKS_ADDRESSED=1 macro-clocks-netlist
+
+addressed-macro-clocks-case: $(ADDRESSED_BUILD)/design.json
+	$(MAKE) --no-print-directory RTL="$(ADDRESSED_RTL)" $(ADDRESSED_MACRO_CLOCKS) macro-clocks-lane-case
+
+# POWER WITH A COUNTER READ ALWAYS WAITING
+# Measurements outside sign-off: release 1.3's final files on release 1.4's bench with a counter
+# read always waiting, and release 1.4's final files at the port's rate without reads.
+$(LOW_POWER_BUILD)/reads/design.json: $(LOW_POWER_BUILD)/design.json $(ADDRESSED_BUILD)/design.json scripts/reads_design.py
+	@mkdir -p $(@D)
+	python3 scripts/reads_design.py $(LOW_POWER_BUILD)/design.json $(ADDRESSED_BUILD)/design.json $@
+
+.PHONY: low-power-reads-power addressed-rate298-power
+low-power-reads-power: $(LOW_POWER_BUILD)/reads/design.json
+	signoff run signoff/$(TOP)_1_3_reads.toml --only power -j $(POWER_THREADS) --out build/signoff/reads-1.3
+
+addressed-rate298-power: $(ADDRESSED_BUILD)/design.json
+	signoff run signoff/$(TOP)_1_4_rate298.toml --only power -j $(POWER_THREADS) --out build/signoff/rate298-1.4
+
+# RELEASE 1.4 CHECKS
+# The project's own checks on the 1.4 layout, each the 1.0 or 1.3 target of the same name run on the
+# 1.4 folder with the databases taken as they stand.
+ADDRESSED_KEEP ?=
+ADDRESSED_CHECK_MAKE = $(ADDRESSED_MAKE) $(foreach file,$(ADDRESSED_KEEP),-o $(file))
+ADDRESSED_SCAN := SCAN_CHAIN_STAGE=final SCAN_DIR=build/verif/scan-1.4
+
+.PHONY: addressed-check-final addressed-spare-fault addressed-spare-case addressed-scan-shift addressed-scan-shift-case \
+	addressed-frozen-list addressed-gate-enables addressed-gate-enables-case addressed-view-signoff
+
+addressed-check-final:
+	$(ADDRESSED_CHECK_MAKE) check-final
+
+addressed-spare-fault:
+	$(call spare_off_chain,$(ADDRESSED_STAGE)/$(TOP).def,$(ADDRESSED_BUILD))
+
+addressed-spare-case:
+	$(call spare_off_chain,$(ADDRESSED_BUILD)/check-floorplan/spare_off_chain.def,$(ADDRESSED_BUILD))
+	! STAGE=place DEF=$(ADDRESSED_BUILD)/check-floorplan/spare_off_chain.def $(CHECK_FLOORPLAN) \
+		> $(ADDRESSED_BUILD)/check-floorplan/spare_bad.log 2>&1
+	grep -m 1 "spare flops are on no chain" $(ADDRESSED_BUILD)/check-floorplan/spare_bad.log
+	grep -m 1 "has input B floating" $(ADDRESSED_BUILD)/check-floorplan/spare_bad.log
+
+addressed-scan-shift:
+	$(ADDRESSED_CHECK_MAKE) $(ADDRESSED_SCAN) scan-shift
+
+addressed-scan-shift-case:
+	$(ADDRESSED_CHECK_MAKE) $(ADDRESSED_SCAN) scan-shift-case
+
+# The sign-off configurations of 1.4 include a committed copy of the list of start cells that the
+# patch removed or moved, which must be the list that the stage wrote.
+addressed-frozen-list:
+	@cmp -s signoff/hhd_1_4.frozen.toml $(ADDRESSED_STAGE)/frozen_except.toml \
+		|| { diff signoff/hhd_1_4.frozen.toml $(ADDRESSED_STAGE)/frozen_except.toml | head -20; \
+		echo "signoff/hhd_1_4.frozen.toml differs from the list that the ECO stage wrote"; exit 1; }
+	@echo "signoff/hhd_1_4.frozen.toml equals the ECO stage's list"
+
+# The gate trace of release 1.3 on the 1.4 final netlist: each macro's gate enable and ce_in from
+# one driver, its own lane's.
+addressed-gate-enables addressed-gate-enables-case:
+	$(MAKE) --no-print-directory LOW_POWER_MACRO_CLOCKS_NETLIST=$(ADDRESSED_MACRO_CLOCKS_NETLIST) \
+		GATE_ENABLES_DIR=build/verif/gate-enables-1.4 $(patsubst addressed-%,low-power-%,$@)
+
+addressed-view-signoff:
+	$(MAKE) --no-print-directory VIEW_SIGNOFF_BUILD=$(ADDRESSED_BUILD) view-signoff
+
+# LANE ENABLE TIMING
+# Setup at SS into every lane's SRAM gate enable, address-stage gate enable and valid_read, and hold
+# at FF into every macro's inputs, on the final databases of 1.3 and 1.4.
+.PHONY: addressed-lane-timing
+addressed-lane-timing: $(ADDRESSED_BUILD)/analysis/lane-timing/lane_enables.rpt $(LOW_POWER_BUILD)/analysis/lane-timing/lane_enables.rpt \
+	$(ADDRESSED_STAGE)/lanes.rpt
+
+# The patch cells of each lane, where they were placed and how far they reach.
+$(ADDRESSED_STAGE)/lanes.rpt: $(ADDRESSED_STAGE)/changes.rpt scripts/eco_lanes.py scripts/metal_changes.py
+	python3 scripts/eco_lanes.py --stage $(ADDRESSED_STAGE) --start $(ADDRESSED_START) > $@.new && mv $@.new $@
+	@tail -7 $@
+
+%/analysis/lane-timing/lane_enables.rpt: %/final/$(TOP).odb flow/lane_enable_timing.tcl $(FLOW_COMMON) $(SDC_FUNC)
+	@mkdir -p $(@D)
+	$(call run_script,flow/lane_enable_timing.tcl,$(@D),lane_enable_timing,STAGE_INPUT=$< TIMER_SETTINGS='$(METAL_TIMER_SETTINGS)')
+	@cat $@
+
+# VIEWS AND FLOW RESULTS OF 1.4
+# As for 1.1: the routed database for the RC check is the ECO stage's, which keeps its global
+# routes, and the margins take placement and tree from the 1.3 build.
+ADDRESSED_ANALYSIS_MAKE := $(ADDRESSED_MAKE) ROUTED=$(ADDRESSED_STAGE) MARGIN_START=$(LOW_POWER_BUILD) \
+	ECO_MARGIN_SETTINGS=ROUTER_SETUP=$(ADDRESSED_ROUTER_SETUP) SETUP_MARGINS=flow/setup_margins_1_3.tcl MARGIN_CONE_DEPTH=4
+
+.PHONY: addressed-views addressed-analysis addressed-rc-correlation addressed-rc-correlation-case addressed-margins \
+	addressed-margins-case
+
+addressed-views: addressed-layout
+	$(ADDRESSED_MAKE) views
+
+addressed-analysis: addressed-views
+	$(ADDRESSED_ANALYSIS_MAKE) $(ADDRESSED_BUILD)/analysis/extract/route.spef \
+		$(foreach stage,place cts route eco start signoff,$(ADDRESSED_BUILD)/analysis/margins/$(stage).slack)
+
+addressed-rc-correlation addressed-rc-correlation-case addressed-margins addressed-margins-case:
+	$(ADDRESSED_ANALYSIS_MAKE) $(foreach file,$(ADDRESSED_KEEP),-o $(file)) $(patsubst addressed-%,%,$@)
+
+# EQUIVALENCE OF THE FINAL NETLIST
+# The 1.4 final netlist against the 1.4 RTL, with scan_en held at 0 and the scan outputs taken off.
+# The case swaps the SRAM gate enables of lanes 4 and 5 in a copy of the netlist, whose proof must
+# be refused. The checker gives no trace for this copy, so its verdict is inconclusive rather than
+# not equivalent, and the case asks only that the verdict is not EQUIVALENT.
+.PHONY: netlist-equiv addressed-equiv addressed-equiv-case
+netlist-equiv:
+	$(call run_equiv,$(EQUIV_DIR),$(EQUIV_NETLIST),$(EQUIV_STAGES))
+
+# $1 netlist, $2 folder name
+define addressed_equiv
+	$(MAKE) --no-print-directory RTL="$(ADDRESSED_RTL)" EQUIV_DIR=$(abspath $(realpath build))/hhd-1.4/$2 \
+		EQUIV_NETLIST=$(abspath $1) EQUIV_STAGES=$(abspath $(ADDRESSED_BUILD)/synth/stages) netlist-equiv
+endef
+
+addressed-equiv: $(ADDRESSED_BUILD)/design.json
+	$(call addressed_equiv,$(ADDRESSED_STAGE)/$(TOP).v,equiv-final)
+
+addressed-equiv-case: $(ADDRESSED_BUILD)/design.json
+	@mkdir -p $(ADDRESSED_BUILD)/equiv-case
+	tclsh tests/cases/sram_gate_swapped.tcl $(ADDRESSED_STAGE)/$(TOP).v $(GATE_ENABLES_SWAP) $(ADDRESSED_BUILD)/equiv-case/$(TOP).v
+	! $(call addressed_equiv,$(ADDRESSED_BUILD)/equiv-case/$(TOP).v,equiv-final-case) > $(ADDRESSED_BUILD)/equiv-case/make.log 2>&1
+	$(call equiv_refused,$(realpath build)/hhd-1.4/equiv-final-case)
+
+# The README's picture of release 1.4 is a small palette copy of its layout picture.
+.PHONY: addressed-doc-image
+addressed-doc-image: $(ADDRESSED_STAGE)/$(TOP).png
+	convert $< -resize 360x -colors 128 doc/images/hhd_1_4_layout.png

@@ -279,7 +279,10 @@ foreach entry $new_flops {
 }
 
 # SPARES
-puts "spares: [add_spares $block $out] cells"
+# ECO_SPARES=0 leaves them out, for a start that carries its own spares under the same names.
+if {![info exists ::env(ECO_SPARES)] || $::env(ECO_SPARES)} {
+    puts "spares: [add_spares $block $out] cells"
+}
 step_done placement_start
 
 # REPAIR AND ROUTING STEPS
@@ -454,10 +457,13 @@ proc toml_names {channel comment names} {
 }
 
 set frozen [open $out/frozen_except.toml w]
-puts $frozen "# Written by the functional ECO stage (flow/functional_eco.tcl). signoff/hhd_1_1.frozen.toml is a"
-puts $frozen "# committed copy, which make eco-frozen-list holds equal to the rebuilt one."
+set release [expr {[info exists ::env(ECO_RELEASE)] ? $::env(ECO_RELEASE) : "1.1"}]
+set copy [expr {[info exists ::env(ECO_FROZEN_COPY)] ? $::env(ECO_FROZEN_COPY) : "signoff/hhd_1_1.frozen.toml"}]
+set check [expr {[info exists ::env(ECO_FROZEN_CHECK)] ? $::env(ECO_FROZEN_CHECK) : "eco-frozen-list"}]
+puts $frozen "# Written by the functional ECO stage (flow/functional_eco.tcl). $copy is a"
+puts $frozen "# committed copy, which make $check holds equal to the rebuilt one."
 puts $frozen {[frozen]}
-set reason "the functional ECO of release 1.1 sweeps the logic that its changed registers no longer read"
+set reason "the functional ECO of release $release sweeps the logic that its changed registers no longer read"
 if {[llength $moved]} { append reason ", and legalization moves start cells to make room for the patch" }
 puts $frozen "reason = \"$reason\""
 puts $frozen "except = \["

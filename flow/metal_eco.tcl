@@ -78,13 +78,31 @@ foreach endpoint $metal_endpoints {
     dict lappend feeds $gate [eco_cells::center [find_inst $cell]]
 }
 set targets {}
+set linked {}
 foreach gate $metal_gates {
     lassign $gate name choices
     set points [expr {[dict exists $feeds $name] ? [dict get $feeds $name] : {}}]
     foreach connection [lindex $choices 0 1] {
         lassign [lindex $connection 1] kind signal
         if {$kind eq "net"} { lappend points {*}[net_points [find_net $signal]] }
+        if {$kind eq "gate"} {
+            dict lappend linked $name $signal
+            dict lappend linked $signal $name
+        }
     }
+    if {[llength $points]} { dict set targets $name [centroid $points] }
+}
+
+# A gate that only joins other patch gates, such as an inverter between two of them, is wanted at
+# the centroid of those gates' targets.
+foreach gate $metal_gates {
+    set name [lindex $gate 0]
+    if {[dict exists $targets $name]} continue
+    set points {}
+    foreach other [expr {[dict exists $linked $name] ? [dict get $linked $name] : {}}] {
+        if {[dict exists $targets $other]} { lappend points [dict get $targets $other] }
+    }
+    if {![llength $points]} { error "gate $name joins no net and no placed gate" }
     dict set targets $name [centroid $points]
 }
 
@@ -165,7 +183,9 @@ foreach endpoint $metal_endpoints {
 }
 
 # A changed net that kept every pin it had only gains branches, so it keeps its wires. The others
-# lose theirs, which the routing step lays anew.
+# lose theirs, which the routing step lays anew. BRANCH_LIMIT, where set, bounds the cells that a
+# kept net may gain, since each branch needs a held wire of its own near the cell.
+set branch_limit [expr {[info exists ::env(BRANCH_LIMIT)] ? $::env(BRANCH_LIMIT) : 1000000}]
 set extended {}
 dict for {name value} $changed {
     set net [find_net $name]
@@ -174,11 +194,11 @@ dict for {name value} $changed {
     foreach pin [dict get $start_pins $name] {
         if {[lsearch -exact $pins $pin] < 0} { set kept 0 }
     }
-    if {$kept && [$net getWire] ne "NULL"} {
-        set groups {}
-        foreach pin $pins {
-            if {[lsearch -exact [dict get $start_pins $name] $pin] < 0} { dict lappend groups [lindex $pin 0] [lindex $pin 1] }
-        }
+    set groups {}
+    foreach pin $pins {
+        if {[lsearch -exact [dict get $start_pins $name] $pin] < 0} { dict lappend groups [lindex $pin 0] [lindex $pin 1] }
+    }
+    if {$kept && [$net getWire] ne "NULL" && [dict size $groups] <= $branch_limit} {
         dict for {cell cell_pins} $groups { lappend extended [list $name $cell {*}$cell_pins] }
         continue
     }

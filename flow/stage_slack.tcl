@@ -54,17 +54,35 @@ dict for {endpoint slack} $slacks { puts $table "$endpoint $slack" }
 close $table
 
 # At sign-off, the net that each endpoint reads, by which the margins of a layout made by an ECO
-# tell the endpoints that the ECO rewired.
+# tell the endpoints that the ECO rewired. With MARGIN_CONE_DEPTH set, the nets of the endpoint's
+# logic cone to that depth are listed too, each with its count of loads, for an ECO that changes
+# logic ahead of the endpoint or adds loads to the nets of its paths.
+set cone_depth [expr {[info exists ::env(MARGIN_CONE_DEPTH)] ? $::env(MARGIN_CONE_DEPTH) : 0}]
+
+proc cone_nets {net depth} {
+    if {$depth <= 0} { return [list [get_full_name $net]] }
+    set found [list [get_full_name $net]:[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram)} [get_property $cell ref_name]]} continue
+        foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+            set input_net [get_nets -quiet -of_objects $input]
+            if {[llength $input_net]} { lappend found {*}[cone_nets $input_net [expr {$depth - 1}]] }
+        }
+    }
+    return $found
+}
+
 if {$stage in {signoff start}} {
     set table [open $out/$stage.nets w]
     dict for {endpoint slack} $slacks {
         if {[string first / $endpoint] >= 0} {
-            set net [get_full_name [get_nets -of_objects [get_pins $endpoint]]]
+            set net [get_nets -of_objects [get_pins $endpoint]]
         } else {
-            set net [[[[ord::get_db_block] findBTerm $endpoint] getNet] getName]
+            set net [get_nets [[[[ord::get_db_block] findBTerm $endpoint] getNet] getName]]
         }
         if {[llength $net] != 1} { error "no net found at endpoint $endpoint" }
-        puts $table "$endpoint $net"
+        puts $table "$endpoint [join [lsort -unique [cone_nets $net $cone_depth]] ,]"
     }
     close $table
 }

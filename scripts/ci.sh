@@ -61,6 +61,13 @@ step gate-enables-1.3 make low-power-gate-enables LOW_POWER_MACRO_CLOCKS_NETLIST
 step gate-enables-1.3-bad-input make low-power-gate-enables-case LOW_POWER_MACRO_CLOCKS_NETLIST=build/hhd-1.3/place/hhd.v
 step rtl-equivalence-1.3 make low-power-rtl-equiv
 step rtl-equivalence-1.3-bad-input make low-power-rtl-equiv-case
+step sources-1.4 make addressed-source
+step function-1.4 signoff run signoff/hhd_1_4.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-1.4
+step reset-xcheck-1.4 make addressed-reset-xcheck
+step lockstep-1.4 make addressed-lockstep
+step lockstep-1.4-bad-input make addressed-lockstep-case
+step macro-clocks-1.4 make addressed-macro-clocks
+step macro-clocks-1.4-bad-input make addressed-macro-clocks-case
 
 [ ${#missed[@]} -eq 0 ] || echo "failed: ${missed[*]}"
 echo "$passed passed, $failed failed"

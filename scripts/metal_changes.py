@@ -66,6 +66,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="technology LEF, for the vias' layers")
     parser.add_argument("--frozen", required=True, help="frozen settings to write for the sign-off configuration")
     parser.add_argument("--layers", required=True, help="metal and via layers that the frozen check may hold, in order")
+    parser.add_argument("--copy", default="signoff/hhd_1_2.frozen.toml", help="the committed copy of the frozen settings")
+    parser.add_argument("--check", default="metal-frozen-list", help="the make target that compares the copy")
     options = parser.parse_args()
 
     start_cells, start_nets, units = sections(os.path.join(options.start, options.top + ".def"))
@@ -92,8 +94,8 @@ def main():
                     touched |= vias[word]
     held = [layer for layer in options.layers.split() if layer not in touched]
     with open(options.frozen, "w") as frozen:
-        frozen.write("# Written by the metal-only ECO stage (scripts/metal_changes.py). signoff/hhd_1_2.frozen.toml is a\n")
-        frozen.write("# committed copy, which make metal-frozen-list holds equal to the rebuilt one.\n")
+        frozen.write(f"# Written by the metal-only ECO stage (scripts/metal_changes.py). {options.copy} is a\n")
+        frozen.write(f"# committed copy, which make {options.check} holds equal to the rebuilt one.\n")
         frozen.write("[frozen]\n")
         frozen.write("layers = [" + ", ".join(f'"{layer}"' for layer in held) + "]\n\n")
         frozen.write("[[goal]]\nfigure = \"nets_rerouted\"\n")
@@ -124,7 +126,11 @@ def main():
 
     # Spares left by region, from the start's spare report and the final placement.
     spans = []
-    for line in open(os.path.join(options.start, "spares.rpt")):
+    # The spares of a release laid out anew are reported by its placement stage.
+    spares = os.path.join(options.start, "spares.rpt")
+    if not os.path.exists(spares):
+        spares = os.path.join(os.path.dirname(os.path.normpath(options.start)), "place", "spares.rpt")
+    for line in open(spares):
         match = re.match(r"^(\S+)\s+([\d.]+)-([\d.]+)\s", line)
         if match:
             spans.append((match.group(1), float(match.group(2)), float(match.group(3))))
