@@ -89,6 +89,42 @@ hhd_1_3_port,setup_slack_ns,0.025574
 hhd_1_3_port,synth_cells,12500
 hhd_1_3_port,timed_endpoints,14862
 hhd_1_3_port,wire_length_um,177831
+hhd_1_4,bench_latency_cycles,8
+hhd_1_4,bench_mpps,550.06
+hhd_1_4,bench_mpps_298,298.02
+hhd_1_4,bench_mpps_floor_epochs,545.76
+hhd_1_4,bench_read_wait_cycles,32882
+hhd_1_4,cell_area_um2,2266.43
+hhd_1_4,core_area_um2,21029.3
+hhd_1_4,die_area_um2,21673.3
+hhd_1_4,excepted_endpoints,8
+hhd_1_4,exceptions,10
+hhd_1_4,hold_slack_ns,0.00896
+hhd_1_4,max_delays_ns,2.727
+hhd_1_4,period_ns,0.909
+hhd_1_4,power_mw,47.0625
+hhd_1_4,setup_slack_ns,0.025561
+hhd_1_4,synth_cells,12105
+hhd_1_4,timed_endpoints,14862
+hhd_1_4,wire_length_um,179208
+hhd_1_4_port,bench_latency_cycles,8
+hhd_1_4_port,bench_mpps,550.06
+hhd_1_4_port,bench_mpps_298,298.02
+hhd_1_4_port,bench_mpps_floor_epochs,545.76
+hhd_1_4_port,bench_read_wait_cycles,32882
+hhd_1_4_port,cell_area_um2,2266.43
+hhd_1_4_port,core_area_um2,21029.3
+hhd_1_4_port,die_area_um2,21673.3
+hhd_1_4_port,excepted_endpoints,8
+hhd_1_4_port,exceptions,10
+hhd_1_4_port,hold_slack_ns,0.00896
+hhd_1_4_port,max_delays_ns,2.727
+hhd_1_4_port,period_ns,0.909
+hhd_1_4_port,power_mw,27.7346
+hhd_1_4_port,setup_slack_ns,0.025561
+hhd_1_4_port,synth_cells,12105
+hhd_1_4_port,timed_endpoints,14862
+hhd_1_4_port,wire_length_um,179208
 hhd_400g,bench_latency_cycles,8
 hhd_400g,bench_mpps,605.33
 hhd_400g,bench_mpps_298,327.97
