@@ -40,7 +40,9 @@ EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach family,INVBUF SIMPLE AO OA SEQ,
 	$(lastword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-# $1 equivalence folder, $2 netlist, $3 synthesis stages folder
+# $1 equivalence folder, $2 netlist, $3 synthesis stages folder. With EQUIV_FROM_RESET set, the job
+# starts both designs from a reset of both domains (mode reset) and writes the waves of a
+# difference, instead of asking each power-up of the netlist to act as one of the RTL (mode replace).
 define run_equiv
 	rm -rf $1 && mkdir -p $1/in
 	gatesyn ref --threads $(THREADS) --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(foreach param,$(PARAMS),-G $(param)) \
@@ -55,7 +57,8 @@ define run_equiv
 		"verilog_design1_top: '$(TOP)'" \
 		"verilog_design2_top: '$(TOP)'" \
 		"liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]" \
-		"mode: replace" \
+		"mode: $(if $(EQUIV_FROM_RESET),reset,replace)" \
+		$(if $(EQUIV_FROM_RESET),"reset: {rst_n: 0$(comma) axi_rst_n: 0}" "reset_cycles: 4" "trace_vcd: difference.vcd") \
 		"golden_x: free" \
 		"coarse_cells: true" \
 		"clock: [clk, axi_clk]" \
@@ -71,6 +74,9 @@ endef
 
 # $1 equivalence folder: the checker gave a verdict, and it is not equivalence.
 equiv_refused = grep -m 1 "Verdict: " $1/equiv.log | grep -v "Verdict: EQUIVALENT"
+
+# $1 equivalence folder, $2 pattern of a point: the checker disproved the job at that point.
+equiv_disproved = grep -m 1 "Verdict: NOT-EQUIVALENT (exit 1)" $1/equiv.log && grep -m 1 -E "Found difference for PO: $2" $1/equiv.log
 
 comma := ,
 empty :=
