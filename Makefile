@@ -166,7 +166,7 @@ ADDRESSED_OWN_CHECKS := addressed-frozen-list addressed-check-final addressed-sp
 	addressed-margins addressed-margins-case addressed-view-signoff \
 	addressed-equiv addressed-equiv-case addressed-lockstep addressed-lockstep-case addressed-macro-clocks \
 	addressed-macro-clocks-netlist addressed-macro-clocks-case addressed-gate-enables addressed-gate-enables-case \
-	addressed-lane-timing
+	addressed-gate-enables-lane-case addressed-equiv-reset addressed-equiv-reset-case addressed-lane-timing
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
@@ -862,7 +862,7 @@ LOW_POWER_OWN_CHECKS := low-power-check-floorplan low-power-check-floorplan-case
 	low-power-scan-shift low-power-scan-shift-case low-power-reset-xcheck \
 	low-power-rc-correlation low-power-rc-correlation-case low-power-margins low-power-margins-case low-power-view-signoff \
 	low-power-macro-clocks-netlist low-power-macro-clocks-case low-power-gate-enables low-power-gate-enables-case \
-	low-power-rtl-equiv low-power-rtl-equiv-case
+	low-power-gate-enables-lane-case low-power-rtl-equiv low-power-rtl-equiv-case
 
 .PHONY: $(LOW_POWER_OWN_CHECKS) low-power-spare-fault
 
@@ -904,11 +904,14 @@ low-power-macro-clocks-netlist low-power-macro-clocks-case: $(LOW_POWER_BUILD)/d
 # The macro clock run can't tell one lane's enable from another's, since every slot accesses every
 # lane. The wiring is traced instead, on the same netlist: each macro's clock pin through buffers to
 # a gate of its own, whose ENA has the same driver as the macro's ce_in and whose SE comes from
-# scan_en. A copy with the enables of lanes 4 and 5 swapped must fail for those two macros alone.
+# scan_en, and the registers of the lanes in that driver's cone are the macro's own lane's. A copy
+# with the enables of lanes 4 and 5 swapped must fail for those two macros alone, and a copy with
+# both the gate's ENA and the macro's ce_in of lane 4 on lane 5's enable for lane 4 alone.
 GATE_ENABLES_DIR := build/verif/gate-enables-1.3
 GATE_ENABLES_SWAP := 4 5
+GATE_ENABLES_OTHER := 4 5
 
-.PHONY: low-power-gate-enables low-power-gate-enables-case
+.PHONY: low-power-gate-enables low-power-gate-enables-case low-power-gate-enables-lane-case
 low-power-gate-enables: $(LOW_POWER_MACRO_CLOCKS_NETLIST)
 	@mkdir -p $(GATE_ENABLES_DIR)
 	python3 scripts/gate_enables.py $< --macros $(MACRO_CLOCKS_COUNT) > $(GATE_ENABLES_DIR)/gate_enables.log \
@@ -925,6 +928,16 @@ low-power-gate-enables-case: $(LOW_POWER_MACRO_CLOCKS_NETLIST)
 		grep -q "^FAIL u_lane_gen\[$$lane\]\.u_lane\.u_sram\.u_macro: .*not enabled by the macro's ce_in driver" \
 			$(GATE_ENABLES_DIR)/case/gate_enables.log || exit 1; done
 	[ "$$(grep -c '^FAIL' $(GATE_ENABLES_DIR)/case/gate_enables.log)" -eq 2 ]
+
+low-power-gate-enables-lane-case: $(LOW_POWER_MACRO_CLOCKS_NETLIST)
+	@mkdir -p $(GATE_ENABLES_DIR)/lane-case
+	tclsh tests/cases/sram_gate_other_lane.tcl $< $(GATE_ENABLES_OTHER) $(GATE_ENABLES_DIR)/lane-case/$(TOP).v
+	! python3 scripts/gate_enables.py $(GATE_ENABLES_DIR)/lane-case/$(TOP).v --macros $(MACRO_CLOCKS_COUNT) \
+		> $(GATE_ENABLES_DIR)/lane-case/gate_enables.log
+	@cat $(GATE_ENABLES_DIR)/lane-case/gate_enables.log | grep -v '^ok'
+	grep -q "^FAIL u_lane_gen\[$(word 1,$(GATE_ENABLES_OTHER))\]\.u_lane\.u_sram\.u_macro: .*cone reads registers of lanes $(word 2,$(GATE_ENABLES_OTHER)), not of lane $(word 1,$(GATE_ENABLES_OTHER)) alone" \
+		$(GATE_ENABLES_DIR)/lane-case/gate_enables.log
+	[ "$$(grep -c '^FAIL' $(GATE_ENABLES_DIR)/lane-case/gate_enables.log)" -eq 1 ]
 
 # POWER WITH A COUNTER READ WAITING
 # The same measurement as for release 1.2, on the final files of 1.3.
@@ -1181,7 +1194,8 @@ ADDRESSED_CHECK_MAKE = $(ADDRESSED_MAKE) $(foreach file,$(ADDRESSED_KEEP),-o $(f
 ADDRESSED_SCAN := SCAN_CHAIN_STAGE=final SCAN_DIR=build/verif/scan-1.4
 
 .PHONY: addressed-check-final addressed-spare-fault addressed-spare-case addressed-scan-shift addressed-scan-shift-case \
-	addressed-frozen-list addressed-gate-enables addressed-gate-enables-case addressed-view-signoff
+	addressed-frozen-list addressed-gate-enables addressed-gate-enables-case addressed-gate-enables-lane-case \
+	addressed-view-signoff
 
 addressed-check-final:
 	$(ADDRESSED_CHECK_MAKE) check-final
@@ -1212,7 +1226,7 @@ addressed-frozen-list:
 
 # The gate trace of release 1.3 on the 1.4 final netlist: each macro's gate enable and ce_in from
 # one driver, its own lane's.
-addressed-gate-enables addressed-gate-enables-case:
+addressed-gate-enables addressed-gate-enables-case addressed-gate-enables-lane-case:
 	$(MAKE) --no-print-directory LOW_POWER_MACRO_CLOCKS_NETLIST=$(ADDRESSED_MACRO_CLOCKS_NETLIST) \
 		GATE_ENABLES_DIR=build/verif/gate-enables-1.4 $(patsubst addressed-%,low-power-%,$@)
 
@@ -1258,16 +1272,16 @@ addressed-rc-correlation addressed-rc-correlation-case addressed-margins address
 # EQUIVALENCE OF THE FINAL NETLIST
 # The 1.4 final netlist against the 1.4 RTL, with scan_en held at 0 and the scan outputs taken off.
 # The case swaps the SRAM gate enables of lanes 4 and 5 in a copy of the netlist, whose proof must
-# be refused. The checker gives no trace for this copy, so its verdict is inconclusive rather than
-# not equivalent, and the case asks only that the verdict is not EQUIVALENT.
+# be refused. With no reset named the checker gives no trace for this copy, so its verdict is
+# inconclusive rather than not equivalent, and the case asks only that the verdict is not EQUIVALENT.
 .PHONY: netlist-equiv addressed-equiv addressed-equiv-case
 netlist-equiv:
 	$(call run_equiv,$(EQUIV_DIR),$(EQUIV_NETLIST),$(EQUIV_STAGES))
 
-# $1 netlist, $2 folder name
+# $1 netlist, $2 folder name, $3 set to start from a reset
 define addressed_equiv
 	$(MAKE) --no-print-directory RTL="$(ADDRESSED_RTL)" EQUIV_DIR=$(abspath $(realpath build))/hhd-1.4/$2 \
-		EQUIV_NETLIST=$(abspath $1) EQUIV_STAGES=$(abspath $(ADDRESSED_BUILD)/synth/stages) netlist-equiv
+		EQUIV_NETLIST=$(abspath $1) EQUIV_STAGES=$(abspath $(ADDRESSED_BUILD)/synth/stages) EQUIV_FROM_RESET=$3 netlist-equiv
 endef
 
 addressed-equiv: $(ADDRESSED_BUILD)/design.json
@@ -1278,6 +1292,32 @@ addressed-equiv-case: $(ADDRESSED_BUILD)/design.json
 	tclsh tests/cases/sram_gate_swapped.tcl $(ADDRESSED_STAGE)/$(TOP).v $(GATE_ENABLES_SWAP) $(ADDRESSED_BUILD)/equiv-case/$(TOP).v
 	! $(call addressed_equiv,$(ADDRESSED_BUILD)/equiv-case/$(TOP).v,equiv-final-case) > $(ADDRESSED_BUILD)/equiv-case/make.log 2>&1
 	$(call equiv_refused,$(realpath build)/hhd-1.4/equiv-final-case)
+
+# The same proof from a reset of both domains, which also passes on the final netlist, disproves
+# bad copies with a trace where the proof above gives no verdict. Three copies must each be
+# disproved at the point that they change: the gate enables of lanes 4 and 5 swapped (a macro clock
+# pin of those lanes), lane 5's SRAM enable as in 1.3 (its macro's ce_in) and lane 5's read-back
+# select as in 1.3 (the AXI read data).
+ADDRESSED_EQUIV_CASES := swapped enable select
+ADDRESSED_EQUIV_POINT_swapped := u_lane_gen\[[45]\]\.u_lane\.u_sram\.u_macro\.clk
+ADDRESSED_EQUIV_POINT_enable := u_lane_gen\[5\]\.u_lane\.u_sram\.u_macro\.ce_in
+ADDRESSED_EQUIV_POINT_select := s_axi_rdata\[
+.PHONY: addressed-equiv-reset addressed-equiv-reset-case
+addressed-equiv-reset: $(ADDRESSED_BUILD)/design.json
+	$(call addressed_equiv,$(ADDRESSED_STAGE)/$(TOP).v,equiv-final-reset,1)
+
+addressed-equiv-reset-case: $(ADDRESSED_BUILD)/design.json
+	@mkdir -p $(ADDRESSED_BUILD)/equiv-reset-case
+	tclsh tests/cases/sram_gate_swapped.tcl $(ADDRESSED_STAGE)/$(TOP).v $(GATE_ENABLES_SWAP) \
+		$(ADDRESSED_BUILD)/equiv-reset-case/swapped.v
+	python3 tests/cases/lane_as_1_3.py $(ADDRESSED_START)/$(TOP).v $(ADDRESSED_STAGE)/$(TOP).v enable 5 \
+		$(ADDRESSED_BUILD)/equiv-reset-case/enable.v
+	python3 tests/cases/lane_as_1_3.py $(ADDRESSED_START)/$(TOP).v $(ADDRESSED_STAGE)/$(TOP).v select 5 \
+		$(ADDRESSED_BUILD)/equiv-reset-case/select.v
+	for case in $(ADDRESSED_EQUIV_CASES); do \
+		! $(call addressed_equiv,$(ADDRESSED_BUILD)/equiv-reset-case/$$case.v,equiv-reset-$$case,1) \
+			> $(ADDRESSED_BUILD)/equiv-reset-case/$$case.log 2>&1 || exit 1; done
+	$(foreach case,$(ADDRESSED_EQUIV_CASES),$(call equiv_disproved,$(realpath build)/hhd-1.4/equiv-reset-$(case),$(ADDRESSED_EQUIV_POINT_$(case))) && ) true
 
 # The README's picture of release 1.4 is a small palette copy of its layout picture.
 .PHONY: addressed-doc-image

@@ -59,6 +59,7 @@ step macro-clocks-netlist-1.3 make low-power-macro-clocks-netlist LOW_POWER_MACR
 step macro-clocks-1.3-bad-input make low-power-macro-clocks-case LOW_POWER_MACRO_CLOCKS_NETLIST=build/hhd-1.3/place/hhd.v
 step gate-enables-1.3 make low-power-gate-enables LOW_POWER_MACRO_CLOCKS_NETLIST=build/hhd-1.3/place/hhd.v
 step gate-enables-1.3-bad-input make low-power-gate-enables-case LOW_POWER_MACRO_CLOCKS_NETLIST=build/hhd-1.3/place/hhd.v
+step gate-enables-1.3-other-lane make low-power-gate-enables-lane-case LOW_POWER_MACRO_CLOCKS_NETLIST=build/hhd-1.3/place/hhd.v
 step rtl-equivalence-1.3 make low-power-rtl-equiv
 step rtl-equivalence-1.3-bad-input make low-power-rtl-equiv-case
 step sources-1.4 make addressed-source

@@ -1,11 +1,15 @@
 """Check, on a netlist of the layout, that each SRAM macro is clocked by a clock gate of its own,
-enabled by the signal that drives the macro's ce_in and opened by the scan_en port.
+enabled by the signal that drives the macro's ce_in, computed from the macro's own lane, and opened
+by the scan_en port.
 
-The macro clock run counts clock edges against accesses, but every slot accesses every lane, so a
-gate wired to another lane's enable would pass it. This check follows the wires themselves: from
-the macro's clock pin back through buffers to a clock gate, and from the gate's ENA and the macro's
-ce_in back through buffers to the cell or port that drives them. Both must come from the same
-driver, the gate must drive no other macro, and its SE must come from the scan_en port.
+The macro clock run counts clock edges against accesses, and in release 1.3 every slot accesses
+every lane, so a gate wired to another lane's enable would pass it. This check follows the wires
+themselves: from the macro's clock pin back through buffers to a clock gate, and from the gate's
+ENA and the macro's ce_in back through buffers to the cell or port that drives them. Both must come
+from the same driver, the gate must drive no other macro, and its SE must come from the scan_en
+port. The driver's logic cone is then followed back to the registers that feed it: the registers of
+the lanes among them must all be the macro's own lane's, and there must be at least one, so a gate
+and ce_in wired together to another lane's enable fail too.
 """
 import argparse
 import re
@@ -17,6 +21,10 @@ INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
 GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 MACRO = "fakeram_256x64"
+# The lane that a register or macro instance belongs to, from its hierarchical name.
+LANE = re.compile(r"^u_lane_gen\[(\d+)\]\.")
+# A cone is followed back through at most this many cells; a longer one fails the check.
+CONE_CELLS = 2000
 
 
 def read_netlist(path, top):
@@ -89,6 +97,40 @@ def source(net, inputs, aliases, cells, driver):
         return ("cell", name, pin, inversions)
 
 
+def cone_lanes(start, inputs, aliases, cells, driver):
+    """The lanes of the registers in the logic cone of cell start, followed back from its inputs to
+    registers (cells with a clock pin), macros and ports: (lanes, registers, cells passed)."""
+    lanes = set()
+    registers = set()
+    passed = set()
+    queue = [start]
+    while queue:
+        name = queue.pop()
+        if name in passed:
+            continue
+        passed.add(name)
+        if len(passed) > CONE_CELLS:
+            return None, registers, passed
+        master, connections = cells[name]
+        for pin, net in connections.items():
+            if pin in OUTPUT_PINS or not net or net.startswith("{"):
+                continue
+            while net in aliases:
+                net = aliases[net]
+            if net in inputs or net not in driver:
+                continue
+            source_cell = driver[net][0]
+            source_master, source_pins = cells[source_cell]
+            if "CLK" in source_pins or "clk" in source_pins:
+                registers.add(source_cell)
+                match = LANE.match(source_cell)
+                if match:
+                    lanes.add(int(match.group(1)))
+            else:
+                queue.append(source_cell)
+    return lanes, registers, passed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("netlist")
@@ -128,7 +170,18 @@ def main():
         elif scan[:2] != ("port", args.scan_enable) or scan[3] % 2:
             failures.append(line + f": SE comes from {scan[0]} {scan[1]}, not from port {args.scan_enable}")
         else:
-            print("ok   " + line + f", SE from port {args.scan_enable}")
+            lane = LANE.match(macro)
+            lanes, registers, passed = cone_lanes(enable[1], inputs, aliases, cells, driver)
+            if not lane:
+                failures.append(line + ": the macro's name gives no lane")
+            elif lanes is None:
+                failures.append(line + f": the enable's cone exceeds {CONE_CELLS} cells")
+            elif lanes != {int(lane.group(1))}:
+                failures.append(line + f": the enable's cone reads registers of lanes "
+                                f"{', '.join(map(str, sorted(lanes))) or 'none'}, not of lane {lane.group(1)} alone")
+            else:
+                print("ok   " + line + f", SE from port {args.scan_enable}, enable from lane {lane.group(1)} "
+                      f"({len(registers)} registers, {len(passed)} cells in its cone)")
     for gate, driven in sorted(gates_used.items()):
         if len(driven) > 1:
             failures.append(f"gate {gate} clocks {len(driven)} macros: {', '.join(driven)}")
@@ -137,7 +190,7 @@ def main():
     if failures:
         print(f"GATE ENABLES FAIL: {len(failures)} problems")
         return 1
-    print(f"GATE ENABLES PASS: {len(macros)} macros, each on its own gate with its own enable")
+    print(f"GATE ENABLES PASS: {len(macros)} macros, each on its own gate with its own lane's enable")
     return 0
 
 
