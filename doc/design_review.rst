@@ -359,9 +359,10 @@ without reads held on reading.
        seen to fail with a gate held open (``make
        low-power-macro-clocks-netlist``, ``make low-power-macro-clocks-case``);
        the gate trace in the final netlist, each macro on its own gate with
-       its own enable, seen to fail with two lanes' enables swapped (``make
-       low-power-gate-enables``, ``-case``); sign-off's clock checks at every
-       corner; hold at the macro pins at FF
+       its own lane's enable, seen to fail with two lanes' enables swapped
+       and with one lane's gate and macro on another lane's enable (``make
+       low-power-gate-enables``, ``-case``, ``-lane-case``); sign-off's clock
+       checks at every corner; hold at the macro pins at FF
    * - Counter reads add macro activity that the port-rate goal does not
        see. A read slot reads and writes back in all 13 lanes. With a
        low-half read always waiting, about one read slot in 17 cycles, the
@@ -403,3 +404,63 @@ corrected limits give the run by its plusargs (``+test=rate298``) and leave
 ``macro_mw`` out, so that the SRAMs draw their own view's power, and keep the
 window and the goal above (run record Release 1.3, section The port-rate
 configuration).
+
+Release 1.4, counter reads clocking only the addressed lane
+-----------------------------------------------------------
+
+The section of the plan on release 1.4, with its draft limits, was reviewed by
+reading against the requirements, release 1.3's RTL, bench, ECO stages, spare
+cells and sign-off figures. The skip rule at all three loads of ``op_valid``,
+forwarding and the SRAM's read after write across a skipped slot, the stale
+check, the threshold's sampling, resets of either domain, hold at FF and the
+power window held on reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The metal-only ECO stage stops at the first endpoint that is not a
+       register input. Patched endpoint by endpoint the change would need
+       about 52 and-or gates against 1.3's 30, and would drive an SRAM gate's
+       enable and its ``ce_in`` from different cells
+     - Serious
+     - One new net a lane replaces ``op_valid`` ahead of the OR that drives
+       both; the comparison patches a changed net with several loads from
+       one gate (``scripts/net_patch.py``), else the change is a functional
+       ECO
+     - The comparison's report (13 lane operation valids, each on the address
+       gate's enable and the SRAM gate's OR, and 13 read-back selects), the
+       metal-only attempts metal14-0, which missed timing, and metal14-1,
+       whose routing did not converge, and the gate trace on the 1.4 final
+       netlist (``make addressed-gate-enables`` and its two cases)
+   * - The functional ECO stage adds spare cells under names that 1.3's
+       placement stage already used, so it stops on 1.3's database
+     - Serious
+     - The stage takes ``ECO_SPARES=0`` for 1.4 and adds none
+     - The ECO stage's report of run eco14-1: 39 patch cells and 4 repair
+       buffers added, no spare
+   * - Scan capture differs from 1.3's although no port does: a pattern that
+       loads a counter read slot for lane 5 captures 0 at lane 3's
+       ``valid_read`` in 1.4 and 1 in 1.3
+     - Moderate
+     - Release 1.4 has its own netlist and views, and its test patterns come
+       from its own netlist
+     - The integration notes, section Releases; scan shift on the 1.4 final
+       netlist (``make addressed-scan-shift`` and its case)
+   * - The baseline run cannot exist in 1.3's bench, and the estimate mixed
+       two benches
+     - Moderate
+     - A measurement configuration runs 1.4's bench over 1.3's final files
+       (``signoff/hhd_1_3_reads.toml``)
+     - Runs reads-1.3 and power14-2 beside the sign-off figures of 1.4, in
+       one table of the run record Release 1.4
+   * - The enable budget was 60 ps too generous: 1.3 leaves 587 ps at SS from
+       the hash register to an SRAM gate's enable, with +254.8 ps in lane 12
+     - Minor
+     - The new logic on that path is held to what is left
+     - The lane enable table of 1.3 and 1.4 (``make addressed-lane-timing``)
+       and sign-off's timing check of 1.4

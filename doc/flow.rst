@@ -1161,6 +1161,41 @@ gate's clock ahead of the registers. The worst tree losses are on
 and 0.44% on average over the 500 worst setup paths of the ECO stage's
 database (``make low-power-rc-correlation``).
 
+Release 1.4 ECO
+---------------
+
+Release 1.4 changes the operation valid of every lane and the read-back
+select, on release 1.3's routed, filled layout (DEF 1332054d..., checked by
+``make addressed-start``). ``scripts/net_patch.py`` compares the two
+syntheses and patches a changed net with several loads from one gate: a net
+of the start is replaced by the new one at every load whose endpoints the
+change reaches and no other endpoint, following buffers and inverters, and
+endpoints left over take a gate on their own net. Each gate is a function of
+the replaced net and one or two nets of the start, taken from the new
+synthesis's structure or from the values that the endpoints require, and the
+patched start is proved equal to the new synthesis at every reached endpoint.
+
+The metal-only form of the stage (``make addressed-metal-attempt``) maps the
+gates onto 1.3's spares and routes the changed nets in the scratch session
+of release 1.2. Nets that gain more than ``ADDRESSED_BRANCH_LIMIT`` (4) cells
+are routed anew rather than given branches, and held nets in or near the
+markers of an attempt are freed for the next one (``FREE_NETS``). Its layout
+missed timing, because ``op_read`` reaches the lanes only from the hash
+register, so release 1.4 is the functional form: the gates are written as new
+kit cells and the functional ECO stage of release 1.1 places them by the
+centroid of their pins, legalizes them with every start cell locked, repairs
+the patch alone and routes the whole layout, with ``ECO_SPARES=0`` so that it
+adds no spare cells, and with ``tools/router_setup_joint_off.tcl``.
+
+The stage routes 93 nets, but the detailed router also moved 50 others with
+their pins unchanged, so 143 nets differ from the start, the figure of the
+sign-off goal (``build/hhd-1.4/final/lanes.rpt``). The stage margins skip an
+endpoint at the start's stages when its logic cone to four cells, or the
+loads of a net in it, differ from the start's (``MARGIN_CONE_DEPTH``), and
+check the ECO stage on every endpoint against the routing margin. Release
+1.4 has no placement, tree or routing stage of its own, so its margins are
+1.3's.
+
 Known limits
 ------------
 

@@ -146,6 +146,32 @@ shift conditions are those of release 1.2.
 At sign-off (run lp-full-1) release 1.3 kept +25.6 ps of setup at SS and
 +9.0 ps of hold at FF.
 
+Release 1.4 has the function of release 1.3, cycle for cycle at every port,
+``ID`` included, and runs a counter read slot in the addressed lane alone, so
+that software polling the counters no longer clocks all 13 SRAMs. It was
+made as a functional ECO on release 1.3's routed layout: 39 logic cells and
+4 repair buffers were added beside the lane logic, no start cell was moved,
+resized or removed, and 143 nets were routed anew. For chip integration it
+differs from release 1.3 as follows:
+
+- It draws 27.73 mW at a 200GbE port's rate with a counter read always
+  waiting, against the specification's 30 mW, signed off by its port-rate
+  configuration (see Power).
+- The netlist, the Liberty views, the parasitics and the GDS are release
+  1.4's own. ``make addressed-views`` writes them to ``build/hhd-1.4/views``.
+- Scan capture differs from release 1.3's although no functional port does.
+  A pattern that loads a counter read slot for lane 5 into the hash register
+  captures 0 at lane 3's ``valid_read`` in release 1.4 and 1 in release 1.3,
+  so a good 1.4 part fails 1.3's patterns. Scan test patterns must be
+  generated from release 1.4's own netlist. The chains, their flops and
+  their order are those of release 1.3.
+
+The outline, the pins with their order, layers and shapes, the supply straps
+on M8 and M9, the clock tree, the clocks, the port budgets, the resets, the
+scan pins and the shift conditions are those of release 1.3. At sign-off
+(runs record14-2 and release-13) release 1.4 kept +25.6 ps of setup at SS
+and +9.0 ps of hold at FF.
+
 Release 1.1 was made as a functional ECO on the routed layout of release 1.0.
 Against 1.0 it added the ``CONTROL`` register and its clear pass, put the
 clear's two new registers and 15 spare flops on the scan chains (which had been
@@ -701,11 +727,12 @@ The block's supply pins are the VDD and VSS straps on M8 and M9. The chip's
 grid must connect to them on M9.
 
 The block's power depends on its traffic, because release 1.3 clocks each
-SRAM only when it is accessed and every release clocks its lane registers only
-for the slots that use them. The table gives the power of releases 1.2 and
-1.3 on their final layouts at TT, from the sign-off command's power check,
-split into SRAM macros, clock tree, registers and other gates (run record
-Release 1.3):
+SRAM only when it is accessed, release 1.4 clocks only the addressed lane's
+SRAM for a counter read, and every release clocks its lane registers only for
+the slots that use them. The table gives the power of releases 1.2, 1.3 and
+1.4 on their final layouts at TT, from the sign-off command's power check,
+split into SRAM macros, clock tree, registers and other gates (run records
+Release 1.3 and Release 1.4):
 
 .. list-table:: Power (mW)
    :header-rows: 1
@@ -713,24 +740,36 @@ Release 1.3):
    * - Workload
      - Release 1.2
      - Release 1.3
+     - Release 1.4
    * - Saturation (550 Mpps), 2 to 22 us of ``test=workload``
      - 46.92 (40.42, 1.98, 3.07, 1.45)
      - 47.00 (40.42, 2.01, 3.06, 1.51)
+     - 47.06 (40.42, 2.01, 3.07, 1.56)
    * - A 200GbE port at minimum frame size (298 Mpps), 20 to 100 us of
        ``+test=rate298``
      - 44.84 (40.49, 1.59, 1.91, 0.85)
      - 27.18 (22.97, 1.52, 1.82, 0.88)
-   * - The same with a counter read always waiting
+     - 27.21 (22.97, 1.52, 1.82, 0.91)
+   * - The same traffic with a low-half counter read always waiting, 20 to
+       100 us of ``+test=rate298_reads``
+     - -
+     - 32.61 (27.77, 1.65, 2.13, 1.06)
+     - 27.73 (23.34, 1.53, 1.88, 0.98)
+   * - A counter read always waiting, on lane 0 at one index, in the
+       line-rate testbench
      - 44.72 (40.52, 1.68, 1.86, 0.66)
      - 31.42 (27.34, 1.64, 1.77, 0.68)
+     - -
 
-Release 1.3's figure at the port's rate is signed off: the sign-off
-configuration ``signoff/hhd_1_3_port.toml`` judges it against the
-specification's 30 mW over that window in every release run (runs
-port-record-2 and release-9). The other figures are measurements for this
-table. Software polling raises release 1.3's figure, because a counter read
-reads and writes back its word in all 13 lanes. The SRAM power comes from the
-macro's typical-only view, so these figures are estimates.
+Release 1.3's figure at the port's rate is signed off by
+``signoff/hhd_1_3_port.toml`` against the specification's 30 mW (runs
+port-record-2 and release-9), and release 1.4's figure with a counter read
+always waiting by ``signoff/hhd_1_4_port.toml`` (runs record14-port-2 and
+release-13). The other figures are measurements for this table. Software
+polling raises release 1.3's figure by 5.4 mW, because a counter read reads
+and writes back its word in all 13 lanes, and release 1.4's by 0.5 mW. The
+SRAM power comes from the macro's typical-only view, so these figures are
+estimates.
 
 The specification's limit is 3% static drop on each rail, and the drops of
 the chip's grid and of the block's own grid add. The table gives each grade's
@@ -780,6 +819,9 @@ typical-only view, so these figures are estimates.
 
 Releases 1.0 and 1.1 have the same supply grid and pins and gave the same
 drops (runs signoff-2 and release-3), release 1.1 with the same 46.79 mW.
+Release 1.4 keeps release 1.3's grid and drew 47.06 mW at saturation, with a
+drop of 1.57% (11.0 mV) on VDD and 1.53% (10.7 mV) on VSS (runs record14-2
+and release-13), so 1.43% and 1.47% are left to the chip.
 
 The chip must give the block its share. Its IR budget must reserve at least
 the block's figure on each rail, so that the drop of the chip's grid up to the

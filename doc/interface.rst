@@ -272,7 +272,9 @@ slot is free for a descriptor. A slot carries one of:
    * - Counter read
      - No descriptor is accepted, or the slot is forced, no sweep pass is
        unfinished, and a counter read waits
-     - As sweep; the addressed lane's updated word goes to the register side
+     - In the addressed lane as sweep, and its updated word goes to the
+       register side; every other lane as in releases up to 1.3, or as an
+       idle slot from release 1.4 on (see Releases)
    * - Clear
      - Every slot of a clear pass, after a core reset or on a ``CONTROL``
        command
@@ -659,7 +661,22 @@ Releases
 This note describes release 1.2. Release 1.1 added the ``CONTROL`` register
 and its clear pass, and release 1.2 gives the level field its own code for a
 verdict with no level flagged. Release 1.0 answers SLVERR at 0x000C, as at
-any unused address. The releases differ only in these points and in ``ID``.
+any unused address. The releases differ at their ports only in these points
+and in ``ID``. Releases 1.3 and 1.4 read as release 1.2 at every port, ``ID``
+included, and differ only inside: release 1.3 clocks each SRAM only in the
+cycles that read or write it, and release 1.4 runs a counter read slot in the
+addressed lane alone.
+
+In a counter read slot, releases 1.0 to 1.3 read the word at the slot's index
+in all 13 lanes and write it back as a sweep would, and release 1.3 clocks all
+13 SRAMs for it. From release 1.4 on, only the lane that the read addresses
+(the lane field of the counter address) does so and clocks its SRAM. Every other lane
+treats the slot as an idle slot: it neither reads nor writes, and the slot
+leaves no result in it for a later packet to forward. What a skipped slot
+would have done changes no answer, because a stale word still reads as zero
+and every word is swept once in every epoch. The answer, its latency and the
+response codes are the same in every release. Scan capture differs between
+1.3 and 1.4 (see the integration notes).
 
 .. list-table::
    :header-rows: 1
@@ -678,6 +695,14 @@ any unused address. The releases differ only in these points and in ``ID``.
      - Clear pass
    * - 1.2
      - 0x4844_0300 + LEVELS (version 3)
+     - 7
+     - Clear pass
+   * - 1.3
+     - 0x4844_0300 + LEVELS (as 1.2)
+     - 7
+     - Clear pass
+   * - 1.4
+     - 0x4844_0300 + LEVELS (as 1.2)
      - 7
      - Clear pass
 

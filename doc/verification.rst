@@ -584,8 +584,13 @@ SRAM macro, follows the clock pin back through buffers (and pairs of
 inverters) to a clock gate, which must clock no other macro. It then follows
 the gate's ENA and the macro's ``ce_in`` back through buffers to the cell or
 port that drives them, which must be the same, and the gate's SE to the
-``scan_en`` port. A netlist line that it can't parse, a macro count other
-than 13, or a clock from anything but a gate fails it.
+``scan_en`` port. From that driver it follows the logic cone back to the
+registers that feed it: the lane registers among them (named
+``u_lane_gen[N]``) must all be the macro's own lane's, and there must be at
+least one, so a gate and ``ce_in`` wired together to another lane's enable
+fail as well. A netlist line that it can't parse, a macro count other than
+13, a clock from anything but a gate, or a cone of more than 2,000 cells
+fails it.
 
 .. list-table::
    :header-rows: 1
@@ -599,14 +604,24 @@ than 13, or a clock from anything but a gate fails it.
      - The same netlist with the enables of the gates of lanes 4 and 5
        swapped (``tests/cases/sram_gate_swapped.tcl``), which must fail for
        those two macros alone
+   * - ``make low-power-gate-enables-lane-case``
+     - The same netlist with lane 4's gate ENA and macro ``ce_in`` both moved
+       to lane 5's enable (``tests/cases/sram_gate_other_lane.tcl``), which
+       must fail for lane 4 alone, on the lane of the cone
 
 All 13 macros pass on the placed and the final netlist of release 1.3, each
 gate enabled by the cell that drives its macro's ``ce_in``, and the case
-fails for lanes 4 and 5 and no other. With the RTL equivalence below, which
+fails for lanes 4 and 5 and no other. On the placed netlist (the test
+command) and the final one (run release-13) each enable's cone holds 3 to 5
+cells and two registers, the lane's ``valid_write`` and
+``u_hash.lane_valid``, and the lane case fails for lane 4 alone with "the
+enable's cone reads registers of lanes 5, not of lane 4 alone". With the RTL
+equivalence below, which
 proves ``ce_in`` equal to release 1.2's, this ties the gate to the cycles
 that access its own macro in every mode of operation; the run above shows
-it for one traffic pattern in simulation. Both targets are in the release's
-list of own checks for ``make signoff`` and in CI on the placed netlist.
+it for one traffic pattern in simulation. The three targets are in the
+release's list of own checks for ``make signoff`` and in CI on the placed
+netlist.
 
 RTL against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -735,6 +750,118 @@ scan chain, a pin moved off the west edge, a die wider than the frozen
 outline, an SLVT share above the cap, the RC table with M3 resistance in
 ohms and a sign-off endpoint slower than the stage margins allow. All but the
 first need a layout and are planted at a release only.
+
+Release 1.4
+-----------
+
+Release 1.4 runs a counter read slot in the addressed lane alone, and every
+other lane takes it as an idle slot. No port may see the change, so the
+locked bench judges 1.4 unchanged, and the 1.4 bench patch adds only the run
+``+test=rate298_reads`` outside the list of twelve. All twelve listed runs
+pass on the 1.4 sources in the simulator (run bench-1.4).
+
+``+test=rate298_reads`` is release 1.0's ``rate298`` traffic, with the same
+rate, order and seed, and a low-half counter read always waiting from the end
+of the clear pass. Each read's address is offered as soon as the previous
+response is taken, stepping through every lane and then every index, and the
+bench's monitor checks every answer against the model. The run fails unless
+every lane and index was read and the 20 to 100 us window holds exactly one
+epoch change with its finished sweep. On the 1.4 RTL it made 8,210 reads at
+298.02 Mpps, with the epoch change at 60.1 us. A copy in which lane 5 skips
+its own read slots fails on the first read of lane 5. The held read-back
+select is not caught by this run, because at the port's rate a packet passes
+through every lane between two reads and clears the select.
+
+Lockstep run
+~~~~~~~~~~~~
+
+``tests/lockstep_tb.sv`` instantiates release 1.3 (a copy of its RTL with
+every module renamed by ``scripts/rename_modules.py``) and release 1.4 side
+by side, drives both from one stimulus and compares every output port at
+every falling edge of ``clk`` and again before every rising edge. The
+stimulus is random descriptor traffic in changing modes, back-to-back counter
+reads to every lane and index with register traffic on the write channel,
+epoch changes at the floor length with their sweeps, two commanded clears
+(one inside a sweep pass), a core reset and then an AXI reset in mid-traffic,
+and 16 directed pairs each of counter reads to two lanes with no slot between
+them and with packets between them. The run fails if a port differs, or if
+any lane or index, directed case or stimulus kind did not occur.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result (runs lockstep-1.4 and release-13)
+   * - ``make addressed-lockstep``
+     - 476,118 ``clk`` cycles compared on 12 ports, 0 mismatches; 1,331 to
+       1,388 reads a lane and all 3,328 words read; 6 epoch changes, 2
+       clears, both resets; 4,972 read pairs with no slot between and 11,074
+       with packets between
+   * - ``make addressed-lockstep-case``, a skipped lane that still forwards
+       (``valid_read`` from ``op_valid``)
+     - Fails, first mismatch at cycle 895 on ``s_axi_rdata``
+   * - ``make addressed-lockstep-case``, the held read-back select of 1.3
+     - Fails, first mismatch at cycle 909 on ``s_axi_rdata``
+
+A third fault, where only the forwarding check takes its valid from
+``op_valid``, passes the run. It cannot be seen at the ports: the stale result
+that it forwards has always been written to the SRAM already, so the
+forwarded and the read word are equal.
+
+Macro clocks, gate trace and equivalence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``MACRO_CLOCKS_ADDRESSED=1`` the macro clock run also checks that in a
+counter read slot only the addressed lane's macro gets an edge. The bench
+knows each read's lane from the addresses that it issues, so the same check
+runs on the flat netlist. On the 1.4 RTL and the 1.4 final netlist every
+lane was clocked alone for its own reads (7,450 reads, 1,146 to 1,148 cycles
+a lane) and in no cycle of a read to another lane. The 1.3 RTL fails the
+check in all 13 lanes, and a copy of the 1.4 RTL that leaves lane 5 as in
+1.3 fails for lane 5 alone (``make addressed-macro-clocks-case``, 13,754
+cycles of reads to other lanes).
+
+The gate trace of release 1.3 passes on the 1.4 final netlist: each macro's
+gate enable and ``ce_in`` come from one driver, and the only lane register in
+that driver's cone is the lane's own ``valid_write`` (7 registers and 8 to 11
+cells a cone; the others are the hash stage's valid, read flag and lane
+select). Both of its cases fail on the 1.4 final netlist as on 1.3's
+(``make addressed-gate-enables``, ``-case``, ``-lane-case``; run
+release-13).
+
+The equivalence checker proves the 1.4 final netlist equal to the 1.4 RTL with
+``scan_en`` held at 0, asking that each power-up of the netlist act as one
+of the RTL (``make addressed-equiv``). Its case swaps the gate enables of
+lanes 4 and 5 in a copy of the netlist; the checker refuses that proof with
+an inconclusive verdict, not with a trace: with no reset named it finds no
+relation between the registers of the two designs and no port difference.
+``make addressed-equiv-reset`` runs the same proof from a reset of both
+domains, which also passes on the final netlist (run release-13). ``make
+addressed-equiv-reset-case`` runs it on three copies, each of which the
+checker disproves with the waves of a difference (``difference.vcd``) at
+the point named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of the 1.4 final netlist
+     - Made by
+     - Difference found at
+   * - Gate enables of lanes 4 and 5 swapped
+     - ``tests/cases/sram_gate_swapped.tcl``
+     - ``u_lane_gen[4].u_lane.u_sram.u_macro.clk``
+   * - Lane 5's SRAM enable cell given its 1.3 inputs (the lane's macro
+       enabled in every read slot)
+     - ``tests/cases/lane_as_1_3.py ... enable 5``
+     - ``u_lane_gen[5].u_lane.u_sram.u_macro.ce_in``
+   * - Lane 5's read-back select loads put back on the select register (71
+       pins on 60 cells), as in 1.3
+     - ``tests/cases/lane_as_1_3.py ... select 5``
+     - ``s_axi_rdata[0]``
+
+The second copy differs from the RTL only at the macro pins: the lockstep run
+shows that no port sees it. The third is finding 30's fault, which the
+lockstep run's directed pairs also catch.
 
 Not covered
 -----------

@@ -553,6 +553,175 @@ something.
      - 54.9%
      - 11,392
 
+   * - metal14-0 (`release 1.4`_)
+     - working tree before 2ed516f (not in this history), scratch folder,
+       stage scripts by hand
+     - Metal-only attempt on 1.3's spares: 48 spares, clean route up to M5
+       after 462 held nets were freed; missed timing at every lane
+     - -698.9
+     - -
+     - -
+     - 0
+     - 0
+     - 54.9%
+     - -
+
+   * - metal14-1 (`release 1.4`_)
+     - 05b1ab7 (not in this history; its files other than documents are
+       3ed4d78's), project's build, ``make addressed-metal-attempt``, 4 threads
+     - The committed metal-only attempt; routing did not converge (3,384 to
+       33,738 markers after freeing), stopped
+     - -
+     - -
+     - -
+     - -
+     - 3,384 or more
+     - -
+     - -
+
+   * - eco14-1 (`release 1.4`_)
+     - 2ed516f (not in this history), project's build, start 1.3's final
+       layout; rebuilt to the same digests by release-12 and release-13
+     - Functional ECO of release 1.4: 39 patch cells and 4 repair buffers,
+       93 nets routed by the stage, 143 differing from the start
+     - +14.7 (stage)
+     - 0
+     - +10.1 (stage)
+     - 0
+     - 0
+     - 54.9%
+     - 11,396
+
+   * - try14 and try14-port (`release 1.4`_)
+     - 2ed516f (not in this history), project's build, final layout eco14-1
+     - Whole sign-off of hhd_1_4 and hhd_1_4_port without the release bars;
+       FAIL on the goal of 93 rerouted nets (143 found) and on the missing
+       record rows, every other check PASS; 47.06 and 27.73 mW
+     - +25.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 54.9%
+     - 11,396
+
+   * - record14 and record14-port (`release 1.4`_)
+     - 2ed516f (not in this history) with the goal at 143, project's build,
+       final layout eco14-1
+     - Whole sign-off with --record: SIGNOFF PASS hhd_1_4 (30 passed) and
+       hhd_1_4_port (29 passed); the 1.4 rows of runs/signoff.csv
+     - +25.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 54.9%
+     - 11,396
+
+   * - reads-1.3 and rate298-1.4 (`release 1.4`_)
+     - 2ed516f (not in this history), project's build
+     - Power only: 1.3's final files on 1.4's reading run, 32.61 mW; 1.4's
+       final files on ``+test=rate298``, 27.21 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - release-10 (`release 1.4`_)
+     - 2ed516f (not in this history), clean checkout beside the lock, empty
+       build
+     - Whole ``make signoff`` with --release, stopped during release 1.3's
+       layout once try14 showed that the goal on rerouted nets was wrong
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - release-11 (`release 1.4`_)
+     - 05b1ab7 (not in this history), clean checkout beside the lock, empty
+       build
+     - Whole ``make signoff`` with --release, every layout rebuilt with its
+       DEF and GDS digest; SIGNOFF PASS at all eight configurations, make
+       exit 0 after 2 h 12 min
+     - +25.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 54.9%
+     - 11,396
+
+   * - drc14 (`release 1.4`_)
+     - 05b1ab7 (not in this history), project's build, final layout eco14-1
+     - DRC only, 14 seeds beside the default draw: all clean, 115 of the 123
+       windows that differ from 1.3 judged
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+
+   * - release-12 (`release 1.4`_)
+     - 3ed4d78, clean checkout beside the lock, empty build
+     - Whole ``make signoff`` with --release: every layout rebuilt with its
+       DEF and GDS digest, 1.4 with f2bccb1a... and 3f0ac6e7...; stopped in
+       the first sign-off levels when the checks were extended
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - survey14 and drc14-2 (`release 1.4`_)
+     - 3ed4d78 (``signoff/hhd_1_4.toml`` as bad3dc2's), release-12's build,
+       final layout of 1.4
+     - DRC clips of 41 seeds without judging, then 8 draws on 3 cores for
+       the 8 changed windows left: all clean, all 123 changed windows judged
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+
+   * - release-13 (`release 1.4`_)
+     - bad3dc2, clean checkout beside the lock, empty build
+     - Whole ``make signoff`` with --release, every layout rebuilt with its
+       DEF and GDS digest; SIGNOFF PASS at all eight configurations, make
+       exit 0 after 1 h 15 min
+     - +25.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 54.9%
+     - 11,396
+
+   * - record14-2, record14-port-2 and power14-2 (`release 1.4`_)
+     - bad3dc2, release-13's checkout and build
+     - Sign-off of hhd_1_4 and hhd_1_4_port with --record (SIGNOFF PASS, 30
+       and 29 passed, ``runs/signoff.csv`` unchanged), then the two power
+       measurements, 4 threads each: 32.61 mW (1.3 files, reads) and
+       27.21 mW (1.4 files, no reads), as before
+     - +25.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 54.9%
+     - 11,396
+
 .. _placement trial: placement-trial.rst
 .. _release 1.0: release-1.rst
 .. _closure against the corrected limits: corrected-limits.rst
@@ -569,3 +738,4 @@ something.
 .. _release 1.2: release-1.2.rst
 .. _release 2.0: release-2.0.rst
 .. _release 1.3: release-1.3.rst
+.. _release 1.4: release-1.4.rst
