@@ -785,9 +785,10 @@ $(eval $(call port_table,1.1,$(ECO_BUILD),Release 1.1))
 $(eval $(call port_table,1.2,$(METAL_BUILD),Release 1.2))
 $(eval $(call port_table,400g,$(GRADE_BUILD),400G grade,--shift-load 4.2504))
 $(eval $(call port_table,1.3,build/$(TOP)-1.3,Release 1.3))
+$(eval $(call port_table,1.4,build/$(TOP)-1.4,Release 1.4))
 
 .PHONY: port-tables
-port-tables: $(foreach release,1.0 1.1 1.2 400g 1.3,$(PORT_TABLES)/$(release).rst)
+port-tables: $(foreach release,1.0 1.1 1.2 400g 1.3 1.4,$(PORT_TABLES)/$(release).rst)
 
 # RELEASE 1.3, THE LOW-POWER LAYOUT
 # Release 1.3 is release 1.2's function laid out anew at 0.909 ns with every macro clocked only in
