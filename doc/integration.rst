@@ -9,10 +9,16 @@ policer, in the order given in the plan, section West-edge pin order.
 
 The block is delivered in two grades, each with its own netlist and views:
 
-- Release 1.2, with ``clk`` at 1.1 GHz for a 200GbE port.
-  ``make metal-views`` writes its views to ``build/hhd-1.2/views``.
+- Release 1.4, with ``clk`` at 1.1 GHz for a 200GbE port.
+  ``make addressed-views`` writes its views to ``build/hhd-1.4/views``.
 - The 400G grade (release 2.0), with ``clk`` at 1.21 GHz for a 400GbE port.
   ``make grade-views`` writes its views to ``build/hhd-400g/views``.
+
+Release 1.4 is the only 200GbE release that stays within the specification's
+30 mW at the port's rate while software polls the counters (see Power).
+Releases 1.0 to 1.3 have views of the same kind, but each differs from 1.4 in
+its logic or its layout, so none of them may stand in for it (see Earlier
+releases).
 
 Both folders hold the same files:
 
@@ -36,147 +42,105 @@ Both folders hold the same files:
    * - Layout
      - ``hhd.gds``
 
-In run views-1.2 they were written in the working tree of commit 9b0b63a from
-the release 1.2 layout, whose final DEF has sha256 8e39aca9...e6d8. The
-grade's views were written from the final layout that sign-off checked in run
-grade-full1, whose DEF has sha256 44741b58...c756. Releases 1.1 and 1.0 have
-the same files, written by ``make eco-views`` to ``build/hhd-1.1/views`` and
-by ``make views`` to ``build/hhd/views``. Their logic differs from 1.2, so
-their views must not be used for either grade.
-
 The GDS is written with every library and structure date set to zero, so a
 rebuild of the same layout gives a byte-identical file and its digest names
-the layout. The release 1.2 stream has sha256 1bee21a7...8213 (run
-views-1.2) and the grade's stream 2c77bd29...aeeb (run grade-full1). In run
-views-timer-1 (landed in commit 8a52515) two streams of each
-final DEF were identical: aa56f7ec...d50b for release 1.1 and 4ce01e83...a903
-for release 1.0. Every release's stream is written by the same rule, so that
-two releases can be compared layer by layer. The 1.2 stream differs from the
-1.1 stream on M2, M3 and M4 and on the vias V1, V2 and V3 only, which are the
-masks that the change needs (run record Release 1.2).
+the layout. Run release-13 (a clean checkout of commit bad3dc2) rebuilt every
+release with these digests:
+
+.. list-table:: Final layouts
+   :header-rows: 1
+
+   * - Release
+     - Final DEF, sha256
+     - GDS, sha256
+   * - 1.4
+     - f2bccb1a...35aa
+     - 3f0ac6e7...bf64
+   * - 400G grade
+     - 44741b58...c756
+     - 2c77bd29...aeeb
+   * - 1.3
+     - 1332054d...dfb0
+     - bd923206...fb80
+   * - 1.2
+     - 8e39aca9...e6d8
+     - 1bee21a7...8213
+   * - 1.1
+     - b81da225...2d6f
+     - aa56f7ec...d50b
+   * - 1.0
+     - c2e90451...5bad
+     - 4ce01e83...a903
 
 Releases
 --------
 
-These notes describe release 1.2 and the 400G grade, which has the same
-function. When no level is flagged (flag bit 35 is 0), the verdict of both
-carries 7 in the level field ``verdict_data[34:32]``, where releases 1.0 and
-1.1 carry 0, and their ``ID`` register reads version 3. Both keep the clear
-that release 1.1 added, which software starts with the core running by a write
-of 1 to bit 0 of the ``CONTROL`` register (0x000C). The level code and the
-clear are specified in the Oboe-HHD interface note, sections Clear pass and
-Releases.
+Release 1.4 and the 400G grade have the same function at every port, ``ID``
+included. When no level is flagged (flag bit 35 is 0), the verdict carries 7
+in the level field ``verdict_data[34:32]``. Software can clear the counters
+with the core running by a write of 1 to bit 0 of the ``CONTROL`` register
+(0x000C). The clear holds ``desc_ready`` low for 512 or 513 core cycles, as
+after a core reset, which the descriptor handshake already allows, and
+descriptors accepted before it leave with their verdicts at the normal
+latency. The clear needs nothing from the chip. Both are specified in the
+Oboe-HHD interface note.
 
-At the pins the level code changes only the value of ``verdict_data[34:32]``,
-with the same latency and order as before. The clear pass is seen by software
-and needs nothing from the chip. It only holds ``desc_ready`` low for 512 or
-513 core cycles, as after a core reset, which the descriptor handshake already
-allows, and descriptors accepted before it leave with their verdicts at the
-normal latency.
+Release 1.4 clocks each SRAM only in the cycles that read or write it,
+through a clock gate in the SRAM wrapper, and runs a counter read slot in the
+addressed lane alone. Its layout is release 1.3's, laid out from synthesis on
+release 1.0's outline, pins, macro placement rules and supply grid with 135
+spare cells (15 scan flops among them), and changed by a functional ECO that
+added 43 cells beside the lane logic and moved, resized or removed none. At
+sign-off (run release-13) it kept +25.6 ps of setup at SS and +9.0 ps of hold
+at FF.
 
-Release 1.2 was made as a metal-only ECO on the layout of release 1.1. Four of
-1.1's spare gates were wired in and 14 nets were routed again, and no cell was
-added, removed, moved or resized. For chip integration it differs from release
-1.1 only as follows:
+The 400G grade has the RTL of release 1.2, whose function at the ports is
+1.4's, with ``clk`` at 0.826 ns and ``axi_clk`` at 1.652 ns. It was laid out
+from synthesis on the same outline, pins, macro placement rules and supply
+grid, with 135 spare cells of its own, and clocks every SRAM in every cycle.
+At sign-off (run grade-full1) it kept +19.0 ps of setup at SS and +6.8 ps of
+hold at FF.
 
-- Scan test patterns must be generated from the release 1.2 netlist. Patterns
-  made from the 1.1 netlist expect 0 at ``verdict_data[34:32]`` where no level
-  is flagged and version 2 at ``ID``, so a good 1.2 part would fail them.
-- In the Liberty views the setup times of ``s_axi_araddr`` and
-  ``s_axi_arvalid`` rose by up to 37.1 ps and 7.8 ps and the clock to output
-  of ``verdict_valid`` by up to 1.0 ps (see Port timing). The chip must be
-  timed with the release 1.2 views.
+The two grades share the outline, the pins with their order, layers and
+shapes, the supply straps on M8 and M9, the resets, the scan pins and the
+shift conditions. They differ in the clocks, the port budgets and the rates
+(see Clocks, Port timing and Interfaces), in the scan chains (see Scan) and in
+power and IR drop (see Power). Each grade must be timed with its own views,
+and scan test patterns must be generated from its own netlist.
 
-Everything else is as in release 1.1: the scan chains with their flops and
-order, the pins with their order, layers and shapes, the outline, the supply
-straps on M8 and M9, the content of the LEF view, the port budgets, the clocks
-and resets, and the scan pins and shift conditions.
+Earlier releases
+~~~~~~~~~~~~~~~~
 
-At sign-off (run record-12, a clean checkout of commit 09fc232, SIGNOFF PASS)
-release 1.2 kept +26.7 ps of setup at SS and +4.0 ps of hold at FF, against
-+27.0 ps and +4.0 ps for release 1.1 (run release-3). The release run
-of release 1.2 (run release-5, commit 7e37aa4) gave SIGNOFF PASS at every
-level with the release bars.
+Each earlier release has its own netlist and views, which must not be used for
+another release.
 
-The 400G grade (release 2.0) has the function of release 1.2, cycle for cycle
-at every port, with ``clk`` at 0.826 ns and ``axi_clk`` at 1.652 ns. Its RTL
-is that of release 1.2, because no change was needed for timing. It was laid
-out anew from synthesis onward on release 1.0's outline, pins, macro placement
-rules and supply grid, and its placement stage added 135 spare cells, 15 scan
-flops among them, for later metal-only changes. For chip integration it
-differs from release 1.2 as follows:
+.. list-table::
+   :header-rows: 1
 
-- The clocks are faster, and the port budgets and the rates scale with them
-  (see Clocks, Port timing and Interfaces).
-- The netlist, the Liberty views, the parasitics and the GDS are the grade's
-  own. The chip must be timed with the grade's views.
-- The scan chains hold other flops in another order (see Scan). Scan test
-  patterns must be generated from the grade's own netlist, because patterns
-  made from the release 1.2 netlist do not fit its chains.
-- The block draws more power and its IR drop is larger (see Power).
+   * - Release
+     - At the ports, against release 1.4
+     - Layout
+   * - 1.0
+     - ``ID`` version 1, level field 0 with no level flagged, no ``CONTROL``
+       (SLVERR at 0x000C)
+     - Its own
+   * - 1.1
+     - ``ID`` version 2, level field 0 with no level flagged
+     - Functional ECO on 1.0, which put two new registers and 15 spare flops
+       on the chains
+   * - 1.2
+     - The same
+     - Metal-only ECO on 1.1, chains of 1.1
+   * - 1.3
+     - The same. A counter read slot clocks all 13 SRAMs, so polling raises
+       its power above 30 mW
+     - Its own, with 1.4's chains. 1.4's ECO starts from it
 
-The outline, the pins with their order, layers and shapes, the supply straps
-on M8 and M9, the resets, the scan pins and the shift conditions are those of
-release 1.2. The LEF view has the same content as release 1.2's and differs
-only in where it lists the two supply pins.
-
-At sign-off (run grade-full1) the grade kept +19.0 ps of setup at SS and
-+6.8 ps of hold at FF.
-
-Release 1.3 has the function of release 1.2, cycle for cycle at every port,
-at release 1.2's clocks, and clocks each SRAM only in the cycles that read or
-write it, through a clock gate in the SRAM wrapper. It was laid out anew from
-synthesis onward on release 1.0's outline, pins, macro placement rules and
-supply grid, with 135 spare cells as in the grade. For chip integration it
-differs from release 1.2 as follows:
-
-- It draws less power at a 200GbE port's rate, 27.18 mW against the
-  specification's 30 mW, signed off by its port-rate configuration, and
-  about the same at saturation (see Power).
-- The netlist, the Liberty views, the parasitics and the GDS are release
-  1.3's own. The chip must be timed with its views.
-- The scan chains hold other flops in another order (see Scan). Scan test
-  patterns must be generated from release 1.3's own netlist. The SRAM clock
-  gates open with ``scan_en``, as every other clock gate of the block does.
-
-The outline, the pins with their order, layers and shapes, the supply straps
-on M8 and M9, the clocks, the port budgets, the resets, the scan pins and the
-shift conditions are those of release 1.2.
-
-At sign-off (run lp-full-1) release 1.3 kept +25.6 ps of setup at SS and
-+9.0 ps of hold at FF.
-
-Release 1.4 has the function of release 1.3, cycle for cycle at every port,
-``ID`` included, and runs a counter read slot in the addressed lane alone, so
-that software polling the counters no longer clocks all 13 SRAMs. It was
-made as a functional ECO on release 1.3's routed layout: 39 logic cells and
-4 repair buffers were added beside the lane logic, no start cell was moved,
-resized or removed, and 143 nets were routed anew. For chip integration it
-differs from release 1.3 as follows:
-
-- It draws 27.73 mW at a 200GbE port's rate with a counter read always
-  waiting, against the specification's 30 mW, signed off by its port-rate
-  configuration (see Power).
-- The netlist, the Liberty views, the parasitics and the GDS are release
-  1.4's own. ``make addressed-views`` writes them to ``build/hhd-1.4/views``.
-- Scan capture differs from release 1.3's although no functional port does.
-  A pattern that loads a counter read slot for lane 5 into the hash register
-  captures 0 at lane 3's ``valid_read`` in release 1.4 and 1 in release 1.3,
-  so a good 1.4 part fails 1.3's patterns. Scan test patterns must be
-  generated from release 1.4's own netlist. The chains, their flops and
-  their order are those of release 1.3.
-
-The outline, the pins with their order, layers and shapes, the supply straps
-on M8 and M9, the clock tree, the clocks, the port budgets, the resets, the
-scan pins and the shift conditions are those of release 1.3. At sign-off
-(runs record14-2 and release-13) release 1.4 kept +25.6 ps of setup at SS
-and +9.0 ps of hold at FF.
-
-Release 1.1 was made as a functional ECO on the routed layout of release 1.0.
-Against 1.0 it added the ``CONTROL`` register and its clear pass, put the
-clear's two new registers and 15 spare flops on the scan chains (which had been
-394 to 395 flops long) and moved the port timing by up to 128 ps, at the setup
-time of ``s_axi_awaddr``.
+Scan test patterns of one release do not fit another even where the chains
+are the same. A pattern that loads a counter read slot for lane 5 into the
+hash register captures 0 at lane 3's ``valid_read`` in release 1.4 and 1 in
+release 1.3, and patterns made from the 1.1 netlist expect version 2 at
+``ID``, which release 1.2 changed.
 
 Clocks
 ------
@@ -185,7 +149,7 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Release 1.2
+     - Release 1.4
      - 400G grade
    * - ``clk``, functional mode
      - 909 ps (1.1 GHz)
@@ -205,20 +169,22 @@ Clocks
 - Both clocks must run during either reset.
 
 The skew between the ``clk`` and ``axi_clk`` pins of every instance must stay
-within 20 ps, in both modes, at every corner and in both grades. The chip must check this in
-its own timing, with propagated clocks, because the paths between the two
-clocks lie inside the block and are not in its Liberty views. At each corner,
-the late arrival of a rising edge at either pin, less the early arrival of the
-coinciding rising edge at the other pin, must be at most 20 ps in both
-directions.
+within 20 ps, in both modes, at every corner and in both grades. The chip must
+check this in its own timing, with propagated clocks, because the paths
+between the two clocks lie inside the block and are not in its Liberty views.
+At each corner, the late arrival of a rising edge at either pin, less the
+early arrival of the coinciding rising edge at the other pin, must be at most
+20 ps in both directions.
 
 Resets
 ------
 
 - ``rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each must be
   held low for at least 16 cycles of its own clock.
-- Each acts 2 to 3 cycles of its clock after the pin falls. No port accepts or
-  offers a transfer while the logic behind it is in reset.
+- Each holds its logic in reset from the cycle that begins at the second or
+  third rising edge of its clock after the pin falls, and releases it in the
+  same way after the pin rises. No port accepts or offers a transfer while
+  the logic behind it is in reset.
 - After ``rst_n`` rises the block clears its counters for 512 cycles, with
   ``desc_ready`` low, before it takes the first descriptor.
 - Either reset may be applied alone. The outcome of each is given in the
@@ -235,7 +201,7 @@ Interfaces
   ``axi_clk``. Protection bits are not used.
 
 The block accepts at most one descriptor in every two cycles of ``clk``, which
-is 550 Mpps in release 1.2 and 605.33 Mpps in the 400G grade. The grade keeps
+is 550 Mpps in release 1.4 and 605.33 Mpps in the 400G grade. The grade keeps
 up with a 400GbE port at minimum frame size (595.24 Mpps) across epoch changes
 and while software polls counters. It then accepts every descriptor within 5
 cycles (4.13 ns) of its arrival at the parser, provided that the parser
@@ -256,11 +222,10 @@ first is that of bit 0. Every pin is 0.240 um deep from the die edge, and the
 y figures are pin centres above the die's south edge.
 
 The table was printed by ``scripts/port_timing.py --def`` from the final DEF
-of release 1.2 (run views-1.2). The final DEFs of releases 1.0 and 1.1 and of
-the 400G grade have the same PINS section, because neither ECO moved a pin and
-the grade kept the pins of release 1.0, so the script prints the same table
-from each of them. ``make port-tables`` writes it again into every release's
-generated file (see Port timing).
+of release 1.4. Every release's final DEF has the same PINS section, because
+no ECO moved a pin and every new layout kept the pins of release 1.0, so
+``make port-tables`` writes the same table into every release's generated
+file (see Port timing).
 
 .. table:: West edge, north to south
 
@@ -309,7 +274,7 @@ Every minimum input and output delay is 0.
    :header-rows: 1
 
    * - Ports
-     - Releases 1.0 to 1.2
+     - Releases 1.0 to 1.4
      - 400G grade
    * - ``desc_valid``, ``desc_data``
      - Input delay 364 ps after ``clk``
@@ -328,7 +293,7 @@ Every minimum input and output delay is 0.
 
 The parser, the policer and the AXI master keep the same shares of the cycle
 in both grades (about 40%, 45% and 50%). The grade's budgets are therefore
-release 1.2's scaled by 826/909 and rounded up.
+release 1.4's scaled by 826/909 and rounded up.
 
 Reading the views
 ~~~~~~~~~~~~~~~~~
@@ -340,14 +305,16 @@ verdict ports are timed against ``clk`` and the AXI ports against
 pins and 4 fF on every output, which is the load in the block's constraints.
 Read at 0 or 40 ps of transition instead, no figure moves by more than 6 ps.
 
-The views are timed as sign-off times the block, with each gate input timed
-on its own. Read at SS in OpenSTA as a chip would, with propagated clocks,
-4 fF on each output and the block's 5% OCV, every port arc of both modes came
-within 1.0 ps of sign-off's timing of the block in releases 1.0 and 1.1 (run
-record Liberty views timed as sign-off), in release 1.2 (run views-timer-2)
-and in the 400G grade (``make grade-view-signoff``, largest difference
-+0.77 ps at the setup time of ``s_axi_wdata[29]``). Two conventions of the
-views matter when they are compared with the block's own reports:
+The views are timed as sign-off times the block, with each gate input timed on
+its own. Read at SS in OpenSTA as a chip would, with propagated clocks, 4 fF
+on each output and the block's 5% OCV, every port arc of both modes came
+within 1.0 ps of sign-off's timing of the block. The largest difference was
++0.80 ps in release 1.4, at the clock to output of ``verdict_data[31]``
+(``make addressed-view-signoff``, run views-1.4), and +0.77 ps in the 400G
+grade, at the setup time of ``s_axi_wdata[29]`` (``make grade-view-signoff``).
+``make signoff`` runs the same comparison on releases 1.2, 1.3 and 1.4 and the
+grade. Two conventions of the views matter when they are compared with the
+block's own reports:
 
 - The clock-to-output arcs carry no OCV derate, so the chip's own derate
   applies to them. The setup and hold arcs include the block's derate and no
@@ -360,12 +327,12 @@ Read at 4 fF of net load without a derate, the outputs at SS therefore lie 23
 to 50 ps below the arrival that sign-off reports with 4 fF on the pin.
 
 Figures on paths through an SRAM would rest on the macro's typical-only view
-and be estimates, but no port arc that was checked is such a path. A
+and be estimates, but no port arc that was checked is such a path. None of
+the 984 worst port paths of each mode in release 1.4's comparison with
+sign-off passes an SRAM (run views-1.4), and none of the grade's does. A
 functional-mode timing query on the netlist of release 1.1 found no path from
 an input port to an SRAM pin and none from an SRAM output to an output port.
-The 1.2 change adds none, because each of its four gates drives a register,
-and none of the grade's worst port paths in its comparison with sign-off
-passes an SRAM. Release 1.0 was not queried.
+Releases 1.0, 1.3 and 1.4 were not queried in that way.
 
 The inputs need a long hold time and some of them have negative setup,
 because the registers behind them receive the clock up to about 350 ps after
@@ -390,61 +357,25 @@ views, for example:
 
 ::
 
-    scripts/port_timing.py --worst --release 'Release 1.2' --views build/hhd-1.2/views
+    scripts/port_timing.py --worst --release 'Release 1.4' --views build/hhd-1.4/views
 
-.. table:: Release 1.0, worst port arcs
+.. table:: Release 1.4, worst port arcs
 
-   ==============================  ==========  ===============  ======================  =======================  =======================  =======================
-   Ports                           Mode        Figure           Budget (ps)             SS (ps)                  TT (ps)                  FF (ps)
-   ==============================  ==========  ===============  ======================  =======================  =======================  =======================
-   Descriptor inputs               functional  Setup            364 after ``clk``       57.2 (desc_valid)        30.5 (desc_valid)        19.1 (desc_valid)
-   Descriptor inputs               functional  Hold             0 after ``clk``         221.1 (desc_valid)       166.9 (desc_valid)       135.3 (desc_valid)
-   Descriptor and verdict outputs  functional  Clock to output  410 before ``clk``      502.5 (verdict_valid)    361.3 (verdict_valid)    280.7 (verdict_valid)
-   AXI inputs                      functional  Setup            910 after ``axi_clk``   436.6 (s_axi_araddr[6])  296.4 (s_axi_araddr[6])  220.3 (s_axi_araddr[6])
-   AXI inputs                      functional  Hold             0 after ``axi_clk``     255.6 (s_axi_araddr[3])  192.2 (s_axi_araddr[3])  158.2 (s_axi_araddr[3])
-   AXI outputs                     functional  Clock to output  910 before ``axi_clk``  573.5 (s_axi_rvalid)     414.1 (s_axi_rvalid)     324.3 (s_axi_awready)
-   Scan inputs                     shift       Setup            2000 after ``clk``      -80.9 (scan_in[6])       -62.9 (scan_in[6])       -54.5 (scan_in[6])
-   Scan inputs                     shift       Hold             0 after ``clk``         222.1 (scan_in[4])       160.7 (scan_in[4])       129.4 (scan_in[4])
-   Scan outputs                    shift       Clock to output  2000 before ``clk``     579.9 (scan_out[5])      424.9 (scan_out[5])      336.1 (scan_out[5])
-   Scan enable                     shift       Setup            none                    297.4 (scan_en)          218.1 (scan_en)          185.7 (scan_en)
-   Scan enable                     shift       Hold             none                    232.0 (scan_en)          160.8 (scan_en)          125.1 (scan_en)
-   ==============================  ==========  ===============  ======================  =======================  =======================  =======================
-
-.. table:: Release 1.1, worst port arcs
-
-   ==============================  ==========  ===============  ======================  =======================  =======================  =======================
-   Ports                           Mode        Figure           Budget (ps)             SS (ps)                  TT (ps)                  FF (ps)
-   ==============================  ==========  ===============  ======================  =======================  =======================  =======================
-   Descriptor inputs               functional  Setup            364 after ``clk``       25.7 (desc_valid)        7.7 (desc_valid)         0.5 (desc_valid)
-   Descriptor inputs               functional  Hold             0 after ``clk``         222.4 (desc_valid)       167.9 (desc_valid)       136.0 (desc_valid)
-   Descriptor and verdict outputs  functional  Clock to output  410 before ``clk``      512.6 (verdict_valid)    368.5 (verdict_valid)    286.2 (verdict_valid)
-   AXI inputs                      functional  Setup            910 after ``axi_clk``   440.2 (s_axi_araddr[7])  299.1 (s_axi_araddr[5])  223.1 (s_axi_araddr[5])
-   AXI inputs                      functional  Hold             0 after ``axi_clk``     248.4 (s_axi_araddr[3])  188.6 (s_axi_wdata[29])  154.9 (s_axi_wdata[29])
-   AXI outputs                     functional  Clock to output  910 before ``axi_clk``  560.6 (s_axi_rdata[13])  405.5 (s_axi_rvalid)     318.1 (s_axi_awready)
-   Scan inputs                     shift       Setup            2000 after ``clk``      -81.0 (scan_in[6])       -62.9 (scan_in[6])       -54.6 (scan_in[6])
-   Scan inputs                     shift       Hold             0 after ``clk``         222.4 (scan_in[4])       161.0 (scan_in[4])       129.8 (scan_in[4])
-   Scan outputs                    shift       Clock to output  2000 before ``clk``     580.0 (scan_out[5])      425.0 (scan_out[5])      336.2 (scan_out[5])
-   Scan enable                     shift       Setup            none                    297.3 (scan_en)          218.0 (scan_en)          185.6 (scan_en)
-   Scan enable                     shift       Hold             none                    232.4 (scan_en)          161.1 (scan_en)          125.3 (scan_en)
-   ==============================  ==========  ===============  ======================  =======================  =======================  =======================
-
-.. table:: Release 1.2, worst port arcs
-
-   ==============================  ==========  ===============  ======================  =======================  =======================  =======================
-   Ports                           Mode        Figure           Budget (ps)             SS (ps)                  TT (ps)                  FF (ps)
-   ==============================  ==========  ===============  ======================  =======================  =======================  =======================
-   Descriptor inputs               functional  Setup            364 after ``clk``       25.7 (desc_valid)        7.7 (desc_valid)         0.5 (desc_valid)
-   Descriptor inputs               functional  Hold             0 after ``clk``         222.4 (desc_valid)       167.9 (desc_valid)       136.0 (desc_valid)
-   Descriptor and verdict outputs  functional  Clock to output  410 before ``clk``      513.7 (verdict_valid)    369.2 (verdict_valid)    286.7 (verdict_valid)
-   AXI inputs                      functional  Setup            910 after ``axi_clk``   477.3 (s_axi_araddr[7])  327.7 (s_axi_araddr[5])  243.0 (s_axi_araddr[5])
-   AXI inputs                      functional  Hold             0 after ``axi_clk``     248.4 (s_axi_araddr[3])  188.6 (s_axi_wdata[29])  154.9 (s_axi_wdata[29])
-   AXI outputs                     functional  Clock to output  910 before ``axi_clk``  560.6 (s_axi_rdata[13])  405.5 (s_axi_rvalid)     318.1 (s_axi_awready)
-   Scan inputs                     shift       Setup            2000 after ``clk``      -81.0 (scan_in[6])       -62.9 (scan_in[6])       -54.6 (scan_in[6])
-   Scan inputs                     shift       Hold             0 after ``clk``         222.4 (scan_in[4])       161.0 (scan_in[4])       129.8 (scan_in[4])
-   Scan outputs                    shift       Clock to output  2000 before ``clk``     580.0 (scan_out[5])      425.0 (scan_out[5])      336.2 (scan_out[5])
-   Scan enable                     shift       Setup            none                    297.3 (scan_en)          218.0 (scan_en)          185.6 (scan_en)
-   Scan enable                     shift       Hold             none                    232.4 (scan_en)          161.1 (scan_en)          125.3 (scan_en)
-   ==============================  ==========  ===============  ======================  =======================  =======================  =======================
+   ==============================  ==========  ===============  ======================  ========================  ========================  ========================
+   Ports                           Mode        Figure           Budget (ps)             SS (ps)                   TT (ps)                   FF (ps)
+   ==============================  ==========  ===============  ======================  ========================  ========================  ========================
+   Descriptor inputs               functional  Setup            364 after ``clk``       14.6 (desc_valid)         -4.0 (desc_valid)         -10.5 (desc_valid)
+   Descriptor inputs               functional  Hold             0 after ``clk``         234.0 (desc_valid)        179.1 (desc_valid)        149.0 (desc_valid)
+   Descriptor and verdict outputs  functional  Clock to output  410 before ``clk``      562.2 (verdict_valid)     407.4 (verdict_valid)     318.2 (verdict_valid)
+   AXI inputs                      functional  Setup            910 after ``axi_clk``   301.3 (s_axi_araddr[15])  193.5 (s_axi_araddr[15])  136.9 (s_axi_araddr[13])
+   AXI inputs                      functional  Hold             0 after ``axi_clk``     271.9 (s_axi_wstrb[2])    205.6 (s_axi_wstrb[2])    168.5 (s_axi_araddr[5])
+   AXI outputs                     functional  Clock to output  910 before ``axi_clk``  650.6 (s_axi_awready)     472.9 (s_axi_awready)     373.5 (s_axi_awready)
+   Scan inputs                     shift       Setup            2000 after ``clk``      -95.3 (scan_in[6])        -74.1 (scan_in[6])        -62.4 (scan_in[6])
+   Scan inputs                     shift       Hold             0 after ``clk``         233.4 (scan_in[1])        180.3 (scan_in[0])        147.7 (scan_in[0])
+   Scan outputs                    shift       Clock to output  2000 before ``clk``     610.3 (scan_out[4])       445.8 (scan_out[4])       352.6 (scan_out[4])
+   Scan enable                     shift       Setup            none                    324.6 (scan_en)           231.8 (scan_en)           186.9 (scan_en)
+   Scan enable                     shift       Hold             none                    243.7 (scan_en)           173.2 (scan_en)           136.7 (scan_en)
+   ==============================  ==========  ===============  ======================  ========================  ========================  ========================
 
 The grade's shift views start their output tables at 4.2504 fF, the load on
 the net of ``scan_out[7]`` alone, so its scan rows are read at that load
@@ -470,31 +401,15 @@ moves.
    Scan enable                     shift       Hold             none                    226.2 (scan_en)           160.5 (scan_en)           126.7 (scan_en)
    ==============================  ==========  ===============  ======================  ========================  ========================  ========================
 
-.. table:: Release 1.3, worst port arcs
-
-   ==============================  ==========  ===============  ======================  ========================  ========================  ========================
-   Ports                           Mode        Figure           Budget (ps)             SS (ps)                   TT (ps)                   FF (ps)
-   ==============================  ==========  ===============  ======================  ========================  ========================  ========================
-   Descriptor inputs               functional  Setup            364 after ``clk``       14.5 (desc_valid)         -4.1 (desc_valid)         -10.6 (desc_valid)
-   Descriptor inputs               functional  Hold             0 after ``clk``         234.1 (desc_valid)        179.2 (desc_valid)        149.1 (desc_valid)
-   Descriptor and verdict outputs  functional  Clock to output  410 before ``clk``      562.2 (verdict_valid)     407.4 (verdict_valid)     318.2 (verdict_valid)
-   AXI inputs                      functional  Setup            910 after ``axi_clk``   301.0 (s_axi_araddr[15])  193.3 (s_axi_araddr[15])  136.8 (s_axi_araddr[13])
-   AXI inputs                      functional  Hold             0 after ``axi_clk``     271.9 (s_axi_wstrb[2])    205.6 (s_axi_wstrb[2])    168.5 (s_axi_araddr[5])
-   AXI outputs                     functional  Clock to output  910 before ``axi_clk``  650.6 (s_axi_awready)     472.8 (s_axi_awready)     373.5 (s_axi_awready)
-   Scan inputs                     shift       Setup            2000 after ``clk``      -95.1 (scan_in[6])        -74.0 (scan_in[6])        -62.3 (scan_in[6])
-   Scan inputs                     shift       Hold             0 after ``clk``         233.3 (scan_in[1])        180.3 (scan_in[0])        147.6 (scan_in[0])
-   Scan outputs                    shift       Clock to output  2000 before ``clk``     610.5 (scan_out[4])       445.9 (scan_out[4])       352.7 (scan_out[4])
-   Scan enable                     shift       Setup            none                    324.6 (scan_en)           231.8 (scan_en)           186.9 (scan_en)
-   Scan enable                     shift       Hold             none                    243.8 (scan_en)           173.3 (scan_en)           136.8 (scan_en)
-   ==============================  ==========  ===============  ======================  ========================  ========================  ========================
+The worst-arc tables of releases 1.0 to 1.3 open their generated files.
 
 Generated tables
 ~~~~~~~~~~~~~~~~
 
 ``make port-tables`` prints a file for each release from its views as they
-stand. The file begins with the same worst-arc table and goes on with every
-port's figures at each corner, the clock insertion delay, the scan ports in
-shift mode and the pin column:
+stand. The file begins with the worst-arc table and goes on with every port's
+figures at each corner, the clock insertion delay, the scan ports in shift
+mode and the pin column:
 
 .. list-table::
    :header-rows: 1
@@ -502,53 +417,49 @@ shift mode and the pin column:
    * - Release
      - Generated file
      - Views read
-   * - 1.0
-     - ``doc/port_timing/1.0.rst``
-     - ``build/hhd/views``
-   * - 1.1
-     - ``doc/port_timing/1.1.rst``
-     - ``build/hhd-1.1/views``
-   * - 1.2
-     - ``doc/port_timing/1.2.rst``
-     - ``build/hhd-1.2/views``
+   * - 1.4
+     - ``doc/port_timing/1.4.rst``
+     - ``build/hhd-1.4/views``
    * - 400G grade
      - ``doc/port_timing/400g.rst``
      - ``build/hhd-400g/views``
    * - 1.3
      - ``doc/port_timing/1.3.rst``
      - ``build/hhd-1.3/views``
-
-Printed from views that ``make views``, ``make eco-views``, ``make
-metal-views`` and ``make grade-views`` wrote anew from these layouts, the
-files of release 1.2 and the grade repeat every figure that runs views-1.2
-and grade-full1 had given.
+   * - 1.2
+     - ``doc/port_timing/1.2.rst``
+     - ``build/hhd-1.2/views``
+   * - 1.1
+     - ``doc/port_timing/1.1.rst``
+     - ``build/hhd-1.1/views``
+   * - 1.0
+     - ``doc/port_timing/1.0.rst``
+     - ``build/hhd/views``
 
 Changes between releases
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each release must be timed with its own views. The largest moves at SS were
-as follows, and the generated files give every figure.
+Each release must be timed with its own views, and the generated files give
+every figure. Release 1.4 keeps release 1.3's layout, and no figure of its
+views differs from 1.3's by more than 1.6 ps. Against release 1.2 its figures
+move in both directions, because 1.3's layout is a new one, and the ends of
+its clock insertion ranges are 22 to 40 ps later at SS (see Clock arrival).
+The largest moves at SS are these:
 
-- Release 1.0 to 1.1: the setup time of ``s_axi_awaddr`` rose by 128.0 ps and
-  its hold time fell by 32.6 ps, because the write response decode behind it
-  also recognizes ``CONTROL``. The setup time of ``desc_valid`` fell by
-  31.5 ps and the clock to output of ``desc_ready`` rose by 22.0 ps. Every
-  other figure moved by at most 20.2 ps. In shift mode only the setup time of
-  ``scan_en`` against ``axi_clk`` moved by more than 1 ps (1.7 ps at SS).
-- Release 1.1 to 1.2: the setup time of ``s_axi_araddr`` rose by 37.1 ps
-  (28.5 ps at TT, 19.9 ps at FF) and that of ``s_axi_arvalid`` by 7.8 ps,
-  because bit 8 of the read data, the bit of the ``ID`` version that changes
-  from 2 to 3, now passes a spare AO21 ahead of its register. The clock to
-  output of ``verdict_valid`` rose by up to 1.0 ps, because a new wire beside
-  a net on its path adds 0.2 fF to it. Every other figure, the clock
-  insertion delay and the whole shift mode included, is within 0.05 ps of
-  1.1.
-- Release 1.2 to the 400G grade: the grade is a new layout, so its figures
-  move in both directions. The clock to output of ``s_axi_bvalid`` rose by
-  141.8 ps and the setup time of ``s_axi_arvalid`` by 138.4 ps, while the
-  setup times of ``s_axi_awaddr`` and ``s_axi_araddr`` fell by 127.7 and
-  125.4 ps. Every descriptor and verdict figure is within 34.5 ps of release
-  1.2's, the largest move being the clock to output of ``verdict_valid``.
+- The setup times of ``s_axi_araddr`` and ``s_axi_awaddr`` fell by 176.0 and
+  117.5 ps, and those of ``s_axi_awvalid`` and ``s_axi_wvalid`` by 67.9 and
+  63.5 ps.
+- The clock to output of ``s_axi_awready``, ``s_axi_wready`` and
+  ``s_axi_arready`` rose by 94.1, 92.8 and 85.4 ps, that of ``desc_ready`` by
+  65.0 ps and that of ``verdict_valid`` by 55.0 ps.
+- The hold time of ``s_axi_wstrb`` rose by 56.2 ps.
+
+The grade is a new layout too. Against release 1.2 the clock to output of
+``s_axi_bvalid`` rose by 141.8 ps and the setup time of ``s_axi_arvalid`` by
+138.4 ps, while the setup times of ``s_axi_awaddr`` and ``s_axi_araddr`` fell
+by 127.7 and 125.4 ps. Every descriptor and verdict figure is within 34.5 ps
+of release 1.2's, the largest move being the clock to output of
+``verdict_valid``.
 
 Pins without arcs
 ~~~~~~~~~~~~~~~~~
@@ -572,30 +483,39 @@ from the minimum and maximum clock-tree-path arcs of the views. The low end of
 the ``clk`` range is at the SRAM clock pins, which are clocked ahead of their
 lane registers.
 
-At sign-off (run grade-full1) the mean clock arrival at the grade's
-registers, from which its port budgets count, was as follows, in both modes.
+The port budgets count from the mean clock arrival at the registers behind
+the ports. Sign-off gave these figures, the same in both modes, for release
+1.4 in run int14 and for the grade in run grade-full1:
 
-.. list-table:: Mean clock arrival, 400G grade
+.. list-table:: Mean clock arrival at the port registers (ps)
    :header-rows: 1
 
    * - Corner
-     - ``clk`` (ps)
-     - ``axi_clk`` (ps)
+     - ``clk``, 1.4
+     - ``axi_clk``, 1.4
+     - ``clk``, 400G grade
+     - ``axi_clk``, 400G grade
    * - SS
+     - 328.6
+     - 339.9
      - 298.4
      - 307.0
    * - TT
+     - 241.5
+     - 251.7
      - 219.0
      - 228.0
    * - FF
+     - 192.6
+     - 201.6
      - 174.4
      - 183.2
 
-The skew of the grade's clock tree is 35.6 ps, against 35.0 ps in release 1.2
-(run record-12). At SS the registers behind the ports receive ``clk`` within
-20.9 ps of the mean and ``axi_clk`` within 6.2 ps, inside sign-off's bound of
-5% of each period (41.3 and 82.6 ps). The earliest of them is a sweeper
-register that ``desc_valid`` reaches, clocked at 277.5 ps.
+At SS the port registers of release 1.4 receive ``clk`` within 12.4 ps of the
+mean and ``axi_clk`` within 6.7 ps, and those of the grade within 20.9 and
+6.2 ps, inside sign-off's bound of 5% of each period. The clock tree stage
+gave the ``clk`` tree a skew of 23.3 ps in release 1.4, whose tree is 1.3's,
+and 35.6 ps in the grade.
 
 Scan
 ----
@@ -604,39 +524,29 @@ The block has 8 scan chains between ``scan_in[7:0]`` and ``scan_out[7:0]``,
 shifted with ``scan_en`` high and both clocks at 100 MHz. ``scan_en`` must be
 low in functional mode.
 
-The chains of release 1.2 are those of release 1.1, with the same flops in the
-same order, because the metal-only change touches no flop and no chain. All
-15 spare flops of release 1.1 are on the chains. They are kept for later
-metal-only changes and have D tied low. A shift simulation of the 1.2 final
-netlist passed 256 bits through every chain (``make metal-scan-shift``, run
-record-12).
-
-The 400G grade has chains of its own, stitched in its own layout with the 15
-spare flops that its placement stage added. They have the same ends and the
-same clocks as in release 1.2 but hold other flops in another order, so scan
-test patterns must be generated from the grade's own netlist. A shift
-simulation of the grade's final netlist passed 256 bits through every chain
-(``make grade-scan-shift``).
-
-Release 1.3 also has chains of its own, stitched in its own layout with the
-15 spare flops of its placement stage, with the same ends and clocks. A shift
-simulation of its final netlist passed 256 bits through every chain (``make
-low-power-scan-shift``).
+Release 1.4 has release 1.3's chains, stitched in 1.3's layout with the 15
+spare flops of its placement stage, because the ECO touched no flop and no
+chain. The 400G grade has chains of its own, stitched in its own layout with
+15 spare flops. Both have the same ends and clocks, but other flops in
+another order. The spare flops are kept for later metal-only changes and have
+D tied low. A shift simulation of each final netlist passed 256 bits through
+every chain (``make addressed-scan-shift`` in run release-13 and ``make
+grade-scan-shift``).
 
 .. table:: Scan chains
 
-   =====  ==========  ================  =================  =======================  ============  ================  ================================================
-   Chain  Flops, 1.2  Spare flops, 1.2  Flops, 400G grade  Spare flops, 400G grade  Flops, 1.3    Spare flops, 1.3  Clock
-   =====  ==========  ================  =================  =======================  ============  ================  ================================================
-   0      397         2                 396                1                        396           1                 ``clk``
-   1      397         2                 397                2                        397           2                 ``clk``
-   2      395         0                 396                1                        397           2                 ``clk``
-   3      399         4                 398                3                        396           1                 ``clk``
-   4      397         1                 396                1                        396           1                 ``clk``
-   5      396         1                 399                4                        398           3                 ``clk``
-   6      396         2                 395                0                        395           0                 ``clk``, then ``axi_clk`` after the lockup latch
-   7      398         3                 398                3                        400           5                 ``axi_clk``
-   =====  ==========  ================  =================  =======================  ============  ================  ================================================
+   =====  ============  ================  =================  =======================  ================================================
+   Chain  Flops, 1.4    Spare flops, 1.4  Flops, 400G grade  Spare flops, 400G grade  Clock
+   =====  ============  ================  =================  =======================  ================================================
+   0      396           1                 396                1                        ``clk``
+   1      397           2                 397                2                        ``clk``
+   2      397           2                 396                1                        ``clk``
+   3      396           1                 398                3                        ``clk``
+   4      396           1                 396                1                        ``clk``
+   5      398           3                 399                4                        ``clk``
+   6      395           0                 395                0                        ``clk``, then ``axi_clk`` after the lockup latch
+   7      400           5                 398                3                        ``axi_clk``
+   =====  ============  ================  =================  =======================  ================================================
 
 In shift mode the chip must:
 
@@ -683,11 +593,11 @@ the mean clock arrival at the registers:
      - 0 to 910
      - 0 to 910
 
-The table gives release 1.2's budgets. The 400G grade's shift constraints
+The table gives release 1.4's budgets. The 400G grade's shift constraints
 have the same clocks, uncertainty and scan budgets, and the descriptor,
 verdict and AXI ports keep the grade's functional budgets (331, 373 and
 827 ps). The sign-off configuration holds every port in shift mode to at
-least 364 ps of input delay and 410 ps of output delay in release 1.2, and to
+least 364 ps of input delay and 410 ps of output delay in release 1.4, and to
 331 and 373 ps in the grade, with a BUFx4 driving each input and 4 fF on each
 output.
 
@@ -709,8 +619,8 @@ generated files give each scan port's bits grouped by the clock that times
 them. Chain 6 passes from ``clk`` to ``axi_clk`` through the lockup latch and
 chain 7 lies in ``axi_clk`` alone, so ``scan_in[7]`` and ``scan_out[7:6]``
 are timed against ``axi_clk``. ``scan_en`` reaches scan flops in both domains
-and has a setup and a hold against each clock. No scan arc of release 1.2 or
-the grade passes an SRAM.
+and has a setup and a hold against each clock. No scan arc of releases 1.2
+and 1.4 or of the grade passes an SRAM.
 
 As at the functional inputs, the long hold times and negative setup times
 follow from the clock insertion delay inside the block. At 100 MHz the setup
@@ -773,55 +683,40 @@ estimates.
 
 The specification's limit is 3% static drop on each rail, and the drops of
 the chip's grid and of the block's own grid add. The table gives each grade's
-own drop at sign-off, release 1.2's from run record-12 (run hhd_1_2-1 at
-commit 9b0b63a gave the same), the 400G grade's from run grade-full1 and
-release 1.3's from run lp-full-1, each at saturation:
+own drop at saturation, release 1.4's from run int14 and the grade's from run
+grade-full1:
 
 .. list-table:: Static IR drop
    :header-rows: 1
 
    * - Rail
-     - Release 1.2
+     - Release 1.4
      - Share of the 3% left to the chip
      - 400G grade
      - Share of the 3% left to the chip
-     - Release 1.3
-     - Share of the 3% left to the chip
    * - VDD
-     - 1.55% (10.9 mV of 0.70 V)
-     - 1.45%
+     - 1.57% (11.0 mV of 0.70 V)
+     - 1.43%
      - 1.71% (11.9 mV)
      - 1.29%
-     - 1.55% (10.9 mV)
-     - 1.45%
    * - VSS
-     - 1.42% (9.97 mV)
-     - 1.58%
-     - 1.62% (11.3 mV)
-     - 1.38%
      - 1.53% (10.7 mV)
      - 1.47%
+     - 1.62% (11.3 mV)
+     - 1.38%
 
 The drop was computed with ideal supplies at the six M9 pin shapes of each
-rail, from the power on the workload at TT. Release 1.2 draws 46.79 mW, with
-each SRAM at 3.10 to 3.11 mW. The grade runs the workload at its own clocks
-and draws 51.61 mW, with each SRAM at 3.41 to 3.42 mW. Release 1.3 draws
-47.00 mW over its saturated window, with each SRAM at 3.10 to 3.12 mW, so its
-SRAM clock gates take nothing off the drop. All three are above the
-specification's 3 mW per SRAM, and the port-rate figures are never used for
-the drop. The worst point of VDD is at lane 11's SRAM, near the north-east
-corner, in release 1.2 and the grade. The worst point of VSS is there too in
-release 1.2, and in the grade it is at a standard cell in lane channel 0,
-22.2 um from the west edge. In release 1.3 both worst points are in lane
-channel 0, about 22 um from the west edge and 132 to 143 um from the south
-edge. The SRAM power comes from the macro's
-typical-only view, so these figures are estimates.
-
-Releases 1.0 and 1.1 have the same supply grid and pins and gave the same
-drops (runs signoff-2 and release-3), release 1.1 with the same 46.79 mW.
-Release 1.4 keeps release 1.3's grid and drew 47.06 mW at saturation, with a
-drop of 1.57% (11.0 mV) on VDD and 1.53% (10.7 mV) on VSS (runs record14-2
-and release-13), so 1.43% and 1.47% are left to the chip.
+rail, from the power on the saturating workload at TT. Release 1.4 draws
+47.06 mW there, with each SRAM at 3.10 to 3.12 mW, and the grade runs the
+workload at its own clocks and draws 51.61 mW, with each SRAM at 3.41 to
+3.42 mW. Both are above the specification's 3 mW per SRAM, and the port-rate
+figures are never used for the drop. In release 1.4 both worst points are in
+lane channel 0, about 22 um from the west edge and 132 to 143 um from the
+south edge. In the grade the worst point of VDD is at lane 11's SRAM, near the
+north-east corner, and that of VSS at a standard cell in lane channel 0,
+22.2 um from the west edge. The SRAM power comes from the macro's
+typical-only view, so these figures are estimates. Releases 1.0 to 1.3 have
+the same grid and pins, and their drops are in the run records.
 
 The chip must give the block its share. Its IR budget must reserve at least
 the block's figure on each rail, so that the drop of the chip's grid up to the

@@ -113,6 +113,10 @@ cycle. ``axi_clk`` must be ``clk`` divided by two, with its rising edges
 aligned with rising edges of ``clk`` at the ports. The skew between the two
 clock ports is a chip-level check (see the integration notes).
 
+A signal is high at an edge when that edge samples it high, so a register
+that changes at an edge is first high at the next one. N cycles after an
+edge or a pin change is the Nth rising edge of its clock after it.
+
 Parameter
 ---------
 
@@ -190,8 +194,7 @@ so the policer can index its action table with the level field alone.
 
 Verdicts leave in the order of their descriptors. ``verdict_valid`` is high
 for exactly one cycle per accepted descriptor, and ``verdict_data`` is held
-between verdicts. A core reset may change ``verdict_data`` while
-``verdict_valid`` is low.
+between verdicts. A core reset may change ``verdict_data`` while it acts.
 
 Latency is counted from the edge that accepts the descriptor to the edge at
 which the policer captures the verdict. It is exactly 8 cycles for every
@@ -472,11 +475,11 @@ the write handshake. A write to ``CONTROL`` is answered OKAY. A clear is
 requested only when byte 0 is strobed and bit 0 is 1. The response to such a
 write comes one ``axi_clk`` cycle later than that of an RW register, once the
 core has taken the request, and a write that requests no clear is answered as
-an RW register's write. A ``STATUS`` read accepted at or after the edge at which that
-response is first valid shows bit 3 set until the pass ends, so software can
-poll ``STATUS[3]`` for the end of the pass right after the response. A read of
-``CONTROL`` returns 0 with OKAY. Reads of ``STATUS`` see the core with a delay of at
-most 16 core cycles.
+an RW register's write. A ``STATUS`` read accepted at or after the edge at
+which that response is first valid shows bit 3 set until the pass ends, so
+software can poll ``STATUS[3]`` for the end of the pass right after the
+response. A read of ``CONTROL`` returns 0 with OKAY. Reads of ``STATUS`` see
+the core with a fixed delay of at most 16 core cycles.
 
 Every other address in 0x0000 to 0x7FFF, an address in either space whose
 bits [1:0] are not 0, a write to an RO register, and a write to the counter
@@ -495,11 +498,14 @@ while no write response waits, so a master must offer address and data
 together or hold the one it offers first. ``s_axi_arready`` is high for one
 cycle in the cycle after ``s_axi_arvalid`` is first high while no read
 response waits. A request offered while the synchronized reset acts is
-accepted in the first cycle after it ends. ``s_axi_bvalid`` and ``s_axi_rvalid``
-stay high, with their data, until taken. Responses are OKAY (0) or SLVERR (2).
-The number of cycles from a request to its response is free, within the
-bounds below. Where this note counts cycles from a response, it counts from
-the edge at which ``s_axi_bvalid`` or ``s_axi_rvalid`` is first high.
+accepted in the first cycle after it ends. ``s_axi_bvalid`` and
+``s_axi_rvalid`` stay high, with their data, until taken. Responses are OKAY
+(0) or SLVERR (2). A low-half counter read is answered once its slot has run,
+within the bounds under Counter read window, and a write that requests a clear
+as given under Registers. Every other response, SLVERR responses and those
+given at once included, is first high at the first ``axi_clk`` edge after its
+handshake. Where this note counts cycles from a response, it counts from the
+edge at which ``s_axi_bvalid`` or ``s_axi_rvalid`` is first high.
 
 Counter read window
 ~~~~~~~~~~~~~~~~~~~
@@ -543,16 +549,21 @@ tag in [59:58].
    * - High half with nothing held, or another lane or index
      - SLVERR, 0
 
-The held half is dropped by either reset (the register side drops it
-whenever it sees the core in reset or clear), by a failed low read and by a
-successful low read of another word. A failed high-half read leaves it as it
-was. A low-half read during a core reset or clear pass is answered SLVERR at
-once. A counter read waits, in the sense of the slot rules, from the second
-core cycle after its low-half read is accepted. While a sweep pass is unfinished the
-sweep has priority, so a counter read waits for at most 33,000 core cycles
-from its request to its slot, and ``s_axi_rvalid`` rises within 33,100 core
-cycles of the read address handshake. A high-half read taken 32 or more core
-cycles after ``rst_n`` falls is answered SLVERR.
+The held half is dropped by either reset (the register side drops it whenever
+it sees the core in reset or clear), by a failed low read and by a successful
+low read of another word. A failed high-half read leaves it as it was. An
+address in the window whose bits [1:0] are not 0 is no counter read. It is
+answered SLVERR and leaves the held half as it was. A low-half read during a
+core reset or clear pass is answered SLVERR at once. One taken at the edge at
+which the pass ends may be answered SLVERR or served, and a later one is
+served. A high-half read taken 32 or more core cycles after ``rst_n`` falls is
+answered SLVERR.
+
+A counter read waits, in the sense of the slot rules, from the core cycle that
+begins one ``clk`` edge after the edge that accepts its low-half read. While a
+sweep pass is unfinished the sweep has priority, so a counter read waits for
+at most 33,000 core cycles from its request to its slot, and ``s_axi_rvalid``
+rises within 33,100 core cycles of the read address handshake.
 
 Requests that meet
 ------------------
@@ -567,10 +578,12 @@ Requests that meet
    * - Packet and sweep, counter read or clear on one word
      - Applied in slot order; each sees the other's result
    * - Limit write against packets in flight
-     - A descriptor accepted after the write response sees the new limit;
-       one accepted up to 8 cycles before it may see either value
+     - A descriptor accepted at or after the edge at which the write
+       response is first high sees the new limit, and one accepted in the 8
+       cycles before that edge may see either value
    * - Epoch-length write against the timer
-     - The new length holds from the write response on; an epoch already
+     - The core takes the new length in one cycle from the write handshake
+       to the edge at which the response is first high. An epoch already
        past the new length ends as soon as no pass is unfinished
    * - Epoch change with operations in flight
      - Each operation carries the tag that is current when its slot is
@@ -614,11 +627,13 @@ Requests that meet
 Resets
 ------
 
-Each reset is asynchronous at its pin and acts 2 to 3 cycles of its own clock
-later, through a two-flop synchronizer. Seen at the ports, ``desc_ready`` is
-first high 515 or 516 core cycles after ``rst_n`` rises, and the first AXI
-request is taken 3 or 4 ``axi_clk`` edges after ``axi_rst_n`` rises. Both clocks must run during either
-reset, and each reset must be held for at least 16 cycles of its clock.
+Each reset is asynchronous at its pin and passes a two-flop synchronizer. It
+holds the logic in reset from the cycle that begins at the second or third
+rising edge of its clock after the pin falls, and releases it in the same way
+after the pin rises. Seen at the ports, ``desc_ready`` is first high 515 or
+516 core cycles after ``rst_n`` rises, and the first AXI request is taken 3 or
+4 ``axi_clk`` edges after ``axi_rst_n`` rises. Both clocks must run during
+either reset, and each reset must be held for at least 16 cycles of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -629,10 +644,12 @@ reset, and each reset must be held for at least 16 cycles of its clock.
    * - ``rst_n`` alone
      - ``desc_ready`` and ``verdict_valid`` are low; descriptors in flight
        are dropped with no verdict; epoch tag and timer are 0; a waiting
-       counter read is answered SLVERR; the register file keeps its values
+       counter read is answered SLVERR with 0, and a read whose slot has run
+       and that is not yet answered is answered OKAY with that slot's word
+       or SLVERR with 0; the register file keeps its values
      - The clear pass writes every word (256 slots) with ``desc_ready`` low
        and counter reads answered SLVERR. It ends, with ``STATUS[3]``, one
-       cycle after the slot of index 255, so ``desc_ready`` first rises 512
+       cycle after the slot of index 255, so ``desc_ready`` is first high 513
        cycles after the synchronized reset ends
    * - ``rst_n`` during a commanded clear pass
      - The commanded pass ends, as everything in flight does
@@ -649,33 +666,37 @@ reset, and each reset must be held for at least 16 cycles of its clock.
      - Registers are at their reset values; a counter read accepted after
        the pass ends is served from the cleared words
    * - ``axi_rst_n`` alone
-     - All AXI ready and valid outputs are low; the limits and the epoch
-       length return to their reset values; the held high half and any
-       waiting counter read are dropped; counting and verdicts go on
+     - All AXI ready and valid outputs are low; the held high half and any
+       waiting counter read are dropped; counting and verdicts go on. The
+       limits and the epoch length hold their reset values from one
+       ``axi_clk`` cycle after the reset starts to act, as if written with
+       the response first high at that edge. A slot may still run for a
+       waiting read in the core cycle that begins at the edge at which the
+       reset starts to act, and none runs later
      - The first request is accepted in the cycle after the synchronized
        reset ends
 
 Releases
 --------
 
-This note describes release 1.2. Release 1.1 added the ``CONTROL`` register
-and its clear pass, and release 1.2 gives the level field its own code for a
-verdict with no level flagged. Release 1.0 answers SLVERR at 0x000C, as at
-any unused address. The releases differ at their ports only in these points
-and in ``ID``. Releases 1.3 and 1.4 read as release 1.2 at every port, ``ID``
-included, and differ only inside: release 1.3 clocks each SRAM only in the
-cycles that read or write it, and release 1.4 runs a counter read slot in the
-addressed lane alone.
+This note describes release 1.4, which reads as releases 1.2 and 1.3 and the
+400G grade at every port, ``ID`` included. Release 1.1 added the ``CONTROL``
+register and its clear pass, and release 1.2 gives the level field its own
+code for a verdict with no level flagged. Release 1.0 answers SLVERR at
+0x000C, as at any unused address. The releases differ at their ports only in
+these points and in ``ID``. Releases 1.3 and 1.4 differ from 1.2 only inside:
+release 1.3 clocks each SRAM only in the cycles that read or write it, and
+release 1.4 runs a counter read slot in the addressed lane alone.
 
 In a counter read slot, releases 1.0 to 1.3 read the word at the slot's index
 in all 13 lanes and write it back as a sweep would, and release 1.3 clocks all
 13 SRAMs for it. From release 1.4 on, only the lane that the read addresses
-(the lane field of the counter address) does so and clocks its SRAM. Every other lane
-treats the slot as an idle slot: it neither reads nor writes, and the slot
-leaves no result in it for a later packet to forward. What a skipped slot
-would have done changes no answer, because a stale word still reads as zero
-and every word is swept once in every epoch. The answer, its latency and the
-response codes are the same in every release. Scan capture differs between
+(the lane field of the counter address) does so and clocks its SRAM. Every
+other lane treats the slot as an idle slot: it neither reads nor writes, and
+the slot leaves no result in it for a later packet to forward. What a skipped
+slot would have done changes no answer, because a stale word still reads as
+zero and every word is swept once in every epoch. The answer, its latency and
+the response codes are the same in every release. Scan capture differs between
 1.3 and 1.4 (see the integration notes).
 
 .. list-table::

@@ -721,6 +721,19 @@ something.
      - 0
      - 54.9%
      - 11,396
+   * - views-1.4 and int14 (`release 1.4`_)
+     - c7b28be and e039214, the project's build
+     - Releases 1.3 and 1.4 rebuilt with their digests, 1.4's views, port
+       table and comparison with sign-off (within 0.80 ps), then sign-off's
+       timing and IR groups alone (SIGNOFF PARTIAL, 9 groups passed) for the
+       integration notes
+     - +25.6
+     - 0
+     - +9.0
+     - 0
+     - -
+     - 54.9%
+     - 11,396
 
 .. _placement trial: placement-trial.rst
 .. _release 1.0: release-1.rst

@@ -165,6 +165,14 @@ margins is in the run record Both results on the release 1.1 layout. The
 15 spare flops and the two new registers lengthen the chains by 17 flops in
 all, and the longest chain is 4 flops (1%) longer than the shortest.
 
+In the generated port timing tables of the two releases the
+setup time of ``s_axi_awaddr`` rose by 128.0 ps at SS and its hold time fell
+by 32.6 ps, because the write response decode behind it also recognizes
+``CONTROL``. The setup time of ``desc_valid`` fell by 31.5 ps and the clock to
+output of ``desc_ready`` rose by 22.0 ps. Every other figure moved by at most
+20.2 ps. In shift mode only the setup time of ``scan_en`` against ``axi_clk``
+moved by more than 1 ps (1.7 ps at SS).
+
 Release runs
 ------------
 

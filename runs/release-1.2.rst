@@ -1,5 +1,5 @@
 Release 1.2: level code for no flag, as a metal-only ECO
-=======================================================
+========================================================
 
 Release 1.2 makes the verdict's level field read 7 when no level is flagged and
 ``ID`` read version 3. The base layers of release 1.1 are held and the change is
@@ -183,6 +183,15 @@ At sign-off the changed endpoints lost slack but kept much of it:
 +196.1, +177.4 and +252.8 to +151.6, +117.1 and +199.2 ps. The worst SS setup
 of the block moved 0.3 ps, on paths that cross the three nets that gained
 branches.
+
+In the generated port timing tables of the two releases the
+setup time of ``s_axi_araddr`` rose by 37.1 ps at SS (28.5 ps at TT, 19.9 ps
+at FF) and that of ``s_axi_arvalid`` by 7.8 ps, because bit 8 of the read
+data, the bit of the ``ID`` version that changes from 2 to 3, now passes a
+spare AO21 ahead of its register. The clock to output of ``verdict_valid``
+rose by up to 1.0 ps, because a new wire beside a net on its path adds 0.2 fF
+to it. Every other figure, the clock insertion delay and the whole shift mode
+included, is within 0.05 ps of 1.1.
 
 Flow results on 1.2
 -------------------

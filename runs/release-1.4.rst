@@ -420,6 +420,42 @@ All 123 changed windows are among the 207 drawn clean on the 1.4 GDS. The
 other 27 hold the same shapes as release 1.3's, which run drc13 judged clean
 in all 234 windows.
 
+Hand-off views and port timing (runs views-1.4 and int14)
+---------------------------------------------------------
+
+Run views-1.4 rebuilt releases 1.3 and 1.4 from synthesis in an empty build
+folder at commit c7b28be (``make addressed-views THREADS=8``, final DEF
+f2bccb1a..., GDS 3f0ac6e7...), then printed ``make doc/port_timing/1.4.rst``
+and ran ``make addressed-view-signoff``, both again at commit e039214 with
+the same output. The comparison of the views with sign-off's timing of the
+block passed in both modes:
+
+.. code-block:: text
+
+   arcs 932, only in the view 0, only at sign-off 0
+   overall worst +0.80 ps at verdict_data[31] clk late cell_fall
+   PASS every port arc of the view is within 1.0 ps of sign-off
+
+None of the 984 worst port paths that the block side wrote for each mode
+passes an SRAM. No figure of the 1.4 port tables differs from release 1.3's
+by more than 1.6 ps (the clock to output of ``scan_out[5:0]`` in shift mode).
+Against release 1.2 the setup time of ``s_axi_araddr`` fell by 176.0 ps at SS
+and the clock to output of ``s_axi_awready`` rose by 94.1 ps, which the
+integration notes list with the other large moves.
+
+Run int14 (``signoff run signoff/hhd_1_4.toml --only timing,ir -j 8`` on the
+same build at commit c7b28be, whose sign-off inputs are e039214's) gave
+SIGNOFF PARTIAL with the nine groups that it ran passed. It supplied the
+mean clock arrival at the port registers and the worst points of the drop
+for the integration notes:
+
+.. code-block:: text
+
+   port_skew/func/SS/clk: 0.012381 ns (at most 0.04545), u_threshold.verdict_pending$_DFF_P_/CLK at 0.3162, mean 0.3286
+   port_skew/func/SS/axi_clk: 0.0067486 ns (at most 0.0909), u_axi.u_limit_gen[6].byte_limit[19]$_SDFFE_PP1P_/CLK at 0.3467, mean 0.3399
+   drop/VDD: 1.5663 % (at most 3), 11 mV at u_lane_gen[0].u_lane.read_packets[0]$_DFF_P_ (21.627, 132.03)
+   drop/VSS: 1.529 % (at most 3), 10.7 mV at clkbuf_leaf_9_clk (21.87, 142.56)
+
 Not checked
 -----------
 
