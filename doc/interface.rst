@@ -500,10 +500,10 @@ cycle in the cycle after ``s_axi_arvalid`` is first high while no read
 response waits. A request offered while the synchronized reset acts is
 accepted in the first cycle after it ends. ``s_axi_bvalid`` and
 ``s_axi_rvalid`` stay high, with their data, until taken. Responses are OKAY
-(0) or SLVERR (2). A low-half counter read is answered once its slot has run,
-within the bounds under Counter read window, and a write that requests a clear
-as given under Registers. Every other response, SLVERR responses and those
-given at once included, is first high at the first ``axi_clk`` edge after its
+(0) or SLVERR (2). A low-half counter read that waits for a slot is answered
+as given under Counter read window, and a write that requests a clear as given
+under Registers. Every other response, SLVERR responses and those given at
+once included, is first high at the first ``axi_clk`` edge after its
 handshake. Where this note counts cycles from a response, it counts from the
 edge at which ``s_axi_bvalid`` or ``s_axi_rvalid`` is first high.
 
